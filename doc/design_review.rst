@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started.
+Each finding below has the case that fails, its severity, the change made to
+the plan, and the test or run that covers it. Bench runs are named by their
+plusargs in ``designs/eat_tile.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A pass-2 edge needs 32 products besides the 16 of the array, so a
+       32-edge destination takes 404 cycles, or 3.16 cycles per tile edge
+       against 2.25.
+     - high
+     - A weight unit with ``COLUMNS``/2 multiply-adders and ``COLUMNS``/2
+       multipliers beside the array, a cutoff unit for pass 1 and a tail with
+       its own reciprocal and multiplier.
+     - ``test=workload`` (``FIGURE cycles_per_edge``) and the lane's cell
+       count at its first synthesis (``runs/lane_synth_counts.txt``)
+   * - R2
+     - Valid and ready across two boundary registers send one result up to
+       four times, and a request sent on a stale ready is lost.
+     - high
+     - One-cycle valid pulses and credit pulses at every lane boundary (2
+       edge, 4 request, 2 result credits), and a four-entry request queue per
+       lane in which only the head arbitrates.
+     - ``test=backpressure`` (exactly one update per destination with
+       ``upd_ready`` toggling) and ``test=bank`` (every request queue full)
+   * - R3
+     - Turn, start-up and conflicts use 32 to 40 of the 32 spare cycles of a
+       32-edge destination.
+     - medium
+     - Two destination contexts share the array, and reads run ahead into a
+       row queue.
+     - ``test=workload`` on all four lanes and ``test=bank``
+   * - R4
+     - The top's 4,500 flops do not fit one chain of 2,000, and a lane of
+       4,000 flops does not fit two.
+     - medium
+     - 17 chains: three per lane, four for the top's ``clk`` domain and one
+       for ``pclk``, counted again at the first synthesis.
+     - flop counts in ``runs/lane_synth_counts.txt`` and
+       ``runs/tile_synth_counts.txt``, the floorplan check in CI, and the scan
+       shift simulation
+   * - R5
+     - Writing the eight words of a table row one at a time into a maskless
+       macro keeps only the last word.
+     - medium
+     - A 256-bit staging register per lane, committed by word 7. A table
+       write while the lane is busy ends with ``apb_slverr``.
+     - ``test=table`` (every word written, read back and used, and a write
+       during traffic that must fail and change nothing)
+   * - R6
+     - A core reset with both toggles at 1 makes the APB side end a lost
+       write with OKAY, and an APB reset alone makes the core perform an
+       access nobody issued.
+     - high
+     - Each domain's reset state crosses to the other, resets realign the
+       toggles without an access, an open access ends with ``apb_slverr``, a
+       sticky ``STATUS.core_reset``, synchronizers without reset, counters on
+       ``clk``, minimum lengths of 64 ``clk`` and 4 ``pclk`` cycles.
+     - ``test=core_reset``, ``test=apb_reset`` and ``test=both_resets``
+   * - R7
+     - The 257th edge wraps onto edge 0, a count of 256 reads as 0 in 8 bits,
+       and a short header shifts the framing of every later destination.
+     - high
+     - Framing by ``edge_last``, five header beats, a 9-bit count checked
+       against the edges received, a drop without an update, a sticky error
+       and a counter, the query in flops.
+     - ``test=framing`` and the model case ``framing``
+   * - R8
+     - No edges give 1/0 and NaN, a distance beyond the table wraps the bin
+       index, and an unclamped cosine rises again past the cutoff.
+     - medium
+     - A count of 0 gives an all-zero update, the cutoff is 0 at and beyond
+       its radius, and the bin saturates at 63 with a fraction of 1.
+     - ``test=ranges``, ``test=framing`` and the model cases ``ranges`` and
+       ``framing``
+   * - R9
+     - A fill between the two passes weights the new value by the old key's
+       score.
+     - medium
+     - The specification requires a layer's fill to finish before its first
+       destination, and ``STATUS.idle`` lets software wait for that.
+     - ``test=fill`` (idle polled before every fill, read-after-fill outcome
+       on one row)
+   * - R10
+     - The lane macros turned in one row are 172.8 um wide against a lane of
+       131.8 um, and the plan's outline is not a whole number of rows.
+     - high
+     - Two facing macro pairs across channels of about 8 um, and an outline
+       of whole sites and an even number of rows.
+     - the floorplan check in CI and the lane's global route
+   * - R11
+     - Each bank block draws 1.43 W/mm\ :sup:`2`, which leaves about 2.4% of
+       drop over the bank blocks against a top share of 2%.
+     - medium
+     - 0.5% for the lane and 2.5% for the top, bumps as pad-sized sources on
+       the M9 straps, a VDD and a VSS bump over each bank block.
+     - the ``ir`` check of ``signoff/eat_lane.toml`` and
+       ``signoff/eat_tile.toml``
+   * - R12
+     - About 691 lane pins do not fit the 66 um window on M5 alone.
+     - medium
+     - Pins alternate between M3 and M5 in the window, with no lane supply
+       strap across it.
+     - the floorplan check in CI and the top's global route
