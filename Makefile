@@ -1,0 +1,59 @@
+# Sprat-EAT build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
+
+.PHONY: help test ci cases tables model-test units bench function lane-function \
+	tile-function early lane-early tile-early lock signoff
+
+help:
+	@echo "make test        the checks that CI runs"
+	@echo "make cases       regenerate tests/cases from the reference model"
+	@echo "make function    lock, design, bench and mutants at both levels"
+	@echo "make lane-place  the lane through detailed placement"
+	@echo "make tile-grt    the top through global route"
+	@echo "make signoff     every level from a clean checkout through sign-off"
+
+include $(wildcard flow/*.mk)
+
+# Reference model
+tables:
+	$(PYTHON) model/gen_tables.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+units:
+	bash tests/units/run.sh
+
+# Function checks of the sign-off command
+lock:
+	$(SIGNOFF) lock
+
+tile-function:
+	$(SIGNOFF) run signoff/eat_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/ci/tile-function
+
+lane-function:
+	$(SIGNOFF) run signoff/eat_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/ci/lane-function
+
+function: tile-function lane-function
+
+# Constraints and taps before routing
+lane-early: lane-ci
+	$(SIGNOFF) run signoff/eat_lane.toml -j $(SIGNOFF_CORES) --early build/eat_lane/db/3_3_place_gp.odb --out build/ci/lane-early
+
+tile-early: tile-synth
+	$(SIGNOFF) run signoff/eat_tile.toml -j $(SIGNOFF_CORES) --early build/eat_tile/results/asap7/eat_tile/base/1_synth.v --out build/ci/tile-early
+
+early: lane-early tile-early
+
+# Everything that CI runs
+test: model-test units function lane-ci check-floorplan-lane early
+	@echo "make test: all steps passed"
+
+ci: test

@@ -1,0 +1,81 @@
+# eat_tile functional mode
+
+# Clocks
+create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The bank SRAM ships a typical view only, so it carries twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
+
+# Scan held off
+# Functional mode keeps every scan flop on its data input and every clock gate
+# on its functional enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival pclk]
+
+set edge_inputs [get_ports {edge_valid edge_data[*] edge_last}]
+set_input_delay {*}$core_outside -max 625 $edge_inputs
+set_input_delay {*}$core_outside -min 0 $edge_inputs
+set_output_delay {*}$core_outside -max 625 [get_ports edge_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports edge_ready]
+
+set fill_inputs [get_ports {fill_valid fill_atom[*] fill_is_value fill_data[*]}]
+set_input_delay {*}$core_outside -max 500 $fill_inputs
+set_input_delay {*}$core_outside -min 0 $fill_inputs
+set_output_delay {*}$core_outside -max 500 [get_ports fill_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports fill_ready]
+
+set update_outputs [get_ports {upd_valid upd_index[*] upd_data[*]}]
+set_output_delay {*}$core_outside -max 560 $update_outputs
+set_output_delay {*}$core_outside -min 0 $update_outputs
+set_input_delay {*}$core_outside -max 560 [get_ports upd_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports upd_ready]
+
+set apb_inputs [get_ports {apb_sel apb_enable apb_write apb_addr[*] apb_wdata[*]}]
+set apb_outputs [get_ports {apb_rdata[*] apb_ready apb_slverr}]
+set_input_delay {*}$apb_outside -max 4000 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 4000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# Scan ports at rest
+# The chains do not shift in this mode, but the ports still get a budget so
+# that no path is left unconstrained.
+set_input_delay {*}$core_outside -max 625 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 625 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# Reset inputs
+# rst_n and presetn are asynchronous and enter two-flop synchronizers. Their
+# paths are bounded by one period of the capturing clock and have no hold check.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
+# APB handshake crossings
+# The request and acknowledge toggles enter two-flop synchronizers, and the
+# address, write data and response are held stable while a request is open, so
+# each crossing needs only a bound of one clk period and no hold check.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,0 +1,65 @@
+# eat_tile scan shift mode
+
+# Clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The bank SRAM ships a typical view only, so it carries twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
+
+# Scan shift
+# Every scan flop takes its scan input and every clock gate is held open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival pclk]
+
+set_input_delay {*}$core_outside -max 2000 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+set core_inputs [get_ports {edge_valid edge_data[*] edge_last fill_valid fill_atom[*] fill_is_value fill_data[*] upd_ready}]
+set core_outputs [get_ports {edge_ready fill_ready upd_valid upd_index[*] upd_data[*]}]
+set_input_delay {*}$core_outside -max 625 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 625 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+set apb_inputs [get_ports {apb_sel apb_enable apb_write apb_addr[*] apb_wdata[*]}]
+set apb_outputs [get_ports {apb_rdata[*] apb_ready apb_slverr}]
+set_input_delay {*}$apb_outside -max 4000 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 4000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# Reset inputs
+# rst_n and presetn are asynchronous and enter two-flop synchronizers. Their
+# paths are bounded by one clock period and have no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
+# APB handshake crossings
+# No chain mixes clocks, and the functional crossings keep the bound they have
+# in functional mode, scaled to the shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

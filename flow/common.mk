@@ -1,0 +1,33 @@
+# Shared flow settings
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT_ROOT
+
+ORFS_FLOW ?= /opt/orfs/flow
+NUM_CORES ?= 4
+
+# The platform's list plus DFFHQx4, which has no scan twin. It goes on the
+# command line because the platform overwrites DONT_USE_CELLS.
+ASAP7_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Run ORFS targets for one level: $(call orfs,LEVEL,TARGETS,EXTRA VARIABLES)
+orfs = $(MAKE) --no-print-directory -C $(ORFS_FLOW) \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(PROJECT_ROOT)/build/$(1) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
+  $(3) $(2)
+
+# Stage stamps by content
+# $(call content_stamp,STAMP,FILES,SETTINGS) rewrites STAMP only when the
+# files' contents or the settings text change, so a stage that depends on it
+# reruns on a real change and never on a new date alone.
+define content_stamp
+$(1): FORCE_STAMP
+	@mkdir -p $$(@D)
+	@(cd $(PROJECT_ROOT) && sha256sum $$(patsubst $(PROJECT_ROOT)/%,%,$(2)) && echo '$(3)') > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Stamp $$(@F): inputs changed"; fi
+endef
+
+.PHONY: FORCE_STAMP
+FORCE_STAMP:

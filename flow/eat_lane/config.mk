@@ -1,0 +1,64 @@
+# Lane partition settings
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = eat_lane
+export DESIGN_NICKNAME  = eat_lane
+
+# Sources
+LANE_RTL ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+export VERILOG_FILES    = $(LANE_RTL)
+export SDC_FILE         = $(PROJECT_ROOT)/constraints/eat_lane.func.sdc
+export LANE_SHIFT_SDC   = $(PROJECT_ROOT)/constraints/eat_lane.shift.sdc
+
+# Macros
+LANE_MACROS = fakeram_256x64 fakeram7_256x32 fakeram7_64x256
+export ADDITIONAL_LEFS  = $(foreach m,$(LANE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS  = $(foreach m,$(LANE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# Corners: synthesis maps at SS, repair sees SS and FF
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# LVT comes first because it gives the flops and the clock buffers. SLVT is
+# left out because the first real synthesis mapped 36% of the cells to it.
+export ASAP7_USE_VT     = LVT RVT
+export ADDER_MAP_FILE  :=
+export SYNTH_ARGS       = -noabc
+export ABC_AREA         = 0
+export SYNTH_HIERARCHICAL ?= 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Floorplan
+# lane_floorplan.tcl sizes the outline from the netlist and sets DIE_AREA and
+# CORE_AREA. LANE_REPAIR_GROWTH covers taps, repair and the clock tree.
+export LANE_UTILIZATION     = 54
+export LANE_MAX_ASPECT      = 1.3
+export LANE_REPAIR_GROWTH   = 1.02
+export LANE_PAIR_CHANNEL    = 8.0
+export LANE_PIN_WINDOW_DEPTH = 6.0
+export LANE_CORE_MARGIN     = 0.54
+export PRE_FLOORPLAN_TCL    = $(PROJECT_ROOT)/flow/scripts/lane_floorplan.tcl
+export FOOTPRINT_TCL        = $(PROJECT_ROOT)/flow/scripts/lane_pins.tcl
+export MACRO_PLACEMENT_TCL  = $(PROJECT_ROOT)/flow/scripts/lane_macros.tcl
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 1.08
+export MACRO_ROWS_HALO_Y    = 1.08
+export POST_TAPCELL_TCL     = $(PROJECT_ROOT)/flow/scripts/common_scan_replace.tcl
+export PDN_TCL              = $(PROJECT_ROOT)/flow/scripts/lane_pdn.tcl
+export POST_PDN_TCL         = $(PROJECT_ROOT)/flow/scripts/lane_pdn_check.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+
+# Placement
+export PLACE_DENSITY        = 0.58
+export SCAN_CHAINS          = 3
+export SCAN_CHAIN_LIMIT     = 2000
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/common_scan_stitch.tcl
+export HOLD_SLACK_MARGIN    = 15
+export TNS_END_PERCENT      = 100

@@ -1,0 +1,77 @@
+# Tile top settings
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = eat_tile
+export DESIGN_NICKNAME  = eat_tile
+
+# Sources
+# The lane is hardened on its own, so its module is read from the lane's
+# Liberty view and its RTL is left out.
+TILE_RTL ?= $(filter-out $(PROJECT_ROOT)/rtl/eat_lane.v,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v)))
+export VERILOG_FILES    = $(TILE_RTL)
+export SYNTH_BLACKBOXES = eat_lane
+export SDC_FILE         = $(PROJECT_ROOT)/constraints/eat_tile.func.sdc
+export TILE_SHIFT_SDC   = $(PROJECT_ROOT)/constraints/eat_tile.shift.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# Lane views
+TILE_LANE_VIEWS  ?= $(PROJECT_ROOT)/build/eat_lane/results/asap7/eat_lane/base
+TILE_LANE_LEF    ?= $(TILE_LANE_VIEWS)/eat_lane.lef
+TILE_LANE_SLOW   ?= $(TILE_LANE_VIEWS)/eat_lane_slow.lib
+TILE_LANE_FAST   ?= $(TILE_LANE_VIEWS)/eat_lane_fast.lib
+
+# Macros
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(TILE_LANE_LEF)
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(TILE_LANE_SLOW)
+
+# Corners: synthesis maps at SS, repair sees SS and FF
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(TILE_LANE_SLOW)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(TILE_LANE_FAST)
+
+# Synthesis
+# LVT comes first because it gives the flops and the clock buffers.
+export ASAP7_USE_VT     = LVT RVT SLVT
+export ADDER_MAP_FILE  :=
+export SYNTH_ARGS       = -noabc
+export ABC_AREA         = 0
+export SYNTH_HIERARCHICAL ?= 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Floorplan
+# tile_die.tcl derives the die from the lane outline, the band and the channel.
+export TILE_BAND_ROWS       = 645
+export TILE_CHANNEL_SITES   = 185
+export TILE_MAX_ASPECT      = 1.4
+export TILE_ESCAPE_CHANNEL  = 8.0
+export TILE_PIN_ACCESS      = 6.0
+export PRE_FLOORPLAN_TCL    = $(PROJECT_ROOT)/flow/scripts/tile_die.tcl
+export FOOTPRINT_TCL        = $(PROJECT_ROOT)/flow/scripts/tile_pins.tcl
+export MACRO_PLACEMENT_TCL  = $(PROJECT_ROOT)/flow/scripts/tile_macros.tcl
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 1.08
+export MACRO_ROWS_HALO_Y    = 1.08
+export PDN_TCL              = $(PROJECT_ROOT)/flow/scripts/tile_pdn.tcl
+
+# Scan
+# Synchronizer first stages stay plain flops and off the chains.
+export SCAN_EXCLUDE         = *stage_meta*
+export POST_TAPCELL_TCL     = $(PROJECT_ROOT)/flow/scripts/common_scan_replace.tcl
+export TILE_SCAN_FIRST      = 12
+export TILE_SCAN_CLK_CHAINS = 4
+export TILE_SCAN_PCLK_CHAINS = 1
+export SCAN_CHAIN_LIMIT     = 2000
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/tile_scan_stitch.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# Placement
+export PLACE_DENSITY        = 0.50
+export TNS_END_PERCENT      = 100
+
+# Global route
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/tile_congestion.tcl

@@ -1,0 +1,30 @@
+# Tile layout and congestion pictures
+
+set results $::env(TILE_RESULTS)
+set pictures $::env(TILE_PICTURES)
+read_db $results/5_1_grt.odb
+puts "Tile images: read $results/5_1_grt.odb"
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+
+# Show cells, macros and pins without the supply grid
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/StdCells/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible true
+gui::set_display_controls "Shape Types/Pins" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Misc/Detailed view" visible true
+gui::set_display_controls "Misc/Instances/Names" visible true
+gui::set_display_controls "Misc/Instances/Blockages" visible true
+save_image -area $area -width 900 $pictures/layout.png
+puts "Tile images: wrote $pictures/layout.png"
+
+# Overlay the global route congestion
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+gui::set_heatmap Routing ShowLegend 1
+save_image -area $area -width 900 $pictures/congestion.png
+puts "Tile images: wrote $pictures/congestion.png"

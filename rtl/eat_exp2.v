@@ -1,0 +1,119 @@
+// Base-2 exponential
+module eat_exp2 (
+  input  wire        clk,
+  input  wire [31:0] t,
+  output wire [31:0] e
+);
+
+// Unpack, reading exponent 0 as a zero
+wire [7:0] exponent = t[30:23];
+wire negative = t[31];
+wire zero = exponent == 8'h00;
+wire top = exponent == 8'hFF;
+wire nan = top & (|t[22:0]);
+wire beyond_range = exponent >= 8'd134;
+wire [23:0] significand = zero ? 24'd0 : {1'b1, t[22:0]};
+
+// Form |t| with 16 fraction bits, remembering lost bits
+wire [7:0] distance = 8'd134 - exponent;
+wire [4:0] shift = (|distance[7:5]) ? 5'd31 : distance[4:0];
+wire [47:0] shifted = {significand, 24'd0} >> shift;
+wire [23:0] magnitude = shifted[47:24];
+wire lost = |shifted[23:0];
+
+// Take the floor of t, which rounds a negative t down
+wire [23:0] fixed = negative ? (~magnitude + {23'd0, ~lost}) : magnitude;
+
+// Register the fixed-point value
+reg [23:0] s1_fixed;
+reg        s1_nan;
+reg        s1_infinite;
+reg        s1_zero;
+
+always @(posedge clk) begin
+  s1_fixed <= fixed;
+  s1_nan <= nan;
+  s1_infinite <= beyond_range & ~negative & ~nan;
+  s1_zero <= beyond_range & negative & ~nan;
+end
+
+// Look up the two table points around the fraction
+wire [6:0] index = {1'b0, s1_fixed[15:10]};
+wire [6:0] index_next = index + 7'd1;
+wire [24:0] low;
+wire [24:0] high;
+
+eat_exp_table u_low (
+  .index (index),
+  .value (low)
+);
+
+eat_exp_table u_high (
+  .index (index_next),
+  .value (high)
+);
+
+// Register the segment
+wire [8:0] biased = {s1_fixed[23], s1_fixed[23:16]} + 9'd127;
+reg [23:0] s2_low;
+reg [17:0] s2_step;
+reg [9:0]  s2_offset;
+reg [7:0]  s2_exponent;
+reg        s2_nan;
+reg        s2_infinite;
+reg        s2_zero;
+
+always @(posedge clk) begin
+  s2_low <= low[23:0];
+  s2_step <= high[17:0] - low[17:0];
+  s2_offset <= s1_fixed[9:0];
+  s2_exponent <= biased[7:0];
+  s2_nan <= s1_nan;
+  s2_infinite <= s1_infinite;
+  s2_zero <= s1_zero | biased[8] | (biased == 9'd0);
+end
+
+// Interpolate the mantissa
+wire [11*35-1:0] terms;
+
+genvar i;
+
+generate
+  for (i = 0; i < 10; i = i + 1) begin : rows
+    assign terms[i*35 +: 35] = s2_offset[i] ? ({17'd0, s2_step} << i) : 35'd0;
+  end
+endgenerate
+
+assign terms[10*35 +: 35] = {1'b0, s2_low, 10'd0};
+
+wire [34:0] terms_sum;
+wire [34:0] terms_carry;
+
+eat_fp_compress #(
+  .ROWS  (11),
+  .WIDTH (35)
+) u_compress (
+  .rows  (terms),
+  .sum   (terms_sum),
+  .carry (terms_carry)
+);
+
+wire [34:0] mantissa = terms_sum + terms_carry;
+
+// Register the result
+reg [31:0] s3_e;
+
+always @(posedge clk) begin
+  if (s2_nan)
+    s3_e <= 32'h7FC00000;
+  else if (s2_infinite)
+    s3_e <= 32'h7F800000;
+  else if (s2_zero)
+    s3_e <= 32'h00000000;
+  else
+    s3_e <= {1'b0, s2_exponent, mantissa[32:10]};
+end
+
+assign e = s3_e;
+
+endmodule

@@ -1,0 +1,93 @@
+// Carry-save compressor tree
+module eat_fp_compress #(
+  parameter ROWS  = 24,
+  parameter WIDTH = 48
+) (
+  input  wire [ROWS*WIDTH-1:0] rows,
+  output wire [WIDTH-1:0]      sum,
+  output wire [WIDTH-1:0]      carry
+);
+
+function integer next_count;
+  input integer count;
+  begin
+    next_count = (count / 3) * 2 + count % 3;
+  end
+endfunction
+
+function integer count_at;
+  input integer level;
+  integer step;
+  begin
+    count_at = ROWS;
+    for (step = 0; step < level; step = step + 1)
+      count_at = next_count(count_at);
+  end
+endfunction
+
+function integer offset_at;
+  input integer level;
+  integer step;
+  begin
+    offset_at = 0;
+    for (step = 0; step < level; step = step + 1)
+      offset_at = offset_at + count_at(step);
+  end
+endfunction
+
+function integer level_count;
+  input integer unused;
+  integer count;
+  begin
+    level_count = 0;
+    count = ROWS;
+    while (count > 2) begin
+      count = next_count(count);
+      level_count = level_count + 1;
+    end
+  end
+endfunction
+
+localparam LEVELS = level_count(0);
+localparam NODES  = offset_at(LEVELS) + 2;
+
+wire [NODES*WIDTH-1:0] node;
+
+genvar level;
+genvar group;
+genvar row;
+
+// Load the partial products
+generate
+  for (row = 0; row < ROWS; row = row + 1) begin : load
+    assign node[row*WIDTH +: WIDTH] = rows[row*WIDTH +: WIDTH];
+  end
+endgenerate
+
+// Reduce three rows to two at every level
+generate
+  for (level = 0; level < LEVELS; level = level + 1) begin : reduce
+    localparam COUNT  = count_at(level);
+    localparam GROUPS = COUNT / 3;
+    localparam BASE   = offset_at(level) * WIDTH;
+    localparam NEXT   = offset_at(level + 1) * WIDTH;
+
+    for (group = 0; group < GROUPS; group = group + 1) begin : adder
+      wire [WIDTH-1:0] x = node[BASE + (3*group)*WIDTH +: WIDTH];
+      wire [WIDTH-1:0] y = node[BASE + (3*group+1)*WIDTH +: WIDTH];
+      wire [WIDTH-1:0] z = node[BASE + (3*group+2)*WIDTH +: WIDTH];
+      wire [WIDTH-1:0] majority = (x & y) | (x & z) | (y & z);
+      assign node[NEXT + (2*group)*WIDTH +: WIDTH] = x ^ y ^ z;
+      assign node[NEXT + (2*group+1)*WIDTH +: WIDTH] = {majority[WIDTH-2:0], 1'b0};
+    end
+
+    for (row = 0; row < COUNT % 3; row = row + 1) begin : pass
+      assign node[NEXT + (2*GROUPS+row)*WIDTH +: WIDTH] = node[BASE + (3*GROUPS+row)*WIDTH +: WIDTH];
+    end
+  end
+endgenerate
+
+assign sum = node[(NODES-2)*WIDTH +: WIDTH];
+assign carry = node[(NODES-1)*WIDTH +: WIDTH];
+
+endmodule
