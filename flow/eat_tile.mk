@@ -1,46 +1,99 @@
 # Tile top flow
 
-PROJECT_ROOT   ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-TILE_ORFS      ?= /opt/orfs/flow
-TILE_WORK       = $(PROJECT_ROOT)/build/eat_tile
-TILE_CONFIG     = $(PROJECT_ROOT)/flow/eat_tile/config.mk
-TILE_RESULTS    = $(TILE_WORK)/results/asap7/eat_tile/base
-TILE_REPORTS    = $(TILE_WORK)/reports/asap7/eat_tile/base
+TILE_BUILD   = $(PROJECT_ROOT)/build/eat_tile
+TILE_RESULTS = $(TILE_BUILD)/results/asap7/eat_tile/base
+TILE_REPORTS = $(TILE_BUILD)/reports/asap7/eat_tile/base
+TILE_LOGS    = $(TILE_BUILD)/logs/asap7/eat_tile/base
+TILE_DB      = $(TILE_BUILD)/db
+TILE_STAMPS  = $(TILE_BUILD)/stamps
+TILE_CONFIG  = $(PROJECT_ROOT)/flow/eat_tile/config.mk
+TILE_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+TILE_RTL    ?= $(filter-out $(PROJECT_ROOT)/rtl/eat_lane.v,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v)))
 
-# The platform sets DONT_USE_CELLS itself, so the full list goes on the
-# command line. DFFHQx4 has no scan twin.
-TILE_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-TILE_TRACKS     = $(PROJECT_ROOT)/flow/scripts/tile_tracks.tcl
+# Lane views, from the lane flow unless given
+TILE_LANE_VIEWS ?= $(PROJECT_ROOT)/build/eat_lane/results/asap7/eat_lane/base
+TILE_LANE_LEF   ?= $(TILE_LANE_VIEWS)/eat_lane.lef
+TILE_LANE_SLOW  ?= $(TILE_LANE_VIEWS)/eat_lane_slow.lib
+TILE_LANE_FAST  ?= $(TILE_LANE_VIEWS)/eat_lane_fast.lib
 
-TILE_MAKE = $(MAKE) --no-print-directory -C $(TILE_ORFS) \
-	DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) PROJECT_ROOT=$(PROJECT_ROOT) \
-	NUM_CORES=4 DONT_USE_CELLS="$(TILE_DONT_USE)" MAKE_TRACKS=$(TILE_TRACKS)
+# M5 tracks move to the M3 offset so that turned lanes keep their pins on track.
+TILE_ORFS_VARS = TILE_RTL='$(abspath $(TILE_RTL))' MAKE_TRACKS=$(TILE_SCRIPTS)/tile_tracks.tcl \
+  TILE_LANE_LEF=$(TILE_LANE_LEF) TILE_LANE_SLOW=$(TILE_LANE_SLOW) TILE_LANE_FAST=$(TILE_LANE_FAST)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-grt tile-images tile-bumps check-floorplan-tile
+.PHONY: tile-synth tile-floorplan tile-place tile-grt tile-images tile-bumps tile-paths check-floorplan-tile
 
-tile-synth:
-	$(TILE_MAKE) synth
+tile-synth: $(TILE_DB)/1_synth.odb
+tile-floorplan: $(TILE_DB)/2_floorplan.odb
+tile-place: $(TILE_DB)/3_place.odb
+tile-grt: $(TILE_DB)/5_1_grt.odb
 
-tile-floorplan: tile-synth
-	$(TILE_MAKE) floorplan
+# Stage inputs
+TILE_SYNTH_SETTINGS = $(shell grep -E '^(export +)?(PLATFORM|DESIGN|TILE_RTL|VERILOG|SYNTH|ADDITIONAL|CORNER|ASAP7|ADDER|ABC)' $(TILE_CONFIG) | sha256sum | cut -c1-64)
+$(eval $(call content_stamp,$(TILE_STAMPS)/synth,$(TILE_RTL) $(TILE_LANE_LEF) $(TILE_LANE_SLOW) \
+  $(PROJECT_ROOT)/constraints/eat_tile.func.sdc $(PROJECT_ROOT)/flow/common.mk,$(ASAP7_DONT_USE) $(TILE_SYNTH_SETTINGS)))
+$(eval $(call content_stamp,$(TILE_STAMPS)/floorplan,$(TILE_CONFIG) $(TILE_SCRIPTS)/tile_die.tcl \
+  $(TILE_SCRIPTS)/tile_pins.tcl $(TILE_SCRIPTS)/tile_macros.tcl $(TILE_SCRIPTS)/tile_tracks.tcl \
+  $(TILE_SCRIPTS)/common_scan_replace.tcl $(TILE_SCRIPTS)/tile_pdn.tcl))
+$(eval $(call content_stamp,$(TILE_STAMPS)/place,$(TILE_CONFIG) $(TILE_SCRIPTS)/tile_scan_stitch.tcl))
 
-tile-place: tile-floorplan
-	$(TILE_MAKE) place
+# Synthesis, the lanes as black boxes
+$(TILE_DB)/1_synth.odb: $(TILE_STAMPS)/synth
+	@echo "Tile: synthesis of $(words $(TILE_RTL)) files"
+	$(call orfs,eat_tile,clean_synth,$(TILE_ORFS_VARS))
+	$(call orfs,eat_tile,do-yosys-canonicalize do-yosys do-1_synth,$(TILE_ORFS_VARS))
+	@mkdir -p $(@D)
+	cp $(TILE_RESULTS)/1_synth.odb $@
 
-tile-grt: tile-place
-	$(TILE_MAKE) grt
+# Die, pins, lanes, banks, taps, scan flops and grid
+$(TILE_DB)/2_floorplan.odb: $(TILE_DB)/1_synth.odb $(TILE_STAMPS)/floorplan
+	@echo "Tile: floorplan"
+	$(call orfs,eat_tile,clean_floorplan do-floorplan,$(TILE_ORFS_VARS))
+	cp $(TILE_RESULTS)/2_floorplan.odb $@
 
-# Congestion map and layout pictures of the global route
-tile-images: tile-grt
-	mkdir -p $(PROJECT_ROOT)/runs/tile
-	cd $(PROJECT_ROOT) && QT_QPA_PLATFORM=offscreen TILE_RESULTS=$(TILE_RESULTS) \
-		TILE_PICTURES=$(PROJECT_ROOT)/runs/tile \
-		openroad -gui -no_splash -exit flow/scripts/tile_images.tcl
+# Global placement and scan stitching
+$(TILE_DB)/3_3_place_gp.odb: $(TILE_DB)/2_floorplan.odb $(TILE_STAMPS)/place
+	@echo "Tile: global placement"
+	$(call orfs,eat_tile,clean_place do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(TILE_ORFS_VARS))
+	cp $(TILE_RESULTS)/3_3_place_gp.odb $@
+
+# Repair and detailed placement
+$(TILE_DB)/3_place.odb: $(TILE_DB)/3_3_place_gp.odb
+	@echo "Tile: repair and detailed placement"
+	$(call orfs,eat_tile,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(TILE_ORFS_VARS))
+	cp $(TILE_RESULTS)/3_place.odb $@
+
+# Global route of the placed top, for the crossbar congestion
+# The route is read before clock tree synthesis, so the flow's tree step is
+# stood in for by copying the placed database.
+$(TILE_DB)/5_1_grt.odb: $(TILE_DB)/3_place.odb
+	@echo "Tile: global route"
+	cp $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/4_cts.odb
+	cp $(TILE_RESULTS)/3_place.sdc $(TILE_RESULTS)/4_cts.sdc
+	$(call orfs,eat_tile,do-5_1_grt,$(TILE_ORFS_VARS))
+	cp $(TILE_RESULTS)/5_1_grt.odb $@
+
+# Congestion map and layout pictures
+tile-images: $(TILE_DB)/5_1_grt.odb
+	@mkdir -p $(PROJECT_ROOT)/runs/tile
+	cd $(PROJECT_ROOT) && QT_QPA_PLATFORM=offscreen TILE_GRT_DB=$< TILE_PICTURES=$(PROJECT_ROOT)/runs/tile \
+	  openroad -gui -no_splash -exit $(TILE_SCRIPTS)/tile_images.tcl
 
 # Bump sources for the sign-off IR analysis, from the built grid
-tile-bumps: tile-floorplan
-	cd $(PROJECT_ROOT) && TILE_RESULTS=$(TILE_RESULTS) TILE_BUMP_FILE=$(PROJECT_ROOT)/signoff/eat_tile.power.toml \
-		openroad -no_splash -exit flow/scripts/tile_bumps.tcl
+tile-bumps: $(TILE_DB)/2_floorplan.odb
+	cd $(PROJECT_ROOT) && TILE_FLOORPLAN_DB=$< TILE_BUMP_FILE=$(PROJECT_ROOT)/signoff/eat_tile.power.toml \
+	  openroad -no_splash -exit $(TILE_SCRIPTS)/tile_bumps.tcl
 
-check-floorplan-tile: tile-place
-	cd $(PROJECT_ROOT) && python3 scripts/check_floorplan.py tile
+# Worst paths at the slow corner after placement
+tile-paths: $(TILE_DB)/3_place.odb
+	$(call orfs,eat_tile,run,$(TILE_ORFS_VARS) RUN_SCRIPT=$(TILE_SCRIPTS)/tile_paths.tcl RUN_LOG_NAME_STEM=tile_paths)
+	@head -40 $(TILE_REPORTS)/tile_paths.rpt
+
+# Floorplan and scan targets on the placed database
+check-floorplan-tile: $(TILE_DB)/3_place.odb
+	openroad -python -exit -threads $(NUM_CORES) $(PROJECT_ROOT)/scripts/check_floorplan.py eat_tile $< $(TILE_CONFIG)
+
+# Cells and flops of the top alone, from the synthesized netlist
+.PHONY: tile-counts
+tile-counts: $(TILE_DB)/1_synth.odb
+	@mkdir -p $(PROJECT_ROOT)/runs
+	$(call orfs,eat_tile,run,$(TILE_ORFS_VARS) RUN_SCRIPT=$(TILE_SCRIPTS)/tile_counts.tcl RUN_LOG_NAME_STEM=tile_counts TILE_COUNTS=$(PROJECT_ROOT)/runs/tile_synth_counts.txt)

@@ -427,11 +427,16 @@ def refill():
         case.radial_table(0.5, 1.0, 1.8, 1.5)
         atoms = case.random.sample(range(1024), 32)
         plan = []
-        for index in case.random.sample(range(1024), 12):
+        indices = case.random.sample(range(1024), 13)
+        for index in indices[:12]:
             query = case.normal_row(1.0)
             edges = [(case.random.choice(atoms), fp32(case.random.uniform(0.5, 15.0)))
                      for _ in range(case.random.randint(1, 20))]
             plan.append((index, query, edges))
+
+        # Add a one-edge destination, whose weight is exactly 1, so that a read
+        # racing a refill gives either the old or the new row's update
+        plan.append((indices[12], case.normal_row(1.0), [(atoms[0], fp32(3.0))]))
 
         # Draw the rows from a seed of their own
         rows = random.Random(seed)

@@ -68,12 +68,10 @@ wire [4:0] leading;
 wire       total_zero;
 
 eat_fp_leading_zeros u_leading (
-  .value    ({total, 4'hF}),
+  .value    ({total, 4'h0}),
   .count    (leading),
-  .all_zero ()
+  .all_zero (total_zero)
 );
-
-assign total_zero = total == 28'd0;
 
 // Register the raw sum
 reg [27:0] s2_total;

@@ -181,12 +181,23 @@ module eat_lane_scheduler #(
     // Request credits
     reg [2:0] credits;
 
-    // Value requests follow their weights, key requests fill the rest
+    // Step counters and flags
+    wire key_go;
+    wire value_go;
+    wire key_end = key_go && key_edge == key_count - 9'd1;
+    wire key_slot_end = take_key && key_slot_edge == key_slot_count - 9'd1;
+    wire reread_end = distance_read && reread_edge == reread_count - 9'd1;
+    wire score_end = score_valid && score_edge == score_count - 9'd1;
+    wire value_end = value_go && value_edge == value_count - 9'd1;
+    wire value_slot_end = take_value && value_slot_edge == value_slot_count - 9'd1;
+
+    // Value requests follow their weights, and key requests fill the rest.
     // Key requests leave one free row entry while value requests are due, so
     // that a value row is not held up behind key rows.
     wire value_due = weights_done[value_context]
-                  || (weight_valid && weight_context == value_context && value_edge < weight_aged);
-    wire value_go = value_pick[1]
+                  || weight_valid && weight_context == value_context && value_edge < weight_aged;
+
+    assign value_go = value_pick[1]
                  && value_due
                  && free_entries != 3'd0
                  && credits != 3'd0
@@ -198,7 +209,7 @@ module eat_lane_scheduler #(
     wire halves_clash = (big[key_context] || big[!key_context]) && other_holds_scores;
     wire key_reserve = value_pick[1] && (weights_done[value_context] || weight_valid);
 
-    wire key_go = key_pick[1]
+    assign key_go = key_pick[1]
                && !halves_clash
                && free_entries > {2'b00, key_reserve}
                && credits != 3'd0
@@ -315,14 +326,6 @@ module eat_lane_scheduler #(
     assign handoff_index = older ? index1 : index0;
     assign handoff_empty = (older ? count1 : count0) == 9'd0;
     assign handoff_sum = older ? sum1 : sum0;
-
-    // Step counters and flags
-    wire key_end = key_go && key_edge == key_count - 9'd1;
-    wire key_slot_end = take_key && key_slot_edge == key_slot_count - 9'd1;
-    wire reread_end = distance_read && reread_edge == reread_count - 9'd1;
-    wire score_end = score_valid && score_edge == score_count - 9'd1;
-    wire value_end = value_go && value_edge == value_count - 9'd1;
-    wire value_slot_end = take_value && value_slot_edge == value_slot_count - 9'd1;
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -49,11 +49,12 @@ module eat_lane_weight #(
     localparam UNIT_LATENCY = 15 + SLOT;
 
     // The weight unit cannot stall, so reads run ahead of the array by a
-    // window that just covers its latency. A value row is requested when
-    // its weight has run long enough that row and scale arrive together.
+    // window that just covers its latency. A value row is requested about
+    // 16 cycles before its scale is due (10 for the round trip and 6 for
+    // lost bank arbitrations), so that it is rarely late.
     localparam LEAD = UNIT_LATENCY + 2;
     localparam WINDOW = (LEAD + 2 + SLOT) / SLOT;
-    localparam VALUE_DELAY = LEAD > 16 ? LEAD - 16 : 2;
+    localparam VALUE_DELAY = LEAD - 16;
 
     // Read state
     reg [8:0] next_edge;
@@ -84,10 +85,21 @@ module eat_lane_weight #(
     wire accept = out_valid && !dropping && room;
     wire overflow = out_valid && !dropping && !room;
 
+    // Check the window a cycle ahead, since reads are at least four cycles
+    // apart
+    reg window_open;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            window_open <= 1'b0;
+        else
+            window_open <= next_edge < slots_started + WINDOW;
+    end
+
     assign done = accept && accepted == target_count - 9'd1;
     assign read = target_valid
                && next_edge < target_count
-               && next_edge < slots_started + WINDOW
+               && window_open
                && spacing == LAST_PHASE
                && !score_port_busy
                && !overflow;

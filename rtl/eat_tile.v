@@ -263,6 +263,7 @@ module eat_tile (
 
     eat_tile_apb_slave u_apb_slave (
         .pclk           (pclk),
+        .presetn        (presetn),
         .apb_reset_n    (apb_reset_n),
         .apb_sel        (apb_sel),
         .apb_enable     (apb_enable),

@@ -2,6 +2,7 @@
 
 module eat_tile_apb_slave (
     input  wire        pclk,
+    input  wire        presetn,
     input  wire        apb_reset_n,
     input  wire        apb_sel,
     input  wire        apb_enable,
@@ -9,8 +10,8 @@ module eat_tile_apb_slave (
     input  wire [15:0] apb_addr,
     input  wire [31:0] apb_wdata,
     output reg  [31:0] apb_rdata,
-    output reg         apb_ready,
-    output reg         apb_slverr,
+    output wire        apb_ready,
+    output wire        apb_slverr,
     output reg         apb_active,
     output reg         request_toggle,
     output reg  [15:0] hold_addr,
@@ -30,6 +31,8 @@ module eat_tile_apb_slave (
 
     reg [1:0] state;
     reg       core_reset_flag;
+    reg       ready_q;
+    reg       slverr_q;
 
     wire ack_seen;
     wire core_running;
@@ -49,7 +52,7 @@ module eat_tile_apb_slave (
 
     // An access starts on its setup cycle, or on an access cycle whose setup
     // cycle fell in reset. The access cycle that sees apb_ready is not a start.
-    wire access_start = apb_sel && (!apb_enable || !apb_ready);
+    wire access_start = apb_sel && (!apb_enable || !ready_q);
 
     wire handshake_idle = ack_seen == request_toggle;
     wire status_access  = hold_addr == STATUS_ADDR;
@@ -63,15 +66,15 @@ module eat_tile_apb_slave (
     always @(posedge pclk) begin
         if (!apb_reset_n) begin
             state           <= IDLE;
-            apb_ready       <= 1'b0;
-            apb_slverr      <= 1'b0;
+            ready_q         <= 1'b0;
+            slverr_q        <= 1'b0;
             apb_rdata       <= 32'd0;
             apb_active      <= 1'b0;
             core_reset_flag <= !core_running;
         end else begin
             apb_active <= 1'b1;
-            apb_ready  <= 1'b0;
-            apb_slverr <= 1'b0;
+            ready_q    <= 1'b0;
+            slverr_q   <= 1'b0;
             apb_rdata  <= 32'd0;
 
             if (!core_running)
@@ -84,8 +87,8 @@ module eat_tile_apb_slave (
                 end
                 START: begin
                     if (!core_running) begin
-                        apb_ready  <= 1'b1;
-                        apb_slverr <= 1'b1;
+                        ready_q    <= 1'b1;
+                        slverr_q   <= 1'b1;
                         state      <= IDLE;
                     end else if (handshake_idle) begin
                         state <= WAIT;
@@ -93,12 +96,12 @@ module eat_tile_apb_slave (
                 end
                 WAIT: begin
                     if (!core_running) begin
-                        apb_ready  <= 1'b1;
-                        apb_slverr <= 1'b1;
+                        ready_q    <= 1'b1;
+                        slverr_q   <= 1'b1;
                         state      <= IDLE;
                     end else if (handshake_idle) begin
-                        apb_ready  <= 1'b1;
-                        apb_slverr <= resp_error;
+                        ready_q    <= 1'b1;
+                        slverr_q   <= resp_error;
                         apb_rdata  <= read_word;
                         state      <= IDLE;
                         if (status_clear)
@@ -131,5 +134,10 @@ module eat_tile_apb_slave (
             hold_write <= apb_write;
         end
     end
+
+    // Mask the completion with the raw reset. The synchronized reset acts two
+    // pclk edges late, and no completion may show while presetn is low.
+    assign apb_ready  = ready_q && presetn;
+    assign apb_slverr = slverr_q && presetn;
 
 endmodule

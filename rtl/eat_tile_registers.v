@@ -144,7 +144,11 @@ module eat_tile_registers (
 
     wire lane_answer = |(rvalid_q & open_lane);
 
-    // Access sequence
+    // Access sequence. In a core reset the acknowledge copies the request only
+    // after 32 cycles, so the APB side has seen the core in reset before the
+    // copy reaches it and cannot end a lost access as OKAY. An access that the
+    // APB reset abandoned ends with the acknowledge at 0, the value of a
+    // cleared request toggle, so a new request after that reset stays pending.
     always @(posedge clk) begin
         if (!reset_n) begin
             state          <= IDLE;

@@ -21,6 +21,7 @@ localparam GROUP = COLUMNS / 2;
 localparam SLOTS = 8 / GROUP;
 localparam INDEX_BITS = (SLOTS > 4) ? 3 : 2;
 localparam GROUP_BITS = 32 * GROUP;
+localparam [INDEX_BITS-1:0] LAST_INDEX = SLOTS - 1;
 localparam LOG2_E = 32'h3FB8AA3B;
 
 // Track each input through the fixed schedule
@@ -124,7 +125,7 @@ always @(posedge clk) begin
     launch_active <= 1'b1;
     launch_index <= {INDEX_BITS{1'b0}};
   end else if (launch_active) begin
-    launch_active <= launch_index != SLOTS - 1;
+    launch_active <= launch_index != LAST_INDEX;
     launch_index <= launch_index + 1'b1;
   end
 end
@@ -193,7 +194,7 @@ end
 
 wire                  group_ready = scale_active[8];
 wire [INDEX_BITS-1:0] group_index = scale_index[8];
-wire                  group_last = group_index == SLOTS - 1;
+wire                  group_last = group_index == LAST_INDEX;
 
 // Collect the groups and publish them together
 reg [GROUP_BITS*(SLOTS-1)-1:0] staging;

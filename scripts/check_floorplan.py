@@ -158,6 +158,27 @@ class Checker:
                         high += 1
         self.report(high == 0, f"no supply shape above M6 ({high} found)")
 
+    # Loads of a net, seen through the buffers and inverters that repair inserts
+    def loads_through_buffers(self, net):
+        loads, ports, pending, visited = [], [], [net], set()
+        while pending:
+            current = pending.pop()
+            if current.getName() in visited:
+                continue
+            visited.add(current.getName())
+            ports.extend(bterm.getName() for bterm in current.getBTerms())
+            for iterm in current.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                if re.match(r"(BUF|INV|HB)", inst.getMaster().getName()):
+                    for output in inst.getITerms():
+                        if output.isOutputSignal() and output.getNet() is not None:
+                            pending.append(output.getNet())
+                else:
+                    loads.append(iterm)
+        return loads, ports
+
     # Scan chains
     def check_chains(self):
         chains = int(self.settings["SCAN_CHAINS"])
@@ -176,20 +197,18 @@ class Checker:
             bterm = self.block.findBTerm(f"scan_in[{chain}]")
             net = bterm.getNet() if bterm else None
             length = 0
+            ends = False
             while net is not None:
-                following = [iterm for iterm in net.getITerms()
+                loads, ports = self.loads_through_buffers(net)
+                following = [iterm for iterm in loads
                              if iterm.getMTerm().getName() == "SI" and iterm.getInst().getName() not in seen]
                 if len(following) != 1:
+                    ends = f"scan_out[{chain}]" in ports
                     break
                 inst = following[0].getInst()
                 seen.add(inst.getName())
                 length += 1
                 net = inst.findITerm("QN").getNet()
-            ends = net is not None and any(
-                bt.getName() == f"scan_out[{chain}]"
-                for iterm in net.getITerms() if iterm.isInputSignal()
-                for out in iterm.getInst().getITerms() if out.isOutputSignal() and out.getNet() is not None
-                for bt in out.getNet().getBTerms())
             self.report(0 < length <= limit and ends,
                         f"chain {chain}: {length} flops from scan_in[{chain}] to scan_out[{chain}], limit {limit}")
         self.report(len(seen) == len(flops), f"{len(seen)} of {len(flops)} scan flops on a chain")

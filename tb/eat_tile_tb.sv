@@ -112,7 +112,7 @@ module eat_tile_tb;
         forever #(clk_period / 2.0) clk = ~clk;
     end
 
-    // Offset pclk by a seed-dependent phase so that its edges drift against clk
+    // Start pclk at a seed-dependent phase against clk
     initial begin
         int phase_seed;
         phase_seed = 1;
@@ -991,7 +991,7 @@ module eat_tile_tb;
         check_counters();
     endtask
 
-    // An access whose error response the specification leaves open
+    // Access where either response is allowed
     task automatic apb_access_any(bit write, logic [15:0] address, logic [31:0] data);
         logic [31:0] rdata;
         bit slverr;
@@ -1196,7 +1196,7 @@ module eat_tile_tb;
         end
         apb_read_refused(16'h0001, "unaligned ID");
         apb_read_refused(16'h0006, "unaligned STATUS");
-        apb_read_refused(16'h0803 + 16'h2000, "unaligned BIN_SHIFT");
+        apb_read_refused(16'h2803, "unaligned BIN_SHIFT");
         apb_write_refused(16'h1801, 32'h0000_0005, "unaligned BIN_SHIFT");
         apb_write_refused(16'h1806, 32'h0000_0005, "unaligned CUTOFF_SCALE");
         apb_write_refused(16'h0007, 32'hFFFF_FFFF, "unaligned STATUS");
@@ -1298,15 +1298,25 @@ module eat_tile_tb;
     // Reset of each clock domain during an APB access
     logic [31:0] sweep_row [0:7];
     int sweep_number = 0;
+    int sweep_table_row = 11;
 
     function automatic logic [31:0] sweep_word(int number, int word);
         return 32'h3E80_0000 ^ (number * 32'h0001_0111) ^ (word * 32'h0110_0001);
     endfunction
 
+    // Use a table row that the case leaves unused, so the replay after the sweep is unaffected
     task automatic sweep_prepare();
+        sweep_table_row = -1;
+        for (int row = 63; row >= 0; row--)
+            if (!case_rows_used[row])
+                sweep_table_row = row;
+        if (sweep_table_row < 0) begin
+            fail($sformatf("case %s uses every table row, which leaves no row for the reset sweep", case_name));
+            conclude();
+        end
         for (int w = 0; w < 8; w++) begin
             sweep_row[w] = sweep_word(0, w);
-            apb_write_ok(table_address(0, 11, w), sweep_row[w]);
+            apb_write_ok(table_address(0, sweep_table_row, w), sweep_row[w]);
         end
     endtask
 
@@ -1318,7 +1328,7 @@ module eat_tile_tb;
         old_row = 1'b1;
         new_row = 1'b1;
         for (int w = 0; w < 8; w++) begin
-            apb_read_ok(table_address(0, 11, w), word[w]);
+            apb_read_ok(table_address(0, sweep_table_row, w), word[w]);
             old_row &= word[w] == sweep_row[w];
             new_row &= word[w] == sweep_word(number, w);
         end
@@ -1366,10 +1376,10 @@ module eat_tile_tb;
         label = $sformatf("%s reset in cycle %0d of a %s", reset_name(kind), offset, access_name(write));
         if (write)
             for (int w = 0; w < 7; w++)
-                apb_write_ok(table_address(0, 11, w), sweep_word(number, w));
+                apb_write_ok(table_address(0, sweep_table_row, w), sweep_word(number, w));
         sub_cycle = 0.5 + real'(random_below(90)) / 10.0;
         fork
-            apb_access(write, table_address(0, 11, write ? 7 : 3), sweep_word(number, 7), rdata, slverr, ended,
+            apb_access(write, table_address(0, sweep_table_row, write ? 7 : 3), sweep_word(number, 7), rdata, slverr, ended,
                        APB_RESET_LIMIT);
             begin
                 wait (apb_open);
@@ -1427,7 +1437,7 @@ module eat_tile_tb;
         string line;
         int length;
         sweep_prepare();
-        apb_read_ok(table_address(0, 11, 3), rdata);
+        apb_read_ok(table_address(0, sweep_table_row, 3), rdata);
         length = apb_cycles;
         for (int write = 0; write < 2; write++) begin
             line = "";
@@ -1504,11 +1514,11 @@ module eat_tile_tb;
         if (!ended || !slverr)
             fail("read of ID during a core reset was not refused with apb_slverr");
         for (int w = 0; w < 7; w++) begin
-            apb_access(1'b1, table_address(0, 11, w), 32'h0BAD_0000 + w, rdata, slverr, ended, APB_RESET_LIMIT);
+            apb_access(1'b1, table_address(0, sweep_table_row, w), 32'h0BAD_0000 + w, rdata, slverr, ended, APB_RESET_LIMIT);
             if (!ended || !slverr)
                 fail("table write during a core reset was not refused with apb_slverr");
         end
-        apb_access(1'b1, table_address(0, 11, 7), 32'h0BAD_0007, rdata, slverr, ended, APB_RESET_LIMIT);
+        apb_access(1'b1, table_address(0, sweep_table_row, 7), 32'h0BAD_0007, rdata, slverr, ended, APB_RESET_LIMIT);
         if (!ended || !slverr)
             fail("table write during a core reset was not refused with apb_slverr");
         apb_access(1'b1, lane_address(0, OFFSET_BIN_SHIFT), 32'h5, rdata, slverr, ended, APB_RESET_LIMIT);
@@ -1517,7 +1527,7 @@ module eat_tile_tb;
         core_reset_end();
         repeat (5) @(posedge pclk);
         for (int w = 0; w < 8; w++)
-            apb_check(table_address(0, 11, w), sweep_row[w], "table word after writes refused in reset");
+            apb_check(table_address(0, sweep_table_row, w), sweep_row[w], "table word after writes refused in reset");
         apb_check(lane_address(0, OFFSET_BIN_SHIFT), 32'h0, "BIN_SHIFT after a write refused in reset");
         clear_core_reset_flag();
 
@@ -1577,7 +1587,7 @@ module eat_tile_tb;
         #(PCLK_SKEW);
         apb_sel <= 1'b1;
         apb_write <= 1'b1;
-        apb_addr <= table_address(0, 11, 7);
+        apb_addr <= table_address(0, sweep_table_row, 7);
         apb_wdata <= 32'h0BAD_0007;
         @(posedge pclk);
         #(PCLK_SKEW);
@@ -1592,7 +1602,7 @@ module eat_tile_tb;
         apb_last_edge = -1.0;
         repeat (2) @(posedge pclk);
         for (int w = 0; w < 8; w++)
-            apb_check(table_address(0, 11, w), sweep_row[w], "table word after an access in APB reset");
+            apb_check(table_address(0, sweep_table_row, w), sweep_row[w], "table word after an access in APB reset");
 
         // Reset in each cycle of an access
         sweep_resets(1);

@@ -15,7 +15,8 @@ LANE_MACROS = fakeram_256x64 fakeram7_256x32 fakeram7_64x256
 export ADDITIONAL_LEFS  = $(foreach m,$(LANE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS  = $(foreach m,$(LANE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
-# Corners: synthesis maps at SS, repair sees SS and FF
+# Corners
+# Synthesis maps at SS, and repair sees both SS and FF.
 export CORNER           = WC
 export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -5,11 +5,10 @@ export DESIGN_NAME      = eat_tile
 export DESIGN_NICKNAME  = eat_tile
 
 # Sources
-# The lane is hardened on its own, so its module is read from the lane's
+# The lane is hardened on its own, so its module comes from the lane's
 # Liberty view and its RTL is left out.
 TILE_RTL ?= $(filter-out $(PROJECT_ROOT)/rtl/eat_lane.v,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v)))
 export VERILOG_FILES    = $(TILE_RTL)
-export SYNTH_BLACKBOXES = eat_lane
 export SDC_FILE         = $(PROJECT_ROOT)/constraints/eat_tile.func.sdc
 export TILE_SHIFT_SDC   = $(PROJECT_ROOT)/constraints/eat_tile.shift.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1250
@@ -73,5 +72,3 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY        = 0.50
 export TNS_END_PERCENT      = 100
 
-# Global route
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/tile_congestion.tcl

@@ -1,7 +1,6 @@
 # Tile bump sources for IR analysis
 
-set results $::env(TILE_RESULTS)
-read_db $results/2_floorplan.odb
+read_db $::env(TILE_FLOORPLAN_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

@@ -1,9 +1,8 @@
 # Tile layout and congestion pictures
 
-set results $::env(TILE_RESULTS)
 set pictures $::env(TILE_PICTURES)
-read_db $results/5_1_grt.odb
-puts "Tile images: read $results/5_1_grt.odb"
+read_db $::env(TILE_GRT_DB)
+puts "Tile images: read $::env(TILE_GRT_DB)"
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]

@@ -111,6 +111,13 @@ module eat_lane_tb;
         integer    k;
         reg        grant;
 
+        // Drop everything in flight while the lane is in reset
+        if (!rst_n) begin
+            queue_fill = 0;
+            return_valid_line = 8'd0;
+            credit_line = 4'd0;
+        end
+
         // Deliver rows and credits scheduled earlier
         rsp_valid <= return_valid_line[0];
         rsp_data <= return_line[0];
@@ -151,6 +158,10 @@ module eat_lane_tb;
     reg [7:0] result_return_line = 8'd0;
 
     always @(negedge clk) begin
+        if (!rst_n) begin
+            result_return_line = 8'd0;
+            result_credits = 2;
+        end
         res_credit <= result_return_line[0];
         result_return_line = {1'b0, result_return_line[7:1]};
 
@@ -176,6 +187,16 @@ module eat_lane_tb;
             result_credits = result_credits + 1;
     end
 
+    // Control outputs must be known once reset has acted
+    always @(negedge clk) begin
+        if (rst_n && ^{edge_credit, req_valid, req_is_value, res_valid,
+                       cfg_rvalid, cfg_error, busy, error} === 1'bx) begin
+            $display("BENCH FAIL unknown control output at %0t: %b", $time,
+                     {edge_credit, req_valid, req_is_value, res_valid, cfg_rvalid, cfg_error, busy, error});
+            failures = failures + 1;
+        end
+    end
+
     // Weight replays inside the lane
     integer replays = 0;
 
@@ -187,7 +208,9 @@ module eat_lane_tb;
     integer edge_credits = 2;
 
     always @(negedge clk) begin
-        if (rst_n && edge_credit)
+        if (!rst_n)
+            edge_credits = 2;
+        else if (edge_credit)
             edge_credits = edge_credits + 1;
     end
 
@@ -231,15 +254,17 @@ module eat_lane_tb;
     integer edges_kept = 0;
     integer destinations = 0;
 
-    task stream;
+    task stream(input integer limit);
         integer start;
+        integer sent;
         integer length;
         integer count;
         integer b;
         reg     keep;
         begin
             start = 0;
-            while (start < edge_beats) begin
+            sent = 0;
+            while (start < edge_beats && sent < limit) begin
                 length = 1;
                 while (!beats[start + length - 1][64])
                     length = length + 1;
@@ -259,6 +284,7 @@ module eat_lane_tb;
                     destinations = destinations + 1;
                 end
                 start = start + length;
+                sent = sent + 1;
             end
         end
     endtask
@@ -271,6 +297,9 @@ module eat_lane_tb;
     end
 
     realtime last_result_time;
+    integer  reset_after;
+    integer  k;
+    reg      expect_nonfinite;
 
     always @(negedge clk)
         if (res_valid)
@@ -285,6 +314,8 @@ module eat_lane_tb;
             stall_percent = 0;
         if (!$value$plusargs("gap=%d", gap_percent))
             gap_percent = 0;
+        if (!$value$plusargs("reset_after=%d", reset_after))
+            reset_after = 0;
         void'($urandom(seed));
 
         $readmemh({case_dir, "/config.hex"}, config_words);
@@ -339,9 +370,40 @@ module eat_lane_tb;
         end
         $display("read-back checked");
 
+        // Reset the lane in mid-traffic, then run the whole case again
+        if (reset_after != 0) begin
+            stream(reset_after);
+            repeat (60) @(negedge clk);
+            if (!busy) begin
+                $display("BENCH FAIL lane idle before the reset");
+                failures = failures + 1;
+            end
+            $display("reset after %0d destinations, %0d results", reset_after, updates_seen);
+            rst_n <= 1'b0;
+            repeat (64) @(negedge clk);
+            rst_n <= 1'b1;
+            updates_seen = 0;
+            destinations = 0;
+            edges_kept = 0;
+
+            // Access in the first cycle after the reset
+            configure(1'b0, 10'h200, 32'd0);
+            if (access_error || access_data != 32'd0) begin
+                $display("BENCH FAIL BIN_SHIFT after reset %08x", access_data);
+                failures = failures + 1;
+            end
+            configure(1'b0, 10'h1FF, 32'd0);
+            if (access_error || access_data != table_words[511]) begin
+                $display("BENCH FAIL table lost in reset");
+                failures = failures + 1;
+            end
+            configure(1'b1, 10'h200, config_words[0]);
+            configure(1'b1, 10'h201, config_words[1]);
+        end
+
         // Stream the destinations
         fork
-            stream;
+            stream(MAX_BEATS);
             begin
                 // A table write during traffic must be refused
                 while (!busy)
@@ -374,10 +436,33 @@ module eat_lane_tb;
             failures = failures + 1;
         end
 
+        // Nonfinite status and its clear
+        expect_nonfinite = 1'b0;
+        for (i = 0; i < update_count; i = i + 1)
+            for (k = 0; k < 16; k = k + 1)
+                if (expected[i][16*k+7 +: 8] == 8'hFF)
+                    expect_nonfinite = 1'b1;
+        configure(1'b0, 10'h202, 32'd0);
+        if (access_data != {30'd0, expect_nonfinite, 1'b0} || error != expect_nonfinite) begin
+            $display("BENCH FAIL LANE_STATUS %08x, expected nonfinite %0d", access_data, expect_nonfinite);
+            failures = failures + 1;
+        end
+        configure(1'b1, 10'h202, 32'h2);
+        configure(1'b0, 10'h202, 32'd0);
+        if (access_data != 32'd0 || error) begin
+            $display("BENCH FAIL LANE_STATUS not cleared: %08x", access_data);
+            failures = failures + 1;
+        end
+        configure(1'b0, 10'h2A0, 32'd0);
+        if (!access_error || access_data != 32'd0) begin
+            $display("BENCH FAIL unmapped read answered");
+            failures = failures + 1;
+        end
+        $display("status checked, nonfinite %0d", expect_nonfinite);
+
         $display("results: %0d of %0d checked, %0d bank conflicts, %0d weight replays",
                  updates_seen, update_count, conflicts, replays);
         if (edges_kept != 0)
-            $display("FIGURE cycles %0d", $rtoi((last_result_time - first_beat_time) / 1.25));
         if (edges_kept != 0)
             $display("cycles per edge %0.3f, per destination %0.1f",
                      (last_result_time - first_beat_time) / 1.25 / edges_kept,

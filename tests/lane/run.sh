@@ -13,11 +13,31 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     $(ls rtl/eat_*.v | grep -v -e eat_tile -e eat_sram_256x256 -e eat_sync) \
     tests/lane/eat_lane_tb.sv > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
 
+if [ $# -eq 0 ]; then
+    set -- \
+        "+case=tests/cases/small" \
+        "+case=tests/cases/framing +stall=30 +gap=20 +seed=2" \
+        "+case=tests/cases/ranges +stall=10 +seed=3" \
+        "+case=tests/cases/table +gap=30 +seed=4" \
+        "+case=tests/cases/bank +stall=50 +seed=5" \
+        "+case=tests/cases/small +reset_after=7 +stall=30 +seed=6" \
+        "+case=tests/cases/workload"
+fi
+
 status=0
 for run in "$@"; do
     echo "running $run"
     # shellcheck disable=SC2086
-    "$build/eat_lane_tb" $run | tee "$build/last.log" | grep -v "^case" || true
-    tail -1 "$build/last.log" | grep -q "^BENCH PASS" || status=1
+    "$build/eat_lane_tb" $run > "$build/last.log" 2>&1 || true
+    grep -v -e "^case" -e "^- " "$build/last.log" || true
+    if grep -q "BENCH FAIL" "$build/last.log" || ! grep -q "^BENCH PASS" "$build/last.log"; then
+        status=1
+    fi
 done
+
+if [ $status -eq 0 ]; then
+    echo "lane smoke test passed"
+else
+    echo "lane smoke test failed"
+fi
 exit $status

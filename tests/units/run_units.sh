@@ -15,37 +15,39 @@ python3 tests/units/make_vectors.py "$scale" "$seed" || { echo "units: FAIL, vec
 common="rtl/eat_fp_add.v rtl/eat_fp_mul.v rtl/eat_fp_mul_narrow.v rtl/eat_fp_compress.v rtl/eat_fp_leading_zeros.v rtl/eat_fp_pack.v"
 failed=0
 
-# Compile and run one bench
+# Build and run one bench
 run() {
   name=$1
-  shift
-  echo "units: running $name"
-  if ! iverilog -g2005 -o $out/$name.vvp "$@" > $out/$name.compile.log 2>&1; then
-    cat $out/$name.compile.log
-    echo "units: $name FAIL, compile"
+  top=$2
+  shift 2
+  echo "units: building $name"
+  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $top \
+       -Mdir $out/verilator/$name "$@" > $out/$name.build.log 2>&1; then
+    tail -20 $out/$name.build.log
+    echo "units: $name FAIL, build"
     failed=$((failed + 1))
     return
   fi
-  vvp -n $out/$name.vvp | grep -v '\$finish' | tee $out/$name.log
+  $out/verilator/$name/V$top | grep -v -e '\$finish' -e '^- ' | tee $out/$name.log
   if ! tail -1 $out/$name.log | grep -q ": PASS"; then
     failed=$((failed + 1))
   fi
 }
 
-run eat_fp_add tests/units/tb_eat_fp_add.v $common
-run eat_fp_mul tests/units/tb_eat_fp_mul.v $common
-run eat_fp_mul_narrow tests/units/tb_eat_fp_mul_narrow.v $common
-run eat_bf16_round tests/units/tb_eat_bf16_round.v rtl/eat_bf16_round.v
-run eat_fp_max tests/units/tb_eat_fp_max.v rtl/eat_fp_max.v
-run eat_tables tests/units/tb_eat_tables.v rtl/eat_cosine_table.v rtl/eat_exp_table.v
-run eat_reciprocal tests/units/tb_eat_reciprocal.v rtl/eat_reciprocal.v rtl/eat_fp_pack.v
-run eat_position tests/units/tb_eat_position.v rtl/eat_position.v rtl/eat_cosine_table.v $common
-run eat_exp2 tests/units/tb_eat_exp2.v rtl/eat_exp2.v rtl/eat_exp_table.v $common
+run eat_fp_add tb_eat_fp_add tests/units/tb_eat_fp_add.v $common
+run eat_fp_mul tb_eat_fp_mul tests/units/tb_eat_fp_mul.v $common
+run eat_fp_mul_narrow tb_eat_fp_mul_narrow tests/units/tb_eat_fp_mul_narrow.v $common
+run eat_bf16_round tb_eat_bf16_round tests/units/tb_eat_bf16_round.v rtl/eat_bf16_round.v
+run eat_fp_max tb_eat_fp_max tests/units/tb_eat_fp_max.v rtl/eat_fp_max.v
+run eat_tables tb_eat_tables tests/units/tb_eat_tables.v rtl/eat_cosine_table.v rtl/eat_exp_table.v
+run eat_reciprocal tb_eat_reciprocal tests/units/tb_eat_reciprocal.v rtl/eat_reciprocal.v rtl/eat_fp_pack.v
+run eat_position tb_eat_position tests/units/tb_eat_position.v rtl/eat_position.v rtl/eat_cosine_table.v $common
+run eat_exp2 tb_eat_exp2 tests/units/tb_eat_exp2.v rtl/eat_exp2.v rtl/eat_exp_table.v $common
 for columns in 4 2; do
-  run eat_weight_unit_c$columns -Ptb_eat_weight_unit.COLUMNS=$columns tests/units/tb_eat_weight_unit.v \
+  run eat_weight_unit_c$columns tb_eat_weight_unit -GCOLUMNS=$columns tests/units/tb_eat_weight_unit.v \
     rtl/eat_weight_unit.v rtl/eat_position.v rtl/eat_exp2.v rtl/eat_cosine_table.v rtl/eat_exp_table.v $common
 done
-run eat_tail tests/units/tb_eat_tail.v rtl/eat_tail.v rtl/eat_reciprocal.v rtl/eat_bf16_round.v $common
+run eat_tail tb_eat_tail tests/units/tb_eat_tail.v rtl/eat_tail.v rtl/eat_reciprocal.v rtl/eat_bf16_round.v $common
 
 if [ $failed -eq 0 ]; then
   echo "units: PASS"

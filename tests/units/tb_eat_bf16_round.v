@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module tb_eat_bf16_round;
 
-localparam DEPTH = 100000;
+localparam DEPTH = 300000;
 
 reg  [31:0] value = 32'd0;
 wire [15:0] rounded;

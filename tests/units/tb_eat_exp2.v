@@ -3,7 +3,7 @@
 module tb_eat_exp2;
 
 localparam LATENCY = 3;
-localparam DEPTH = 100000;
+localparam DEPTH = 300000;
 
 reg clk = 1'b0;
 reg [31:0] t = 32'd0;

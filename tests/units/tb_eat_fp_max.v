@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module tb_eat_fp_max;
 
-localparam DEPTH = 100000;
+localparam DEPTH = 300000;
 
 reg  [31:0] current = 32'd0;
 reg  [31:0] candidate = 32'd0;

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module tb_eat_reciprocal;
 
-localparam DEPTH = 100000;
+localparam DEPTH = 300000;
 localparam LIMIT = 30;
 
 reg clk = 1'b0;

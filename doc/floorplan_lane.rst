@@ -1,0 +1,283 @@
+Lane floorplan
+==============
+
+The lane partition ``eat_lane`` is hardened once and placed four times at the
+top, in R0, MX, R180 and MY. In R0 the center band lies north of the lane, so
+the north edge carries every pin and the south edge is the far edge. The four
+SRAMs stand along the far edge in two facing pairs, the logic fills the strip
+above them and the whole east side, and the pins sit in the east (inner) half
+of the north edge, next to the crossbar column. Every figure in this guide is
+for R0; the top mirrors it.
+
+The flow is ORFS with the team's own hooks. You run it from the repository
+root:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``make lane-synth``
+     - Yosys at the SS corner, database ``build/eat_lane/db/1_synth.odb``
+   * - ``make lane-floorplan``
+     - outline, pins, macros, taps, scan flops and power grid, ``2_floorplan.odb``
+   * - ``make lane-ci``
+     - the flow through global placement and scan stitching, then the flow's
+       own logs are read for unconstrained endpoints, constraints that match
+       nothing, illegal macros and unconnected supplies
+   * - ``make lane-place``
+     - repair and detailed placement, ``3_place.odb``
+   * - ``make check-floorplan-lane``
+     - ``scripts/check_floorplan.py`` on the placed database and
+       ``flow/eat_lane/config.mk``
+   * - ``make lane-paths``
+     - the worst setup paths after placement, by start and end register
+
+Each stage keeps a stamp of the content of its inputs under
+``build/eat_lane/stamps``, so a stage reruns when a script, a setting or the
+RTL changes and never for a new file date alone. Synthesis counts only the
+synthesis lines of ``config.mk``. Runs use four threads (``NUM_CORES=4``).
+
+Outline
+-------
+
+The outline is sized by ``flow/scripts/lane_floorplan.tcl`` from the
+synthesized netlist, before any row exists:
+
+.. math::
+
+   A_{core} = \frac{(A_{cells} + \Delta_{scan}) \cdot g + A_{macros}}{0.54}
+
+:math:`A_{cells}` is the standard cell area of the netlist, and
+:math:`\Delta_{scan}` is the exact growth from each ``DFFHQNx*`` to its
+``SDFHx*`` twin. The factor :math:`g` (``LANE_REPAIR_GROWTH``) stands for taps
+and placement repair and is set from the utilization measured after detailed
+placement. :math:`A_{macros}` is 3,311.7 um2 (two 16.72 x 42.0, one
+8.36 x 42.0 and one 33.25 x 46.8). The hook then takes the lowest even number
+of 0.27 um rows for which a whole number of 0.054 um sites gives the area at
+an aspect of at most 1.3, wide side up. A margin of 0.54 um (two rows, ten
+sites) rings the core, so the outer rails and their vias stay inside the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+     - first real RTL
+   * - standard cells after synthesis
+     - 27,000 cells
+     - 94,613 cells, 12,447 um2
+   * - flops
+     - about 4,000
+     - 10,471
+   * - scan growth
+     - included in 3,900 um2
+     - 763 um2
+   * - placed area at :math:`g` = 1.02
+     - 7,212 um2
+     - 16,787 um2
+   * - core at 54%
+     - 13,356 um2
+     - 31,086 um2
+   * - core
+     - 2,444 sites by 376 rows, 131.98 x 101.52 um
+     - 3,715 sites by 574 rows, 200.61 x 154.98 um
+   * - die (outline for the top)
+     - 133.06 x 102.60 um
+     - 201.69 x 156.06 um, aspect 1.29
+
+The real RTL is 3.5 times the planned cells, so the lane is 1.5 times wider
+and taller than the plan. Its placed utilization after detailed placement was
+52.1% at :math:`g` = 1.02, and ``check_floorplan.py`` holds it to 54% within
+3 points. The top takes its die width from the 1.4 bound
+first, so it grows with the lane, and the size figures above are the first
+thing to revisit when the RTL shrinks.
+
+Macros
+------
+
+``flow/scripts/lane_macros.tcl`` finds the macros by master name and pairs
+them: the two ``fakeram_256x64`` in name order (``u_edge_buf0`` and
+``u_edge_buf1``), then ``fakeram7_256x32`` with ``fakeram7_64x256``
+(``u_score_buf`` and ``u_radial_table``). Every macro pin is on the west edge
+of the LEF on M4, so the left macro of a pair is mirrored (MY) and the pin
+edges of each pair face across a channel of 8 um. The backs of the two pairs
+abut. No macro is turned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - master
+     - orientation
+     - lower left (um)
+     - pin edge
+   * - ``u_edge_buf0/u_sram``
+     - ``fakeram_256x64``
+     - MY
+     - 0.540, 0.576
+     - east, x = 17.260
+   * - ``u_edge_buf1/u_sram``
+     - ``fakeram_256x64``
+     - R0
+     - 25.272, 0.576
+     - west, x = 25.272
+   * - ``u_score_buf/u_sram``
+     - ``fakeram7_256x32``
+     - MY
+     - 42.012, 0.576
+     - east, x = 50.372
+   * - ``u_radial_table/u_sram``
+     - ``fakeram7_64x256``
+     - R0
+     - 58.374, 0.576
+     - west, x = 58.374
+
+The row of macros is 91.1 um long. Rows stop 1.08 um short of every macro,
+and the power grid keeps a halo of 2 um. Each pair channel carries a soft
+placement blockage up to the lower macro's top, so global placement leaves
+the channel to the wires, while repair can still put hold and repair buffers
+next to the pins. The hook checks that every macro lies in the core, on the
+site and manufacturing grid, fixed and apart, and stops the flow otherwise.
+
+Pins
+----
+
+``flow/scripts/lane_pins.tcl`` places all 694 signal ports in the east half
+of the north edge, from the middle of the die to 1 um short of the east
+corner. The interfaces follow the data flow from west to east:
+
+#. edge stream (``edge_valid``, ``edge_data``, ``edge_last``, ``edge_credit``)
+#. configuration (``cfg_*``, ``busy``, ``error``)
+#. bank read request (``req_*``)
+#. bank read return (``rsp_valid``, ``rsp_data``)
+#. result (``res_*``)
+#. reset, scan and clock (``rst_n``, ``scan_*``, ``clk`` at the inner corner,
+   next to the crossbar column)
+
+Neighbouring pins alternate between M3 and M5, and each pin is snapped to its
+own layer's tracks (0.036 um on M3, 0.048 um on M5). With 694 pins in 99.8 um
+the step is 0.144 um, so pins of one layer stand 0.288 um apart. A port that
+belongs to no group stops the flow.
+
+Power grid
+----------
+
+``flow/scripts/lane_pdn.tcl`` builds M1 and M2 rails on every row, M5 straps
+(0.12 um, VDD and VSS every 5.4 um) and M6 straps (0.288 um, every 5.4 um),
+and connects the macros' M4 supply pins to the M5 straps in a macro grid. The
+M6 straps are the lane's supply pins, and the top straps its M7 to them with
+``-cut_pitch`` on the M6 to M7 vias. The lane carries no supply above M6.
+
+No M5 or M6 strap enters the pin window, a strip 6 um deep under the east
+half of the north edge. The hook obstructs M5 and M6 there while pdngen runs,
+and ``lane_pdn_check.tcl`` removes the obstructions, runs
+``check_power_grid`` on VDD and VSS, and stops the flow on any unconnected
+supply pin. Tie cells are unplaced before the grid is built, because
+``repair_tie_fanout`` drops them onto their SRAM loads, where no rail runs.
+
+Scan
+----
+
+``flow/scripts/common_scan_replace.tcl`` runs after the taps and swaps every
+``DFFHQNx*`` for the ``SDFHx*`` of the same drive and Vt, with ``SE`` on
+``scan_en``. Synthesis never maps to ``DFFHQx4``, which has no scan twin. A
+flop of any other kind stops the flow. Instances named in ``SCAN_EXCLUDE``
+(synchronizer first stages at the top) are left off the chains. The lane has
+none.
+
+``flow/scripts/common_scan_stitch.tcl`` runs after global placement. It
+orders the scan flops in a serpentine over bands of 20 rows and cuts the order
+into ``SCAN_CHAINS`` equal chains from ``scan_in[c]`` to ``scan_out[c]``, each
+output driven by a buffer beside the last flop. Chains invert, because
+``SDFH`` has only ``QN``. The stitcher stops when the flops exceed
+``SCAN_CHAINS`` times ``SCAN_CHAIN_LIMIT`` (3 x 2,000). The first real RTL
+has 10,471 flops and needs six chains of at most 1,746. Until the lane has
+six scan ports or fewer flops, the flow stops at stitching, and the placed
+runs recorded under ``runs/lane`` were made with the limit raised on the
+command line.
+
+Timing budget
+-------------
+
+Every lane port except clock, reset and scan is registered just inside the
+lane, and the top registers the other side in the crossbar column (requests,
+results, configuration) or in the return repeater at the lane's edge
+(returns). Each boundary path is therefore a register, a wire and a register
+within one 1,250 ps cycle, less 40 ps of setup uncertainty. Budgets count from
+the mean clock arrival at the registers (``at_mean_arrival clk``), because the
+top balances its registers to the lanes' internal flops.
+
+The top's side of the worst path is its register's clock to output (about
+55 ps at SS), up to 165 um of repeated M7 (up to 76 um across the pin window
+and the lane channel and 87 um to the middle of the band, about 100 ps), and
+the setup of the receiving register (about 30 ps), about 190 ps in all. The
+lane's side is a port register anywhere in the lane, up to 200 um of M2 to
+M6 from the pin, about the same. The cycle is split evenly with the margin
+shared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay (ps, min / max)
+     - output delay (ps, min / max)
+     - left inside the lane (ps)
+   * - ``edge_*``, ``req_*``, ``rsp_*``, ``res_*``, ``cfg_*``, ``busy``, ``error``
+     - 0 / 600
+     - 0 / 600
+     - 610
+   * - ``rst_n``
+     - 0 / 400
+     -
+     - 810
+   * - ``scan_en``, ``scan_in``, ``scan_out`` (functional mode)
+     - 0 / 600
+     - 0 / 600
+     - 610
+   * - every port in shift mode (10 ns)
+     - 0 / 4,000
+     - 0 / 4,000
+     - 5,960
+
+The top's last reset stage stands at the lane's ``rst_n`` pin, so 400 ps
+covers it with room to spare, and the lane keeps 810 ps for the fan-out of
+the reset to every flop. The minimum delays take no credit for the top's
+clock to output, so hold is closed against the pin. Inputs are driven by
+``BUFx4_ASAP7_75t_R`` and outputs load 10 fF. The same figures stand as
+``[[timing.port]]`` entries in ``signoff/eat_lane.ports.toml``, and the top
+must meet the complement: 600 ps from its register to the lane pin and from
+the lane pin to its register, counted with its own uncertainty.
+
+The functional SDC holds ``scan_en`` at 0 and the shift SDC at 1. The flow
+frees ``scan_en`` at the floorplan, so the shift paths from ``QN`` to ``SI``
+are timed and repaired at the functional period as well. Both SDCs carry 5%
+derates on cells and nets and 10% on the SRAMs, which have a typical view
+only. No path is made false or multicycle.
+
+Settings by stage
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - settings in ``flow/eat_lane/config.mk``
+   * - synthesis
+     - ``CORNER = WC``, ``ASAP7_USE_VT = LVT RVT``, empty ``ADDER_MAP_FILE``,
+       ``SYNTH_ARGS = -noabc``, ``SYNTH_HIERARCHICAL = 1``; ``DFFHQx4`` is
+       added to ``DONT_USE_CELLS`` on the command line by ``flow/common.mk``
+   * - timing
+     - ``CORNERS = slow fast`` with the SRAM views in both
+   * - floorplan
+     - ``LANE_UTILIZATION = 54``, ``LANE_MAX_ASPECT = 1.3``,
+       ``LANE_REPAIR_GROWTH``, ``LANE_PAIR_CHANNEL = 8.0``,
+       ``LANE_PIN_WINDOW_DEPTH = 6.0``, ``LANE_CORE_MARGIN = 0.54``
+   * - routing
+     - ``MIN_ROUTING_LAYER = M2``, ``MAX_ROUTING_LAYER = M6``
+   * - placement
+     - ``PLACE_DENSITY = 0.58``, ``SCAN_CHAINS = 3``,
+       ``SCAN_CHAIN_LIMIT = 2000``
+
+SLVT is left out of synthesis, because the first real synthesis with
+``LVT RVT SLVT`` mapped 36% of the cells to SLVT against a limit of 28%.
