@@ -113,3 +113,59 @@ plusargs in ``designs/eat_tile.json``.
      - Pins alternate between M3 and M5 in the window, with no lane supply
        strap across it.
      - the floorplan check in CI and the top's global route
+
+Changes after the review
+------------------------
+
+Work after the review changed the architecture in four places. Each change
+was checked the same way, by working the case that made it necessary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - change
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The dispatcher learns that a destination is bad only at its last beat,
+       after the lane has taken the header and edges, and a header cut short
+       on beat 2 leaves no free bit to mark the drop.
+     - high
+     - The dispatcher sends a closing beat after each destination, with
+       ``edge_last`` high and ``edge_data[0]`` saying keep or drop. The lane
+       frees the buffer on a drop. This costs one stream cycle per
+       destination, against 72 cycles of lane time for a 32-edge one.
+     - ``test=framing``, ``test=backpressure`` and the lane smoke test
+   * - A2
+     - The first lane synthesis at four columns counted 94,685 cells with the
+       flow's first mapping, and 60,188 cells with abc mapping, against the
+       plan's 27,000. At two columns the abc mapping gave 49,365. The plan
+       counted the array as the main size, but five 24 x 24 multipliers and
+       two position units dominate.
+     - high
+     - ``COLUMNS`` is set to 2, the value nearest 27,000 cells. Cycles per
+       edge double, so the throughput goal of 2.25 cycles per tile edge is
+       missed, and the miss stands in ``signoff/pending``.
+     - ``runs/lane_synth_counts.txt`` and ``test=workload``
+       (``FIGURE cycles_per_edge``)
+   * - A3
+     - About 8,100 lane flops at two columns (10,056 at four) do not fit
+       three chains of 2,000, and the top's own 6,800 flops need four.
+     - medium
+     - Six chains per lane and five in the top, 29 in all, with
+       ``scan_in[28:0]`` and ``scan_out[28:0]``. The lane window holds the six
+       extra pins with the rest.
+     - the floorplan check in CI, the flop counts in ``runs/``, and the scan
+       shift simulation
+   * - A4
+     - Two sets of 16 FP32 accumulators cost 1,024 flops, and only the older
+       context accumulates, because a context's pass 2 starts only after the
+       older one's has issued its last slot.
+     - low
+     - One set of accumulators, handed to the tail in the cycle after the
+       older context's last write. The younger context's first pass-2 slot
+       waits until the tail can take the older one.
+     - ``test=workload`` and the lane smoke test

@@ -113,7 +113,7 @@ Tile ports
      - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 17, 17
+     - 29, 29
      - south
      - scan chain ends
 
@@ -359,7 +359,7 @@ that returns one free entry.
      - core reset from the top's reset pipeline, active low, synchronous
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 3, 3
+     - 1, 6, 6
      - scan
    * - ``edge_valid``, ``edge_data``, ``edge_last``
      - in

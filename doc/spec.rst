@@ -241,7 +241,7 @@ The lane
 --------
 
 A lane holds two destinations at once, each in a context of its own with its
-query, running maximum, sum, 16 accumulators, edge count and an edge buffer
+query, running maximum, sum, edge count and an edge buffer
 (``u_edge_buf0`` for context 0 and ``u_edge_buf1`` for context 1, 256 x 64
 each). Context c keeps its scores in half c of the score buffer
 (``u_score_buf``, 256 x 32, rows 128c to 128c+127). A destination of more
@@ -251,7 +251,9 @@ finished.
 Edge slots
 ~~~~~~~~~~
 
-The multiply array has ``COLUMNS`` columns (a parameter, 2 or 4, default 4).
+The multiply array has ``COLUMNS`` columns (a parameter, 2 or 4). The lane is
+built with 2, the value whose cell count lies nearest the plan's 27,000 cells
+(see :doc:`design_review`).
 Each column holds a multiplier of a 24-bit by 8-bit significand and an FP32
 adder. An edge slot is 16/``COLUMNS`` cycles, in which the array takes the 16
 products of one edge. In pass 1 the columns form the 16 products of query and
@@ -290,8 +292,11 @@ slot and keeps pace with the array. It also adds e to the context's sum.
 Tail
 ~~~~
 
-When a context's last pass-2 slot has left the array, its 16 accumulators and
-its sum move into the tail, and the context is free for the next destination.
+The array holds one set of 16 accumulators, used by the context in pass 2.
+When a context's last pass-2 slot has left the array, the accumulators and the
+context's sum move into the tail, and the context is free for the next
+destination. The younger context's first pass-2 slot waits until the tail can
+take the older one's result.
 The tail computes the reciprocal with a sequential divider of its own, the 16
 normalizing products with a multiplier of its own and the BF16 rounding, and
 hands the update to the result port. It runs while the contexts go on.
@@ -519,10 +524,12 @@ Error cases
 Scan
 ----
 
-The design has full scan in 17 chains of at most 2,000 flops each: three in
-each lane (``scan_in[3l+2:3l]`` and ``scan_out[3l+2:3l]`` for lane l), four
-for the top's ``clk`` domain (bits 12 to 15) and one for its ``pclk`` domain
-(bit 16). No chain mixes clocks, and the synchronizers' first stages are on no
-chain. Clock gates take ``scan_en`` on their test enable. Scan flops replace
-the plain flops by script before placement, and the chains are stitched by
-location after placement.
+The design has full scan in 29 chains of at most 2,000 flops each: six in
+each lane (``scan_in[6l+5:6l]`` and ``scan_out[6l+5:6l]`` for lane l), four
+for the top's ``clk`` domain (bits 24 to 27) and one for its ``pclk`` domain
+(bit 28). The first synthesis counted about 8,100 flops in a lane at two
+columns and 10,000 at four, so six chains hold either column count. No chain
+mixes clocks, and the synchronizers' first stages are on no chain. Clock gates
+take ``scan_en`` on their test enable. Scan flops replace the plain flops by
+script before placement, and the chains are stitched by location after
+placement.

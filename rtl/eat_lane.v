@@ -1,13 +1,13 @@
 // Attention lane
 
 module eat_lane #(
-    parameter COLUMNS = 4
+    parameter COLUMNS = 2
 ) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
-    input  wire [2:0]   scan_in,
-    output wire [2:0]   scan_out,
+    input  wire [5:0]   scan_in,
+    output wire [5:0]   scan_out,
 
     input  wire         edge_valid,
     input  wire [63:0]  edge_data,
@@ -39,7 +39,7 @@ module eat_lane #(
 );
 
     // Chains are stitched after synthesis
-    assign scan_out = 3'b000;
+    assign scan_out = 6'b000000;
 
     // Port registers
     reg         edge_valid_q;

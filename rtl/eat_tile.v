@@ -27,8 +27,8 @@ module eat_tile (
     output wire         apb_ready,
     output wire         apb_slverr,
     input  wire         scan_en,
-    input  wire [16:0]  scan_in,
-    output wire [16:0]  scan_out
+    input  wire [28:0]  scan_in,
+    output wire [28:0]  scan_out
 );
 
     // Resets
@@ -318,8 +318,8 @@ module eat_tile (
         .clk          (clk),
         .rst_n        (lane_reset_n[0]),
         .scan_en      (scan_en),
-        .scan_in      (scan_in[2:0]),
-        .scan_out     (scan_out[2:0]),
+        .scan_in      (scan_in[5:0]),
+        .scan_out     (scan_out[5:0]),
         .edge_valid   (lane_edge_valid[0]),
         .edge_data    (lane_edge_data),
         .edge_last    (lane_edge_last),
@@ -349,8 +349,8 @@ module eat_tile (
         .clk          (clk),
         .rst_n        (lane_reset_n[1]),
         .scan_en      (scan_en),
-        .scan_in      (scan_in[5:3]),
-        .scan_out     (scan_out[5:3]),
+        .scan_in      (scan_in[11:6]),
+        .scan_out     (scan_out[11:6]),
         .edge_valid   (lane_edge_valid[1]),
         .edge_data    (lane_edge_data),
         .edge_last    (lane_edge_last),
@@ -380,8 +380,8 @@ module eat_tile (
         .clk          (clk),
         .rst_n        (lane_reset_n[2]),
         .scan_en      (scan_en),
-        .scan_in      (scan_in[8:6]),
-        .scan_out     (scan_out[8:6]),
+        .scan_in      (scan_in[17:12]),
+        .scan_out     (scan_out[17:12]),
         .edge_valid   (lane_edge_valid[2]),
         .edge_data    (lane_edge_data),
         .edge_last    (lane_edge_last),
@@ -411,8 +411,8 @@ module eat_tile (
         .clk          (clk),
         .rst_n        (lane_reset_n[3]),
         .scan_en      (scan_en),
-        .scan_in      (scan_in[11:9]),
-        .scan_out     (scan_out[11:9]),
+        .scan_in      (scan_in[23:18]),
+        .scan_out     (scan_out[23:18]),
         .edge_valid   (lane_edge_valid[3]),
         .edge_data    (lane_edge_data),
         .edge_last    (lane_edge_last),
@@ -439,6 +439,6 @@ module eat_tile (
     );
 
     // Top chains are stitched after placement
-    assign scan_out[16:12] = 5'b00000;
+    assign scan_out[28:24] = 5'b00000;
 
 endmodule

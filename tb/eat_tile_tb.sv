@@ -70,8 +70,8 @@ module eat_tile_tb;
     wire          apb_ready;
     wire          apb_slverr;
     logic         scan_en = 1'b0;
-    logic [16:0]  scan_in = '0;
-    wire [16:0]   scan_out;
+    logic [28:0]  scan_in = '0;
+    wire [28:0]   scan_out;
 
     eat_tile dut (
         .clk           (clk),

@@ -4,7 +4,7 @@
 
 module eat_lane_tb;
 
-    parameter COLUMNS = 4;
+    parameter COLUMNS = 2;
 
     localparam MAX_BEATS = 16384;
     localparam MAX_FILLS = 4096;
@@ -40,7 +40,7 @@ module eat_lane_tb;
     wire [31:0]  cfg_rdata;
     wire         busy;
     wire         error;
-    wire [2:0]   scan_out;
+    wire [5:0]   scan_out;
 
     eat_lane #(
         .COLUMNS (COLUMNS)
@@ -48,7 +48,7 @@ module eat_lane_tb;
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (1'b0),
-        .scan_in      (3'b000),
+        .scan_in      (6'b000000),
         .scan_out     (scan_out),
         .edge_valid   (edge_valid),
         .edge_data    (edge_data),

@@ -2,7 +2,7 @@
 # Build the lane smoke test with Verilator and run it on the given cases
 set -e
 cd "$(dirname "$0")/../.."
-columns=${COLUMNS:-4}
+columns=${COLUMNS:-2}
 build=build/lane_rtl/columns$columns
 mkdir -p "$build"
 

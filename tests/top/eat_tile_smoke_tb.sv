@@ -39,7 +39,7 @@ module eat_tile_smoke_tb;
     logic [31:0]  apb_rdata;
     logic         apb_ready;
     logic         apb_slverr;
-    logic [16:0]  scan_out;
+    logic [28:0]  scan_out;
 
     eat_tile dut (
         .clk           (clk),
@@ -68,7 +68,7 @@ module eat_tile_smoke_tb;
         .apb_ready     (apb_ready),
         .apb_slverr    (apb_slverr),
         .scan_en       (1'b0),
-        .scan_in       (17'd0),
+        .scan_in       (29'd0),
         .scan_out      (scan_out)
     );
 
