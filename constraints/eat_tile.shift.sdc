@@ -29,10 +29,18 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 
-set_input_delay {*}$core_outside -max 2000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 2000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+# Scan ports
+# Bit 16 is the pclk chain.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$core_outside -max 2000 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 2000 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$apb_outside -max 2000 [get_ports {scan_in[16]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$apb_outside -max 2000 [get_ports {scan_out[16]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[16]}]
 
 set core_inputs [get_ports {edge_valid edge_data[*] edge_last fill_valid fill_atom[*] fill_is_value fill_data[*] upd_ready}]
 set core_outputs [get_ports {edge_ready fill_ready upd_valid upd_index[*] upd_data[*]}]

@@ -73,3 +73,8 @@ check-floorplan-lane: $(LANE_DB)/3_place.odb
 lane-paths: $(LANE_DB)/3_place.odb
 	$(call orfs,eat_lane,run,$(LANE_ORFS_VARS) RUN_SCRIPT=$(LANE_SCRIPTS)/lane_paths.tcl RUN_LOG_NAME_STEM=lane_paths)
 	@head -30 $(LANE_BUILD)/reports/asap7/eat_lane/base/lane_paths.rpt
+
+# Cells, flops, classes and Vt of the synthesized lane
+.PHONY: lane-counts
+lane-counts: $(LANE_DB)/1_synth.odb
+	$(call orfs,eat_lane,run,$(LANE_ORFS_VARS) RUN_SCRIPT=$(LANE_SCRIPTS)/lane_counts.tcl RUN_LOG_NAME_STEM=lane_counts LANE_COUNTS=$(LANE_BUILD)/lane_counts.txt)

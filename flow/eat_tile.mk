@@ -72,11 +72,12 @@ $(TILE_DB)/5_1_grt.odb: $(TILE_DB)/3_place.odb
 	$(call orfs,eat_tile,do-5_1_grt,$(TILE_ORFS_VARS))
 	cp $(TILE_RESULTS)/5_1_grt.odb $@
 
-# Congestion map and layout pictures
-tile-images: $(TILE_DB)/5_1_grt.odb
+# Congestion map and layout pictures of the placed top
+tile-images: $(TILE_DB)/3_place.odb
 	@mkdir -p $(PROJECT_ROOT)/runs/tile
 	cd $(PROJECT_ROOT) && QT_QPA_PLATFORM=offscreen TILE_GRT_DB=$< TILE_PICTURES=$(PROJECT_ROOT)/runs/tile \
-	  openroad -gui -no_splash -exit $(TILE_SCRIPTS)/tile_images.tcl
+	  FASTROUTE_TCL=$(ORFS_FLOW)/platforms/asap7/fastroute.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  MIN_CLK_ROUTING_LAYER=M4 openroad -gui -no_splash -exit $(TILE_SCRIPTS)/tile_images.tcl
 
 # Bump sources for the sign-off IR analysis, from the built grid
 tile-bumps: $(TILE_DB)/2_floorplan.odb

@@ -25,9 +25,11 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Synthesis
 # LVT comes first because it gives the flops and the clock buffers. SLVT is
 # left out because the first real synthesis mapped 36% of the cells to it.
+# The adder map stays empty, so abc maps the arithmetic with its speed script
+# at the clock period instead of chaining FAx1 cells.
 export ASAP7_USE_VT     = LVT RVT
 export ADDER_MAP_FILE  :=
-export SYNTH_ARGS       = -noabc
+export SYNTH_ARGS       =
 export ABC_AREA         = 0
 export SYNTH_HIERARCHICAL ?= 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
@@ -58,7 +60,7 @@ export MAX_ROUTING_LAYER     = M6
 
 # Placement
 export PLACE_DENSITY        = 0.58
-export SCAN_CHAINS          = 3
+export SCAN_CHAINS          = 6
 export SCAN_CHAIN_LIMIT     = 2000
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/common_scan_stitch.tcl
 export HOLD_SLACK_MARGIN    = 15

@@ -22,7 +22,11 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 save_image -area $area -width 900 $pictures/layout.png
 puts "Tile images: wrote $pictures/layout.png"
 
-# Overlay the global route congestion
+# Route again in this session, since the heat map needs the router's own data
+source $::env(FASTROUTE_TCL)
+set_routing_layers -signal M2-M7
+global_route -allow_congestion -congestion_iterations 5
+gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
 save_image -area $area -width 900 $pictures/congestion.png

@@ -71,13 +71,16 @@ dict for {index place} $lane_places {
 soft_blockage [expr {$west_x + $lane_width}] 0 $east_x $band_low
 soft_blockage [expr {$west_x + $lane_width}] $band_high $east_x $die_height
 
-# Remove the rows under the south pins
+# Remove the rows under the south pins and the last row
 # The pins on M5 cut the grid's M5 straps at the die edge, which would leave
-# the lowest rails of the channel unfed. Elsewhere these rows lie under the
-# lower lanes, so only the channel loses them.
+# the lowest rails of the channel unfed, and the last row's upper rail would
+# stand half outside the die. Elsewhere these rows lie under the lanes, so only
+# the channels lose them.
 set pin_rows [expr {round(5 * $row_height * $dbu)}]
+set last_row [expr {round(($die_height - $row_height) * $dbu)}]
 foreach row [$block getRows] {
-  if {[lindex [$row getOrigin] 1] < $pin_rows} { odb::dbRow_destroy $row }
+  set row_y [lindex [$row getOrigin] 1]
+  if {$row_y < $pin_rows || $row_y >= $last_row} { odb::dbRow_destroy $row }
 }
 
 # Find the banks by master

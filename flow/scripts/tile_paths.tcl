@@ -15,6 +15,10 @@ report_worst_slack -min -digits 1 >> $report
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
   -fields {fanout cap slew} -digits 1 >> $report
 
+# Worst register to register paths inside the top
+report_checks -path_delay max -corner slow -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+  -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $report
+
 # Bank read cycle
 report_checks -path_delay max -corner slow -through [get_pins -hierarchical u_bank*/u_sram/rd_out*] \
   -digits 1 >> $report
