@@ -3,11 +3,12 @@
   "files": [
     "rtl/eat_bf16_round.v",
     "rtl/eat_clock_gate.v",
-    "rtl/eat_cosine_table.v",
     "rtl/eat_exp2.v",
     "rtl/eat_exp_table.v",
     "rtl/eat_fp_add.v",
     "rtl/eat_fp_compress.v",
+    "rtl/eat_fp_cosine_segment.v",
+    "rtl/eat_fp_exp_step.v",
     "rtl/eat_fp_leading_zeros.v",
     "rtl/eat_fp_max.v",
     "rtl/eat_fp_mul.v",

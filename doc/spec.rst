@@ -171,9 +171,11 @@ more, the cutoff factor is 0. Otherwise, with idx = u[15:10] and f = u[9:0]:
    fc    = F[idx] + ((F[idx+1] - F[idx]) * f >> 10)            arithmetic shift, rounds down
    cut   = fc * 2^-16                                           exact in FP32
 
-F is evaluated in IEEE double precision. The table lies in
-``rtl/eat_cosine_table.v``, written with the model's by
-``model/gen_tables.py``.
+F is evaluated in IEEE double precision. ``model/gen_tables.py`` writes the
+lane's form of it, ``rtl/eat_fp_cosine_segment.v``, which holds for each
+segment the base and the drop already shifted into place, so that the
+interpolation needs no subtraction and no normalizing shift after it. The
+unit tests check that table against F itself (``tests/units/eat_cosine_table.v``).
 
 Score and maximum
 ~~~~~~~~~~~~~~~~~
@@ -206,7 +208,8 @@ e = 2\ :sup:`t` is then:
   sign gives exactly 1.0.
 
 The sum starts at +0 and adds each e in edge order by the rule. The table E
-lies in ``rtl/eat_exp_table.v``, generated like F.
+lies in ``rtl/eat_exp_table.v`` and its steps E[i+1] - E[i] in
+``rtl/eat_fp_exp_step.v``, both generated like F.
 
 Radial filter and scales
 ~~~~~~~~~~~~~~~~~~~~~~~~

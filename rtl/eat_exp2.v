@@ -37,20 +37,19 @@ always @(posedge clk) begin
   s1_zero <= beyond_range & negative & ~nan;
 end
 
-// Look up the two table points around the fraction
+// Look up the segment start and its step
 wire [6:0] index = {1'b0, s1_fixed[15:10]};
-wire [6:0] index_next = index + 7'd1;
 wire [24:0] low;
-wire [24:0] high;
+wire [17:0] step;
 
 eat_exp_table u_low (
   .index (index),
   .value (low)
 );
 
-eat_exp_table u_high (
-  .index (index_next),
-  .value (high)
+eat_fp_exp_step u_step (
+  .index (s1_fixed[15:10]),
+  .value (step)
 );
 
 // Register the segment
@@ -65,7 +64,7 @@ reg        s2_zero;
 
 always @(posedge clk) begin
   s2_low <= low[23:0];
-  s2_step <= high[17:0] - low[17:0];
+  s2_step <= step;
   s2_offset <= s1_fixed[9:0];
   s2_exponent <= biased[7:0];
   s2_nan <= s1_nan;
@@ -74,31 +73,21 @@ always @(posedge clk) begin
 end
 
 // Interpolate the mantissa
-wire [11*35-1:0] terms;
-
-genvar i;
-
-generate
-  for (i = 0; i < 10; i = i + 1) begin : rows
-    assign terms[i*35 +: 35] = s2_offset[i] ? ({17'd0, s2_step} << i) : 35'd0;
-  end
-endgenerate
-
-assign terms[10*35 +: 35] = {1'b0, s2_low, 10'd0};
-
-wire [34:0] terms_sum;
-wire [34:0] terms_carry;
+wire [33:0] mantissa;
 
 eat_fp_compress #(
-  .ROWS  (11),
-  .WIDTH (35)
+  .A_BITS  (18),
+  .B_BITS  (10),
+  .WIDTH   (34),
+  .ADDEND  (1),
+  .RESOLVE (1)
 ) u_compress (
-  .rows  (terms),
-  .sum   (terms_sum),
-  .carry (terms_carry)
+  .multiplicand (s2_step),
+  .multiplier   (s2_offset),
+  .addend       ({s2_low, 10'd0}),
+  .sum          (mantissa),
+  .carry        ()
 );
-
-wire [34:0] mantissa = terms_sum + terms_carry;
 
 // Register the result
 reg [31:0] s3_e;

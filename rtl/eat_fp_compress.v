@@ -1,12 +1,19 @@
-// Carry-save compressor tree
+// Carry-save product tree
 module eat_fp_compress #(
-  parameter ROWS  = 24,
-  parameter WIDTH = 48
+  parameter A_BITS = 24,
+  parameter B_BITS = 24,
+  parameter WIDTH  = 48,
+  parameter ADDEND = 0,
+  parameter RESOLVE = 0
 ) (
-  input  wire [ROWS*WIDTH-1:0] rows,
-  output wire [WIDTH-1:0]      sum,
-  output wire [WIDTH-1:0]      carry
+  input  wire [A_BITS-1:0] multiplicand,
+  input  wire [B_BITS-1:0] multiplier,
+  input  wire [WIDTH-1:0]  addend,
+  output wire [WIDTH-1:0]  sum,
+  output wire [WIDTH-1:0]  carry
 );
+
+localparam ROWS = B_BITS + ADDEND;
 
 function integer next_count;
   input integer count;
@@ -57,10 +64,15 @@ genvar level;
 genvar group;
 genvar row;
 
-// Load the partial products
+// Form the partial products inside the tree, so that their constant zeros
+// reach the adders even when the hierarchy is kept
 generate
-  for (row = 0; row < ROWS; row = row + 1) begin : load
-    assign node[row*WIDTH +: WIDTH] = rows[row*WIDTH +: WIDTH];
+  for (row = 0; row < B_BITS; row = row + 1) begin : load
+    wire [WIDTH-1:0] shifted = {{WIDTH{1'b0}}, multiplicand} << row;
+    assign node[row*WIDTH +: WIDTH] = multiplier[row] ? shifted : {WIDTH{1'b0}};
+  end
+  if (ADDEND != 0) begin : extra
+    assign node[B_BITS*WIDTH +: WIDTH] = addend;
   end
 endgenerate
 
@@ -87,7 +99,19 @@ generate
   end
 endgenerate
 
-assign sum = node[(NODES-2)*WIDTH +: WIDTH];
-assign carry = node[(NODES-1)*WIDTH +: WIDTH];
+// Add the last two rows here when asked, because the adder then sees the
+// whole path in synthesis even when this module is kept apart
+wire [WIDTH-1:0] last_sum = node[(NODES-2)*WIDTH +: WIDTH];
+wire [WIDTH-1:0] last_carry = node[(NODES-1)*WIDTH +: WIDTH];
+
+generate
+  if (RESOLVE != 0) begin : resolved
+    assign sum = last_sum + last_carry;
+    assign carry = {WIDTH{1'b0}};
+  end else begin : carry_save
+    assign sum = last_sum;
+    assign carry = last_carry;
+  end
+endgenerate
 
 endmodule

@@ -18,28 +18,20 @@ wire b_infinite = b_top & ~(|b[22:0]);
 wire [23:0] a_significand = {1'b1, a[22:0]};
 wire [23:0] b_significand = {1'b1, b[22:0]};
 
-// Form the partial products
-wire [24*48-1:0] partial;
-
-genvar i;
-
-generate
-  for (i = 0; i < 24; i = i + 1) begin : rows
-    assign partial[i*48 +: 48] = b_significand[i] ? ({24'd0, a_significand} << i) : 48'd0;
-  end
-endgenerate
-
-// Compress them to two rows
+// Multiply the significands in carry-save form
 wire [47:0] partial_sum;
 wire [47:0] partial_carry;
 
 eat_fp_compress #(
-  .ROWS  (24),
-  .WIDTH (48)
+  .A_BITS (24),
+  .B_BITS (24),
+  .WIDTH  (48)
 ) u_compress (
-  .rows  (partial),
-  .sum   (partial_sum),
-  .carry (partial_carry)
+  .multiplicand (a_significand),
+  .multiplier   (b_significand),
+  .addend       (48'd0),
+  .sum          (partial_sum),
+  .carry        (partial_carry)
 );
 
 // Register the carry-save product

@@ -18,28 +18,20 @@ wire b_infinite = b_top & ~(|b[6:0]);
 wire [23:0] a_significand = {1'b1, a[22:0]};
 wire [7:0] b_significand = {1'b1, b[6:0]};
 
-// Form the partial products
-wire [8*32-1:0] partial;
-
-genvar i;
-
-generate
-  for (i = 0; i < 8; i = i + 1) begin : rows
-    assign partial[i*32 +: 32] = b_significand[i] ? ({8'd0, a_significand} << i) : 32'd0;
-  end
-endgenerate
-
-// Compress them to two rows
+// Multiply the significands in carry-save form
 wire [31:0] partial_sum;
 wire [31:0] partial_carry;
 
 eat_fp_compress #(
-  .ROWS  (8),
-  .WIDTH (32)
+  .A_BITS (24),
+  .B_BITS (8),
+  .WIDTH  (32)
 ) u_compress (
-  .rows  (partial),
-  .sum   (partial_sum),
-  .carry (partial_carry)
+  .multiplicand (a_significand),
+  .multiplier   (b_significand),
+  .addend       (32'd0),
+  .sum          (partial_sum),
+  .carry        (partial_carry)
 );
 
 // Register the carry-save product
