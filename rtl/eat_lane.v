@@ -42,12 +42,12 @@ module eat_lane #(
     assign scan_out = 6'b000000;
 
     // Port registers
+    // The returned row is registered in the row queue entries.
     reg         edge_valid_q;
     reg [63:0]  edge_data_q;
     reg         edge_last_q;
     reg         req_credit_q;
     reg         rsp_valid_q;
-    reg [255:0] rsp_data_q;
     reg         res_credit_q;
     reg         cfg_valid_q;
     reg         cfg_write_q;
@@ -73,7 +73,6 @@ module eat_lane #(
     always @(posedge clk) begin
         edge_data_q <= edge_data;
         edge_last_q <= edge_last;
-        rsp_data_q <= rsp_data;
         cfg_write_q <= cfg_write;
         cfg_addr_q <= cfg_addr;
         cfg_wdata_q <= cfg_wdata;
@@ -112,13 +111,15 @@ module eat_lane #(
     wire [1:0]   edge_ce;
     wire [1:0]   edge_we;
     wire [15:0]  edge_addr;
+    reg  [63:0]  edge_wdata;
     wire [127:0] edge_rows;
     wire         score_ce;
     wire         score_we;
     wire [7:0]   score_addr;
     wire [31:0]  score_wdata;
     wire [31:0]  score_rdata;
-    wire [2:0]   free_entries;
+    wire         room_one;
+    wire         room_two;
     wire         key_ready;
     wire         value_ready;
     wire         allocate;
@@ -131,7 +132,6 @@ module eat_lane #(
     wire         slot_context;
     wire         slot_first;
     wire         slot_last;
-    wire         slot_end_value;
     wire         accumulate_done;
     wire         distance_read;
     wire         score_valid;
@@ -146,7 +146,6 @@ module eat_lane #(
     wire         weight_done;
     wire [8:0]   weight_aged;
     wire         scale_ready;
-    wire         scale_head;
     wire [31:0]  sum0;
     wire [31:0]  sum1;
     wire         tail_ready;
@@ -185,7 +184,8 @@ module eat_lane #(
         .req_atom        (req_atom),
         .req_is_value    (req_is_value),
         .req_credit      (req_credit_q),
-        .free_entries    (free_entries),
+        .room_one        (room_one),
+        .room_two        (room_two),
         .key_ready       (key_ready),
         .value_ready     (value_ready),
         .allocate        (allocate),
@@ -226,12 +226,16 @@ module eat_lane #(
     );
 
     // Edge buffers, one for each context
+    // The write data is delayed to meet the pin registers of the scheduler.
+    always @(posedge clk)
+        edge_wdata <= edge_data_q;
+
     eat_sram_256x64 u_edge_buf0 (
         .clk   (clk),
         .ce    (edge_ce[0]),
         .we    (edge_we[0]),
         .addr  (edge_addr[7:0]),
-        .wdata (edge_data_q),
+        .wdata (edge_wdata),
         .rdata (edge_rows[63:0])
     );
 
@@ -240,7 +244,7 @@ module eat_lane #(
         .ce    (edge_ce[1]),
         .we    (edge_we[1]),
         .addr  (edge_addr[15:8]),
-        .wdata (edge_data_q),
+        .wdata (edge_wdata),
         .rdata (edge_rows[127:64])
     );
 
@@ -267,9 +271,11 @@ module eat_lane #(
         .scan_en        (scan_en),
         .allocate       (allocate),
         .allocate_value (allocate_value),
-        .free_entries   (free_entries),
+        .room_one       (room_one),
+        .room_two       (room_two),
+        .port_valid     (rsp_valid),
+        .port_data      (rsp_data),
         .return_valid   (rsp_valid_q),
-        .return_data    (rsp_data_q),
         .key_ready      (key_ready),
         .value_ready    (value_ready),
         .take_key       (take_key),
@@ -281,7 +287,6 @@ module eat_lane #(
     );
 
     // Multiply array
-    wire                  scale_entry;
     wire [255:0]          scales;
     wire                  pair_valid;
     wire [32*COLUMNS-1:0] pair_sums;
@@ -300,14 +305,11 @@ module eat_lane #(
         .slot_first       (slot_first),
         .slot_last        (slot_last),
         .slot_row_entry   (take_entry),
-        .slot_scale_entry (scale_head),
-        .slot_end_value   (slot_end_value),
         .query_load       (query_load),
         .query_data       (edge_data_q),
         .row_entry        (row_entry),
         .row_phase        (row_phase),
         .row_elements     (row_elements),
-        .scale_entry      (scale_entry),
         .scales           (scales),
         .pair_valid       (pair_valid),
         .pair_sums        (pair_sums),
@@ -347,6 +349,7 @@ module eat_lane #(
         .clk             (clk),
         .rst_n           (rst_n),
         .scan_en         (scan_en),
+        .grid            (grid),
         .target_valid    (weight_valid),
         .target_context  (weight_context),
         .target_count    (weight_count),
@@ -354,7 +357,6 @@ module eat_lane #(
         .slots_started   (weight_slots),
         .done            (weight_done),
         .aged            (weight_aged),
-        .score_port_busy (score_valid),
         .read            (weight_read),
         .read_edge       (weight_edge),
         .edge_rows       (edge_rows),
@@ -364,16 +366,17 @@ module eat_lane #(
         .table_bin       (table_bin),
         .table_row       (table_rdata),
         .scale_ready     (scale_ready),
-        .scale_head      (scale_head),
         .take_scale      (take_value),
-        .release_scale   (slot_end_value),
-        .scale_entry     (scale_entry),
         .scales          (scales),
         .sum0            (sum0),
         .sum1            (sum1)
     );
 
     // Radial table, shared by the weight unit and configuration
+    // Both sides drive it from their own registers, and never in the same
+    // cycle, because table accesses are refused while the lane is busy. The
+    // weight unit reads the row in the cycle after table_read, so no further
+    // register can stand in front of the macro.
     wire         config_table_ce;
     wire         config_table_we;
     wire [5:0]   config_table_addr;
@@ -389,13 +392,11 @@ module eat_lane #(
     );
 
     // Tail and result port
-    wire result_moved;
     wire result_nonfinite;
 
     eat_lane_result u_result (
         .clk                  (clk),
         .rst_n                (rst_n),
-        .scan_en              (scan_en),
         .handoff              (handoff),
         .handoff_index        (handoff_index),
         .handoff_empty        (handoff_empty),
@@ -407,8 +408,7 @@ module eat_lane #(
         .res_index            (res_index),
         .res_data             (res_data),
         .res_credit           (res_credit_q),
-        .moved                (result_moved),
-        .moved_nonfinite      (result_nonfinite)
+        .nonfinite            (result_nonfinite)
     );
 
     // Configuration
@@ -422,7 +422,7 @@ module eat_lane #(
         .write_data       (cfg_wdata_q),
         .busy_now         (busy_now),
         .busy_status      (busy),
-        .result_moved     (result_moved),
+        .result_sent      (res_valid),
         .result_nonfinite (result_nonfinite),
         .bin_shift        (bin_shift),
         .cutoff_scale     (cutoff_scale),

@@ -15,8 +15,6 @@ module eat_lane_array #(
     input  wire                  slot_first,
     input  wire                  slot_last,
     input  wire [1:0]            slot_row_entry,
-    input  wire                  slot_scale_entry,
-    output wire                  slot_end_value,
 
     // Query load
     input  wire [7:0]            query_load,
@@ -26,7 +24,6 @@ module eat_lane_array #(
     output wire [1:0]            row_entry,
     output wire [2:0]            row_phase,
     input  wire [16*COLUMNS-1:0] row_elements,
-    output wire                  scale_entry,
     input  wire [255:0]          scales,
 
     // Pass-1 pair sums
@@ -66,7 +63,6 @@ module eat_lane_array #(
     reg       active_first;
     reg       active_last;
     reg [1:0] active_row;
-    reg       active_scale;
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -82,14 +78,11 @@ module eat_lane_array #(
             active_first <= slot_first;
             active_last <= slot_last;
             active_row <= slot_row_entry;
-            active_scale <= slot_scale_entry;
         end
     end
 
-    assign slot_end_value = active && active_value && grid == LAST_PHASE;
     assign row_entry = active_row;
     assign row_phase = grid;
-    assign scale_entry = active_scale;
 
     // Stage valid bits
     reg [6:0] op_valid;

@@ -14,17 +14,17 @@ module eat_lane_config (
     // Lane state
     input  wire         busy_now,
     input  wire         busy_status,
-    input  wire         result_moved,
+    input  wire         result_sent,
     input  wire         result_nonfinite,
 
     // Settings
     output reg  [4:0]   bin_shift,
     output reg  [15:0]  cutoff_scale,
 
-    // Radial table port
-    output wire         table_ce,
-    output wire         table_we,
-    output wire [5:0]   table_addr,
+    // Radial table port, registered
+    output reg          table_ce,
+    output reg          table_we,
+    output reg  [5:0]   table_addr,
     output wire [255:0] table_wdata,
     input  wire [255:0] table_rdata,
 
@@ -54,14 +54,15 @@ module eat_lane_config (
     wire error = !mapped || write && is_count || refused;
     wire perform = access && !error;
 
-    // Staging register for table words 0 to 6
-    wire [223:0] staging;
-    wire [6:0]   staging_clk;
+    // Staging register for the eight words of a row
+    // Word 7 is staged too, and the row is written from the staging register
+    // in the next cycle, so the macro's data pins come straight from flops.
+    wire [7:0] staging_clk;
 
     genvar index;
 
     generate
-        for (index = 0; index < 7; index = index + 1) begin : stage
+        for (index = 0; index < 8; index = index + 1) begin : stage
             reg [31:0] part;
 
             eat_clock_gate u_gate (
@@ -74,17 +75,24 @@ module eat_lane_config (
             always @(posedge staging_clk[index])
                 part <= write_data;
 
-            assign staging[32*index +: 32] = part;
+            assign table_wdata[32*index +: 32] = part;
         end
     endgenerate
 
     // Word 7 writes the whole row, and a read fetches the row
     wire table_access = perform && is_table && (!write || word == 3'd7);
 
-    assign table_ce = table_access;
-    assign table_we = write;
-    assign table_addr = address[8:3];
-    assign table_wdata = {write_data, staging};
+    always @(posedge clk) begin
+        if (!rst_n)
+            table_ce <= 1'b0;
+        else
+            table_ce <= table_access;
+    end
+
+    always @(posedge clk) begin
+        table_we <= write;
+        table_addr <= address[8:3];
+    end
 
     // Settings and status
     reg [31:0] result_count;
@@ -100,9 +108,9 @@ module eat_lane_config (
                 bin_shift <= write_data[4:0];
             if (perform && write && is_cutoff_scale)
                 cutoff_scale <= write_data[15:0];
-            if (result_moved)
+            if (result_sent)
                 result_count <= result_count + 32'd1;
-            if (result_moved && result_nonfinite)
+            if (result_sent && result_nonfinite)
                 nonfinite <= 1'b1;
             else if (perform && write && is_status && write_data[1])
                 nonfinite <= 1'b0;
@@ -116,20 +124,22 @@ module eat_lane_config (
                               : is_count ? result_count
                               : 32'd0;
 
-    // Answer each access once, a table read one cycle later
-    reg       table_pending;
+    // Answer each access once, a table read two cycles later
+    reg [1:0] table_pending;
     reg [2:0] table_word;
+
+    wire table_read = table_access && !write;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            table_pending <= 1'b0;
+            table_pending <= 2'b00;
             response_valid <= 1'b0;
             response_error <= 1'b0;
             response_data <= 32'd0;
         end else begin
-            table_pending <= table_access && !write;
-            response_valid <= access && !(table_access && !write) || table_pending;
-            if (table_pending) begin
+            table_pending <= {table_pending[0], table_read};
+            response_valid <= access && !table_read || table_pending[1];
+            if (table_pending[1]) begin
                 response_error <= 1'b0;
                 response_data <= table_rdata[32*table_word +: 32];
             end else if (access) begin

@@ -3,7 +3,6 @@
 module eat_lane_result (
     input  wire         clk,
     input  wire         rst_n,
-    input  wire         scan_en,
 
     // Destination from the contexts
     input  wire         handoff,
@@ -16,24 +15,19 @@ module eat_lane_result (
 
     // Result port
     output reg          res_valid,
-    output reg  [9:0]   res_index,
-    output reg  [255:0] res_data,
+    output wire [9:0]   res_index,
+    output wire [255:0] res_data,
     input  wire         res_credit,
 
-    // Result events
-    output wire         moved,
-    output wire         moved_nonfinite
+    // Result status
+    output wire         nonfinite
 );
 
-    wire         out_valid;
-    wire [9:0]   out_index;
-    wire [255:0] out_data;
-    wire         out_nonfinite;
+    wire out_valid;
 
     reg [1:0] credits;
 
-    assign moved = out_valid && credits != 2'd0;
-    assign moved_nonfinite = out_nonfinite;
+    wire moved = out_valid && credits != 2'd0;
 
     eat_tail u_tail (
         .clk           (clk),
@@ -46,18 +40,20 @@ module eat_lane_result (
         .in_acc        (handoff_accumulators),
         .out_valid     (out_valid),
         .out_ready     (credits != 2'd0),
-        .out_index     (out_index),
-        .out_data      (out_data),
-        .out_nonfinite (out_nonfinite)
+        .out_index     (res_index),
+        .out_data      (res_data),
+        .out_nonfinite (nonfinite)
     );
 
     // Result credits and occupancy
+    // The tail holds its index and data registers unchanged until it accepts
+    // the next destination, which is at least one cycle after res_valid, so
+    // they drive the port directly.
     always @(posedge clk) begin
         if (!rst_n) begin
             credits <= 2'd2;
             holding <= 1'b0;
             res_valid <= 1'b0;
-            res_index <= 10'd0;
         end else begin
             if (moved && !res_credit)
                 credits <= credits - 2'd1;
@@ -70,22 +66,7 @@ module eat_lane_result (
                 holding <= 1'b0;
 
             res_valid <= moved;
-            if (moved)
-                res_index <= out_index;
         end
     end
-
-    // Result data register at the port
-    wire data_clk;
-
-    eat_clock_gate u_data_gate (
-        .clk         (clk),
-        .enable      (moved),
-        .test_enable (scan_en),
-        .gated_clk   (data_clk)
-    );
-
-    always @(posedge data_clk)
-        res_data <= out_data;
 
 endmodule

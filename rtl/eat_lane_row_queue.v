@@ -10,11 +10,13 @@ module eat_lane_row_queue #(
     // Allocation when a request is issued
     input  wire                  allocate,
     input  wire                  allocate_value,
-    output wire [2:0]            free_entries,
+    output wire                  room_one,
+    output wire                  room_two,
 
-    // Returned rows, in request order
+    // Returned rows in request order, from the pins and a cycle later
+    input  wire                  port_valid,
+    input  wire [255:0]          port_data,
     input  wire                  return_valid,
-    input  wire [255:0]          return_data,
 
     // Slot start
     output wire                  key_ready,
@@ -40,7 +42,9 @@ module eat_lane_row_queue #(
                           : !busy[2] ? 2'd2
                           : 2'd3;
 
-    assign free_entries = {2'b00, !busy[0]} + {2'b00, !busy[1]} + {2'b00, !busy[2]} + {2'b00, !busy[3]};
+    assign room_one = busy != 4'b1111;
+    assign room_two = !(busy[0] && busy[1] && (busy[2] || busy[3]))
+                   && !(busy[2] && busy[3] && (busy[0] || busy[1]));
 
     // Order of returns and of each pass
     wire       return_empty;
@@ -55,10 +59,15 @@ module eat_lane_row_queue #(
         .rst_n      (rst_n),
         .push       (allocate),
         .push_index (free_index),
-        .pop        (return_valid),
+        .pop        (port_valid),
         .empty      (return_empty),
         .head       (return_head)
     );
+
+    reg [1:0] landed_entry;
+
+    always @(posedge clk)
+        landed_entry <= return_head;
 
     eat_lane_index_queue u_key_order (
         .clk        (clk),
@@ -86,8 +95,9 @@ module eat_lane_row_queue #(
 
     // Entry state
     // An entry is freed when its slot starts, while the array still reads it
-    // for a whole slot. The next row for that entry cannot arrive sooner than
-    // eight cycles after its request, which is after the slot has ended.
+    // for a whole slot. The next row for that entry cannot land sooner than
+    // nine cycles after the slot starts, which is after the slot has ended.
+    // A row is marked present a cycle after it lands.
     integer i;
 
     always @(posedge clk) begin
@@ -102,13 +112,15 @@ module eat_lane_row_queue #(
                 end
                 if (allocate && free_index == i)
                     busy[i] <= 1'b1;
-                if (return_valid && return_head == i)
+                if (return_valid && landed_entry == i)
                     present[i] <= 1'b1;
             end
         end
     end
 
     // Row storage
+    // The entries take the row straight from the lane pins, so they are the
+    // return port registers.
     wire [1023:0] all_rows;
     wire [3:0]    row_clk;
 
@@ -120,13 +132,13 @@ module eat_lane_row_queue #(
 
             eat_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (return_valid && return_head == entry),
+                .enable      (port_valid && return_head == entry),
                 .test_enable (scan_en),
                 .gated_clk   (row_clk[entry])
             );
 
             always @(posedge row_clk[entry])
-                row <= return_data;
+                row <= port_data;
 
             assign all_rows[256*entry +: 256] = row;
         end

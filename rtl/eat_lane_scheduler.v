@@ -18,17 +18,17 @@ module eat_lane_scheduler #(
     input  wire [8:0]   keep_count,
     input  wire         loading,
 
-    // Edge buffers
-    output wire [1:0]   edge_ce,
-    output wire [1:0]   edge_we,
-    output wire [15:0]  edge_addr,
+    // Edge buffer pins
+    output reg  [1:0]   edge_ce,
+    output reg  [1:0]   edge_we,
+    output reg  [15:0]  edge_addr,
     input  wire [127:0] edge_rows,
 
-    // Score buffer
-    output wire         score_ce,
-    output wire         score_we,
-    output wire [7:0]   score_addr,
-    output wire [31:0]  score_wdata,
+    // Score buffer pins
+    output reg          score_ce,
+    output reg          score_we,
+    output reg  [7:0]   score_addr,
+    output reg  [31:0]  score_wdata,
 
     // Request port
     output reg          req_valid,
@@ -37,11 +37,12 @@ module eat_lane_scheduler #(
     input  wire         req_credit,
 
     // Row queue
-    input  wire [2:0]   free_entries,
+    input  wire         room_one,
+    input  wire         room_two,
     input  wire         key_ready,
     input  wire         value_ready,
-    output wire         allocate,
-    output wire         allocate_value,
+    output reg          allocate,
+    output reg          allocate_value,
     output wire         take_key,
     output wire         take_value,
 
@@ -94,6 +95,7 @@ module eat_lane_scheduler #(
     // Context state
     reg [1:0]  valid;
     reg        older;
+    reg [1:0]  big;
     reg [8:0]  count0;
     reg [8:0]  count1;
     reg [9:0]  index0;
@@ -109,8 +111,6 @@ module eat_lane_scheduler #(
     reg [1:0]  value_issued;
     reg [1:0]  value_slotted;
     reg [1:0]  accumulated;
-
-    wire [1:0] big = {count1 > 9'd128, count0 > 9'd128};
 
     // Oldest context that still needs a step
     function [1:0] pick;
@@ -139,24 +139,29 @@ module eat_lane_scheduler #(
     wire key_context = key_pick[0];
     wire key_slot_context = key_slot_pick[0];
     wire reread_context = reread_pick[0];
-    wire score_context = score_pick[0];
+    reg  score_context;
     wire value_context = value_pick[0];
     wire value_slot_context = value_slot_pick[0];
 
-    wire [8:0] key_count = key_context ? count1 : count0;
     wire [8:0] key_slot_count = key_slot_context ? count1 : count0;
     wire [8:0] reread_count = reread_context ? count1 : count0;
     wire [8:0] score_count = score_context ? count1 : count0;
-    wire [8:0] value_count = value_context ? count1 : count0;
     wire [8:0] value_slot_count = value_slot_context ? count1 : count0;
 
     // Step counters
+    reg [2:0] credits;
+    reg       issue_context;
     reg [8:0] key_edge;
     reg [8:0] key_slot_edge;
     reg [8:0] reread_edge;
     reg [8:0] score_edge;
     reg [8:0] value_edge;
     reg [8:0] value_slot_edge;
+
+    // Scores are a grid period apart, and a new context has no score for
+    // many cycles, so the context of the next score is taken a cycle early.
+    always @(posedge clk)
+        score_context <= score_pick[0];
 
     // Grid of edge slots
     always @(posedge clk) begin
@@ -178,18 +183,23 @@ module eat_lane_scheduler #(
         weight_max <= weight_context ? max1 : max0;
     end
 
-    // Request credits
-    reg [2:0] credits;
-
-    // Step counters and flags
-    wire key_go;
-    wire value_go;
-    wire key_end = key_go && key_edge == key_count - 9'd1;
+    // Ends of the steps
+    wire [8:0] issue_count = issue_context ? count1 : count0;
+    wire key_issue = allocate && !allocate_value;
+    wire value_issue = allocate && allocate_value;
+    wire key_end = key_issue && key_edge == issue_count - 9'd1;
     wire key_slot_end = take_key && key_slot_edge == key_slot_count - 9'd1;
     wire reread_end = distance_read && reread_edge == reread_count - 9'd1;
     wire score_end = score_valid && score_edge == score_count - 9'd1;
-    wire value_end = value_go && value_edge == value_count - 9'd1;
+    wire value_end = value_issue && value_edge == issue_count - 9'd1;
     wire value_slot_end = take_value && value_slot_edge == value_slot_count - 9'd1;
+
+    // Row requests
+    // A request is chosen on an even grid phase and issued in the next cycle,
+    // which updates the counters, credits and row queue before the next
+    // choice. Rereads and weight reads use the edge buffers on the other
+    // phases, so no edge buffer port is asked for twice in one cycle.
+    wire request_phase = !grid[0];
 
     // Value requests follow their weights, and key requests fill the rest.
     // Key requests leave one free row entry while value requests are due, so
@@ -197,11 +207,11 @@ module eat_lane_scheduler #(
     wire value_due = weights_done[value_context]
                   || weight_valid && weight_context == value_context && value_edge < weight_aged;
 
-    assign value_go = value_pick[1]
+    wire value_go = request_phase
+                 && value_pick[1]
                  && value_due
-                 && free_entries != 3'd0
-                 && credits != 3'd0
-                 && !(weight_read && weight_context == value_context);
+                 && room_one
+                 && credits != 3'd0;
 
     wire other_holds_scores = valid[!key_context]
                            && older == !key_context
@@ -209,55 +219,68 @@ module eat_lane_scheduler #(
     wire halves_clash = (big[key_context] || big[!key_context]) && other_holds_scores;
     wire key_reserve = value_pick[1] && (weights_done[value_context] || weight_valid);
 
-    assign key_go = key_pick[1]
+    wire key_go = request_phase
+               && key_pick[1]
                && !halves_clash
-               && free_entries > {2'b00, key_reserve}
+               && (key_reserve ? room_two : room_one)
                && credits != 3'd0
-               && !value_go
-               && !(distance_read && reread_context == key_context);
+               && !value_go;
 
     wire request_go = value_go || key_go;
-    wire request_buffer = value_go ? value_context : key_context;
-
-    assign allocate = request_go;
-    assign allocate_value = value_go;
-
-    always @(posedge clk) begin
-        if (!rst_n)
-            credits <= 3'd4;
-        else if (request_go && !req_credit)
-            credits <= credits - 3'd1;
-        else if (req_credit && !request_go)
-            credits <= credits + 3'd1;
-    end
-
-    // Request port register, two cycles after the edge buffer read
-    reg request_1;
-    reg request_1_value;
-    reg request_1_buffer;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            request_1 <= 1'b0;
+            allocate <= 1'b0;
+            allocate_value <= 1'b0;
+        end else begin
+            allocate <= request_go;
+            allocate_value <= value_go;
+        end
+    end
+
+    always @(posedge clk) begin
+        issue_context <= value_go ? value_context : key_context;
+    end
+
+    // Request credits
+    always @(posedge clk) begin
+        if (!rst_n)
+            credits <= 3'd4;
+        else if (allocate && !req_credit)
+            credits <= credits - 3'd1;
+        else if (req_credit && !allocate)
+            credits <= credits + 3'd1;
+    end
+
+    // Request port register, loaded from the edge row read in the issue cycle
+    reg fetched;
+    reg fetched_value;
+    reg fetched_buffer;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fetched <= 1'b0;
             req_valid <= 1'b0;
             req_atom <= 10'd0;
             req_is_value <= 1'b0;
         end else begin
-            request_1 <= request_go;
-            req_valid <= request_1;
-            if (request_1) begin
-                req_atom <= request_1_buffer ? edge_rows[73:64] : edge_rows[9:0];
-                req_is_value <= request_1_value;
+            fetched <= allocate;
+            req_valid <= fetched;
+            if (fetched) begin
+                req_atom <= fetched_buffer ? edge_rows[73:64] : edge_rows[9:0];
+                req_is_value <= fetched_value;
             end
         end
     end
 
     always @(posedge clk) begin
-        request_1_value <= value_go;
-        request_1_buffer <= request_buffer;
+        fetched_value <= allocate_value;
+        fetched_buffer <= issue_context;
     end
 
-    // Edge buffer ports
+    // Edge buffer pin registers
+    // At most one source asks for each buffer in a cycle: the context being
+    // loaded is never read, and the readers keep to their own grid phases.
     wire [7:0] value_row = value_edge[7:0];
     wire [7:0] key_row = key_edge[7:0];
     wire [7:0] reread_row = reread_edge[7:0];
@@ -272,13 +295,23 @@ module eat_lane_scheduler #(
             wire value = value_go && value_context == buffer;
             wire key = key_go && key_context == buffer;
 
-            assign edge_ce[buffer] = write || reread || weight || value || key;
-            assign edge_we[buffer] = write;
-            assign edge_addr[8*buffer +: 8] = write ? buffer_row
-                                            : reread ? reread_row
-                                            : weight ? weight_edge
-                                            : value ? value_row
-                                            : key_row;
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    edge_ce[buffer] <= 1'b0;
+                    edge_we[buffer] <= 1'b0;
+                end else begin
+                    edge_ce[buffer] <= write || reread || weight || value || key;
+                    edge_we[buffer] <= write;
+                end
+            end
+
+            always @(posedge clk) begin
+                edge_addr[8*buffer +: 8] <= {8{write}} & buffer_row
+                                          | {8{reread}} & reread_row
+                                          | {8{weight}} & weight_edge
+                                          | {8{value}} & value_row
+                                          | {8{key}} & key_row;
+            end
         end
     endgenerate
 
@@ -287,16 +320,27 @@ module eat_lane_scheduler #(
             reread_buffer <= reread_context;
     end
 
-    // Score buffer port, where a score write takes the cycle from a read
+    // Score buffer pin registers
+    // Score writes and weight reads fall on different grid phases.
     // Destinations of more than 128 edges use the whole buffer, else context
     // c uses rows 128c to 128c+127.
-    wire [7:0] score_write_row = score_count > 9'd128 ? score_edge[7:0] : {score_context, score_edge[6:0]};
-    wire [7:0] score_read_row = weight_count > 9'd128 ? weight_edge : {weight_context, weight_edge[6:0]};
+    wire [7:0] score_write_row = big[score_context] ? score_edge[7:0] : {score_context, score_edge[6:0]};
+    wire [7:0] score_read_row = big[weight_context] ? weight_edge : {weight_context, weight_edge[6:0]};
 
-    assign score_ce = score_valid || weight_read;
-    assign score_we = score_valid;
-    assign score_addr = score_valid ? score_write_row : score_read_row;
-    assign score_wdata = score;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            score_ce <= 1'b0;
+            score_we <= 1'b0;
+        end else begin
+            score_ce <= score_valid || weight_read;
+            score_we <= score_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        score_addr <= score_valid ? score_write_row : score_read_row;
+        score_wdata <= score;
+    end
 
     // Running maximum
     wire [31:0] score_max = score_context ? max1 : max0;
@@ -327,6 +371,7 @@ module eat_lane_scheduler #(
     assign handoff_empty = (older ? count1 : count0) == 9'd0;
     assign handoff_sum = older ? sum1 : sum0;
 
+    // Count the edges of each step
     always @(posedge clk) begin
         if (!rst_n) begin
             key_edge <= 9'd0;
@@ -338,7 +383,7 @@ module eat_lane_scheduler #(
         end else begin
             if (key_end)
                 key_edge <= 9'd0;
-            else if (key_go)
+            else if (key_issue)
                 key_edge <= key_edge + 9'd1;
 
             if (key_slot_end)
@@ -358,7 +403,7 @@ module eat_lane_scheduler #(
 
             if (value_end)
                 value_edge <= 9'd0;
-            else if (value_go)
+            else if (value_issue)
                 value_edge <= value_edge + 9'd1;
 
             if (value_slot_end)
@@ -396,7 +441,7 @@ module eat_lane_scheduler #(
             for (c = 0; c < 2; c = c + 1) begin
                 if (handoff && older == c)
                     valid[c] <= 1'b0;
-                if (key_end && key_context == c)
+                if (key_end && issue_context == c)
                     key_issued[c] <= 1'b1;
                 if (key_slot_end && key_slot_context == c)
                     key_slotted[c] <= 1'b1;
@@ -406,7 +451,7 @@ module eat_lane_scheduler #(
                     max_final[c] <= 1'b1;
                 if (weight_done && weight_context == c)
                     weights_done[c] <= 1'b1;
-                if (value_end && value_context == c)
+                if (value_end && issue_context == c)
                     value_issued[c] <= 1'b1;
                 if (value_slot_end && value_slot_context == c)
                     value_slotted[c] <= 1'b1;
@@ -439,6 +484,8 @@ module eat_lane_scheduler #(
             count0 <= keep_count;
         if (keep && load_context)
             count1 <= keep_count;
+        if (keep)
+            big[load_context] <= keep_count > 9'd128;
 
         if (keep && !load_context)
             max0 <= MINUS_INFINITY;

@@ -46,7 +46,9 @@ module eat_lane_tree #(
     end
 
     wire [2:0] phase6 = stage_phase(grid, 5'd6);
+    wire [2:0] phase8 = stage_phase(grid, 5'd8);
     wire [2:0] phase9 = stage_phase(grid, 5'd9);
+    wire [2:0] phase11 = stage_phase(grid, 5'd11);
     wire [2:0] phase12 = stage_phase(grid, 5'd12);
     wire [2:0] phase13 = stage_phase(grid, 5'd13);
     wire [2:0] phase20 = stage_phase(grid, 5'd20);
@@ -104,7 +106,17 @@ module eat_lane_tree #(
             c1_hold <= level_cd;
     end
 
-    wire pair_b = b_valid && b_index[0];
+    // Choose the operands of the shared adder a cycle ahead
+    wire       next_b_valid = COLUMNS == 4 ? stage[8] : stage[8] && phase8[0];
+    wire [1:0] next_b_index = COLUMNS == 4 ? phase8[1:0] : phase8[2:1];
+    reg        pair_b;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            pair_b <= 1'b0;
+        else
+            pair_b <= next_b_valid && next_b_index[0];
+    end
 
     eat_fp_add u_level_cd (
         .clk (clk),
@@ -114,6 +126,8 @@ module eat_lane_tree #(
     );
 
     // Cutoff of the distance
+    // The edge row is asked for two cycles ahead, through the pin registers
+    // of the edge buffer.
     reg [31:0] distance;
 
     always @(posedge clk) begin
@@ -141,7 +155,7 @@ module eat_lane_tree #(
         .product (score)
     );
 
-    assign distance_read = stage[12] && phase12 == LAST_PHASE;
+    assign distance_read = stage[11] && phase11 == LAST_PHASE;
     assign score_valid = stage[20] && phase20 == LAST_PHASE;
 
 endmodule
