@@ -31,6 +31,7 @@
     "rtl/eat_sram_64x256.v",
     "rtl/eat_sync.v",
     "rtl/eat_tail.v",
+    "rtl/eat_weight_bin.v",
     "rtl/eat_weight_unit.v"
   ],
   "inc": [],

@@ -45,6 +45,7 @@
     "rtl/eat_tile_return.v",
     "rtl/eat_tile_round_robin.v",
     "rtl/eat_tile_skid_buffer.v",
+    "rtl/eat_weight_bin.v",
     "rtl/eat_weight_unit.v"
   ],
   "inc": [],

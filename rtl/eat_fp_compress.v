@@ -4,7 +4,8 @@ module eat_fp_compress #(
   parameter B_BITS = 24,
   parameter WIDTH  = 48,
   parameter ADDEND = 0,
-  parameter RESOLVE = 0
+  parameter RESOLVE = 0,
+  parameter BOOTH = 0
 ) (
   input  wire [A_BITS-1:0] multiplicand,
   input  wire [B_BITS-1:0] multiplier,
@@ -13,7 +14,8 @@ module eat_fp_compress #(
   output wire [WIDTH-1:0]  carry
 );
 
-localparam ROWS = B_BITS + ADDEND;
+localparam PRODUCTS = (BOOTH != 0) ? B_BITS / 2 + 1 : B_BITS;
+localparam ROWS = PRODUCTS + ADDEND;
 
 function integer next_count;
   input integer count;
@@ -67,12 +69,39 @@ genvar row;
 // Form the partial products inside the tree, so that their constant zeros
 // reach the adders even when the hierarchy is kept
 generate
-  for (row = 0; row < B_BITS; row = row + 1) begin : load
-    wire [WIDTH-1:0] shifted = {{WIDTH{1'b0}}, multiplicand} << row;
-    assign node[row*WIDTH +: WIDTH] = multiplier[row] ? shifted : {WIDTH{1'b0}};
+  if (BOOTH != 0) begin : booth
+    // Recode the multiplier in radix 4. Each negative row is inverted and its
+    // +1 is placed in the free low bits of the next row. The top digit reads
+    // zero-extended bits, so it is never negative.
+    wire [B_BITS+2:0] digits = {2'b00, multiplier, 1'b0};
+    wire [PRODUCTS:0] negative;
+
+    assign negative[0] = 1'b0;
+
+    for (row = 0; row < PRODUCTS; row = row + 1) begin : load
+      wire low = digits[2*row];
+      wire middle = digits[2*row+1];
+      wire high = digits[2*row+2];
+      wire one = middle ^ low;
+      wire two = (high & ~middle & ~low) | (~high & middle & low);
+      wire [A_BITS:0] magnitude = one ? {1'b0, multiplicand}
+                                : two ? {multiplicand, 1'b0}
+                                : {(A_BITS+1){1'b0}};
+      wire [WIDTH+A_BITS:0] extended = {{WIDTH{negative[row+1]}}, magnitude ^ {(A_BITS+1){negative[row+1]}}};
+      wire [WIDTH-1:0] shifted = extended[WIDTH-1:0] << (2 * row);
+      wire [WIDTH-1:0] correction = {{(WIDTH-1){1'b0}}, negative[row]} << ((row > 0) ? 2 * row - 2 : 0);
+
+      assign negative[row+1] = high & ~(middle & low);
+      assign node[row*WIDTH +: WIDTH] = shifted | correction;
+    end
+  end else begin : plain
+    for (row = 0; row < B_BITS; row = row + 1) begin : load
+      wire [WIDTH-1:0] shifted = {{WIDTH{1'b0}}, multiplicand} << row;
+      assign node[row*WIDTH +: WIDTH] = multiplier[row] ? shifted : {WIDTH{1'b0}};
+    end
   end
   if (ADDEND != 0) begin : extra
-    assign node[B_BITS*WIDTH +: WIDTH] = addend;
+    assign node[PRODUCTS*WIDTH +: WIDTH] = addend;
   end
 endgenerate
 

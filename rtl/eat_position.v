@@ -35,7 +35,8 @@ wire [38:0] scaled_carry;
 eat_fp_compress #(
   .A_BITS (23),
   .B_BITS (16),
-  .WIDTH  (39)
+  .WIDTH  (39),
+  .BOOTH  (1)
 ) u_scale (
   .multiplicand (position),
   .multiplier   (cutoff_scale),

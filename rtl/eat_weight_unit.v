@@ -77,14 +77,12 @@ eat_exp2 u_exp2 (
 // Bin and fraction of the distance
 wire [31:0] fraction;
 
-eat_position u_position (
-  .clk          (clk),
-  .distance     (distance_q),
-  .bin_shift    (bin_shift_q),
-  .cutoff_scale (16'd0),
-  .bin          (table_bin),
-  .fraction     (fraction),
-  .cutoff       ()
+eat_weight_bin u_bin (
+  .clk       (clk),
+  .distance  (distance_q),
+  .bin_shift (bin_shift_q),
+  .bin       (table_bin),
+  .fraction  (fraction)
 );
 
 // Read the radial table row once the bin is known

@@ -42,10 +42,11 @@ run eat_fp_max tb_eat_fp_max tests/units/tb_eat_fp_max.v rtl/eat_fp_max.v
 run eat_tables tb_eat_tables tests/units/tb_eat_tables.v tests/units/eat_cosine_table.v rtl/eat_exp_table.v
 run eat_reciprocal tb_eat_reciprocal tests/units/tb_eat_reciprocal.v rtl/eat_reciprocal.v rtl/eat_fp_pack.v
 run eat_position tb_eat_position tests/units/tb_eat_position.v rtl/eat_position.v tests/units/eat_cosine_table.v $common
+run eat_weight_bin tb_eat_weight_bin tests/units/tb_eat_weight_bin.v rtl/eat_weight_bin.v rtl/eat_fp_leading_zeros.v
 run eat_exp2 tb_eat_exp2 tests/units/tb_eat_exp2.v rtl/eat_exp2.v rtl/eat_exp_table.v $common
 for columns in 4 2; do
   run eat_weight_unit_c$columns tb_eat_weight_unit -GCOLUMNS=$columns tests/units/tb_eat_weight_unit.v \
-    rtl/eat_weight_unit.v rtl/eat_position.v rtl/eat_exp2.v tests/units/eat_cosine_table.v rtl/eat_exp_table.v $common
+    rtl/eat_weight_unit.v rtl/eat_weight_bin.v rtl/eat_exp2.v rtl/eat_exp_table.v $common
 done
 run eat_tail tb_eat_tail tests/units/tb_eat_tail.v rtl/eat_tail.v rtl/eat_reciprocal.v rtl/eat_bf16_round.v $common
 
