@@ -1,0 +1,42 @@
+# Own target checks
+
+.PHONY: xcheck scan-lane scan-tile slvt-share ir-split check-channels own-checks
+
+# Newest database of a level that has passed scan stitching
+# These targets read what the flow has built and never start it, so a level
+# that has not been built makes its check fail.
+checks_database = $(or $(firstword $(shell ls -t \
+  $(foreach stage,6_final 5_route 4_cts,$(PROJECT_ROOT)/build/$(1)/results/asap7/$(1)/base/$(stage).odb) \
+  $(PROJECT_ROOT)/build/$(1)/db/3_place.odb $(PROJECT_ROOT)/build/$(1)/db/3_3_place_gp.odb 2>/dev/null)), \
+  $(PROJECT_ROOT)/build/$(1)/db/3_place.odb)
+
+xcheck:
+	bash $(PROJECT_ROOT)/tests/xcheck/run.sh
+
+scan-lane:
+	bash $(PROJECT_ROOT)/tests/scan/run.sh lane
+
+scan-tile:
+	bash $(PROJECT_ROOT)/tests/scan/run.sh tile
+
+slvt-share:
+	openroad -python -exit $(PROJECT_ROOT)/scripts/slvt_share.py \
+	  $(call checks_database,eat_tile) $(call checks_database,eat_lane)
+
+ir-split:
+	cd $(PROJECT_ROOT) && $(PYTHON) scripts/ir_split.py
+
+check-channels:
+	openroad -python -exit $(PROJECT_ROOT)/scripts/check_channels.py $(call checks_database,eat_tile)
+
+# Run all of them and fail at the end if any failed
+OWN_CHECKS = xcheck scan-lane scan-tile slvt-share ir-split check-channels
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== make $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: all passed"
