@@ -29,7 +29,7 @@ model-test:
 	$(PYTHON) model/test_model.py
 
 units:
-	bash tests/units/run.sh
+	bash tests/units/run_units.sh
 
 # Function checks of the sign-off command
 lock:
@@ -39,7 +39,7 @@ tile-function:
 	$(SIGNOFF) run signoff/eat_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/ci/tile-function
 
 lane-function:
-	$(SIGNOFF) run signoff/eat_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/ci/lane-function
+	$(SIGNOFF) run signoff/eat_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/ci/lane-function
 
 function: tile-function lane-function
 
@@ -47,8 +47,10 @@ function: tile-function lane-function
 lane-early: lane-ci
 	$(SIGNOFF) run signoff/eat_lane.toml -j $(SIGNOFF_CORES) --early build/eat_lane/db/3_3_place_gp.odb --out build/ci/lane-early
 
-tile-early: tile-synth
-	$(SIGNOFF) run signoff/eat_tile.toml -j $(SIGNOFF_CORES) --early build/eat_tile/results/asap7/eat_tile/base/1_synth.v --out build/ci/tile-early
+tile-early: $(TILE_DB)/3_3_place_gp.odb
+	$(SIGNOFF) run signoff/eat_tile.toml -j $(SIGNOFF_CORES) --early $< --out build/eat_tile/early \
+	  -D lane_lef=$(TILE_LANE_LEF) -D lane_slow_lib=$(TILE_LANE_SLOW) \
+	  -D lane_typical_lib=$(TILE_LANE_TYPICAL) -D lane_fast_lib=$(TILE_LANE_FAST)
 
 early: lane-early tile-early
 

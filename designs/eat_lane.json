@@ -70,10 +70,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 10,
+    "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=bank",
+      "+test=framing",
+      "+test=ranges",
+      "+test=table",
+      "+test=fill",
+      "+test=registers",
+      "+test=core_reset +seed=2 +verilator+rand+reset+2",
+      "+test=apb_reset +seed=3 +verilator+rand+reset+2",
+      "+test=both_resets +seed=4 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -33,3 +33,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by script after placement"
+
+# Bank model for the testbench, which runs the lane inside the tile
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.v"]
