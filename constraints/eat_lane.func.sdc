@@ -21,9 +21,16 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads at the boundary
-set lane_inputs [all_inputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $lane_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
+
+# Clock port driver
+# The timing views are written with ::lane_clock_undriven set, because
+# write_timing_model would count this cell into every arc of the view while
+# the top's own last tree buffer drives the pin.
+if {![info exists ::lane_clock_undriven] || !$::lane_clock_undriven} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
 
 # Port budgets against the mean register clock arrival
 source /opt/signoff/sdc.tcl

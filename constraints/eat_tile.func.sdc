@@ -57,17 +57,20 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan ports at rest
 # The chains do not shift in this mode, but the ports still get a budget so
-# that no path is left unconstrained. Bit 16 is the pclk chain.
-set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+# that no path is left unconstrained. Bits 0 to 23 are the lanes' chains, 24 to
+# 27 the top's clk chains and 28 its pclk chain.
+set core_scan_names {}
+for {set bit 0} {$bit < 28} {incr bit} { lappend core_scan_names "scan_in\[$bit\]" }
+set core_scan_inputs [get_ports $core_scan_names]
+set core_scan_outputs [get_ports [string map {scan_in scan_out} $core_scan_names]]
 set_input_delay {*}$core_outside -max 625 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 625 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[16]}]
-set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[16]}]
-set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[16]}]
+set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[28]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[28]}]
+set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[28]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[28]}]
 
 # Reset inputs
 # rst_n and presetn are asynchronous and enter two-flop synchronizers. Their
@@ -76,6 +79,15 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
+
+# Raw APB reset to the completion outputs
+# presetn also masks apb_ready and apb_slverr through an AND gate, because the
+# synchronized reset acts two pclk edges late and no completion may show while
+# presetn is low. The pin is asynchronous, so this path is bounded by one pclk
+# period, the outputs' own 4 ns budget included, and has no hold check.
+set apb_completion [get_ports {apb_ready apb_slverr}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to $apb_completion
+set_false_path -hold -from [get_ports presetn] -to $apb_completion
 
 # APB handshake crossings
 # The request and acknowledge toggles enter two-flop synchronizers, and the

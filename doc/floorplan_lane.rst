@@ -19,24 +19,44 @@ root:
      - what it does
    * - ``make lane-synth``
      - Yosys at the SS corner, database ``build/eat_lane/db/1_synth.odb``
+   * - ``make lane-counts``
+     - cells, flops, area by cell class, Vt share and units of the
+       synthesized lane, in ``build/eat_lane/lane_counts.txt``
    * - ``make lane-floorplan``
      - outline, pins, macros, taps, scan flops and power grid, ``2_floorplan.odb``
    * - ``make lane-ci``
      - the flow through global placement and scan stitching, then the flow's
        own logs are read for unconstrained endpoints, constraints that match
        nothing, illegal macros and unconnected supplies
+   * - ``make check-floorplan-lane``
+     - ``scripts/check_floorplan.py`` on the global placement database
+       (``3_3_place_gp.odb``) and ``flow/eat_lane/config.mk``
    * - ``make lane-place``
      - repair and detailed placement, ``3_place.odb``
-   * - ``make check-floorplan-lane``
-     - ``scripts/check_floorplan.py`` on the placed database and
-       ``flow/eat_lane/config.mk``
+   * - ``make lane-cts``
+     - clock tree, SRAM clock pins on the register leaves, timing repair,
+       ``4_cts.odb``
+   * - ``make lane-grt``
+     - global route with repair, ``5_1_grt.odb``
+   * - ``make lane-route``
+     - detailed route and fill, ``5_route.odb``
    * - ``make lane-paths``
-     - the worst setup paths after placement, by start and end register
+     - the worst setup paths by start and end register; set
+       ``LANE_PATHS_STAGE`` (``3_place``, ``4_cts``, ``5_1_grt``)
+   * - ``make lane-image``
+     - a layout picture under ``runs/lane``; set ``LANE_IMAGE_STAGE``
+   * - ``make lane-views``
+     - the timing views and abstract for the top, from ``LANE_VIEW_DB``
+       (``5_1_grt.odb`` unless you name another), in ``build/eat_lane/views``
 
-Each stage keeps a stamp of the content of its inputs under
-``build/eat_lane/stamps``, so a stage reruns when a script, a setting or the
-RTL changes and never for a new file date alone. Synthesis counts only the
-synthesis lines of ``config.mk``. Runs use four threads (``NUM_CORES=4``).
+CI runs ``lane-ci`` and ``check-floorplan-lane``, which need nothing beyond
+global placement and take about ten minutes on four threads. Each stage
+keeps a stamp of the content of its inputs under ``build/eat_lane/stamps``,
+so a stage reruns when a script, a setting or the RTL changes and never for
+a new file date alone. Synthesis counts only the synthesis lines of
+``config.mk``, and the clock tree, routing and view settings count only for
+those stages, so that adding one does not place the lane again. Runs use
+four threads (``NUM_CORES=4``).
 
 Outline
 -------
@@ -48,50 +68,64 @@ synthesized netlist, before any row exists:
 
    A_{core} = \frac{(A_{cells} + \Delta_{scan}) \cdot g + A_{macros}}{0.54}
 
-:math:`A_{cells}` is the standard cell area of the netlist, and
-:math:`\Delta_{scan}` is the exact growth from each ``DFFHQNx*`` to its
-``SDFHx*`` twin. The factor :math:`g` (``LANE_REPAIR_GROWTH``) stands for taps
-and placement repair and is set from the utilization measured after detailed
-placement. :math:`A_{macros}` is 3,311.7 um2 (two 16.72 x 42.0, one
-8.36 x 42.0 and one 33.25 x 46.8). The hook then takes the lowest even number
-of 0.27 um rows for which a whole number of 0.054 um sites gives the area at
-an aspect of at most 1.3, wide side up. A margin of 0.54 um (two rows, ten
-sites) rings the core, so the outer rails and their vias stay inside the die.
+:math:`A_{cells}` is the standard cell area of the netlist after unloaded
+logic has been removed, and :math:`\Delta_{scan}` is the exact growth from
+each ``DFFHQNx*`` to its ``SDFHx*`` twin. The hook removes the unloaded logic
+itself before it sums the area, because the floorplan step removes it anyway
+and counted in the outline it leaves the placed lane below its utilization.
+The factor :math:`g` (``LANE_REPAIR_GROWTH``) stands for taps and placement
+repair. :math:`A_{macros}` is 3,311.7 um2 (two 16.72 x 42.0, one 8.36 x 42.0
+and one 33.25 x 46.8). The hook then takes the lowest even number of 0.27 um
+rows for which a whole number of 0.054 um sites gives the area at an aspect
+of at most 1.3, wide side up. A margin of 0.54 um (two rows, ten sites) rings
+the core, so the outer rails and their vias stay inside the die.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - plan
-     - first real RTL
+     - first real RTL (COLUMNS 4)
+     - current RTL (COLUMNS 2)
    * - standard cells after synthesis
      - 27,000 cells
      - 94,613 cells, 12,447 um2
+     - 64,431 cells, 8,275 um2
+   * - after unloaded logic is removed
+     -
+     -
+     - 63,805 cells, 8,203 um2
    * - flops
      - about 4,000
      - 10,471
+     - 8,360
    * - scan growth
      - included in 3,900 um2
      - 763 um2
+     - 609 um2
    * - placed area at :math:`g` = 1.02
      - 7,212 um2
      - 16,787 um2
+     - 12,300 um2
    * - core at 54%
      - 13,356 um2
      - 31,086 um2
+     - 22,778 um2
    * - core
      - 2,444 sites by 376 rows, 131.98 x 101.52 um
      - 3,715 sites by 574 rows, 200.61 x 154.98 um
+     - 3,176 sites by 492 rows, 171.50 x 132.84 um
    * - die (outline for the top)
      - 133.06 x 102.60 um
      - 201.69 x 156.06 um, aspect 1.29
+     - 172.58 x 133.92 um, aspect 1.29
 
-The real RTL is 3.5 times the planned cells, so the lane is 1.5 times wider
-and taller than the plan. Its placed utilization after detailed placement was
-52.1% at :math:`g` = 1.02, and ``check_floorplan.py`` holds it to 54% within
-3 points. The top takes its die width from the 1.4 bound
-first, so it grows with the lane, and the size figures above are the first
-thing to revisit when the RTL shrinks.
+The current RTL is 2.4 times the planned cells, so the lane is 1.3 times
+wider and taller than the plan. ``check_floorplan.py`` holds the utilization
+of the global placement database (cells, taps and macros over the core) to
+54% within 3 points. The top takes its die width from the 1.4 bound first, so
+it grows with the lane, and the size figures above are the first thing to
+revisit when the RTL shrinks.
 
 Macros
 ------
@@ -143,7 +177,7 @@ site and manufacturing grid, fixed and apart, and stops the flow otherwise.
 Pins
 ----
 
-``flow/scripts/lane_pins.tcl`` places all 694 signal ports in the east half
+``flow/scripts/lane_pins.tcl`` places all 700 signal ports in the east half
 of the north edge, from the middle of the die to 1 um short of the east
 corner. The interfaces follow the data flow from west to east:
 
@@ -156,8 +190,8 @@ corner. The interfaces follow the data flow from west to east:
    next to the crossbar column)
 
 Neighbouring pins alternate between M3 and M5, and each pin is snapped to its
-own layer's tracks (0.036 um on M3, 0.048 um on M5). With 694 pins in 99.8 um
-the step is 0.144 um, so pins of one layer stand 0.288 um apart. A port that
+own layer's tracks (0.036 um on M3, 0.048 um on M5). With 700 pins in 85.3 um
+the step is 0.122 um, so pins of one layer stand 0.244 um apart. A port that
 belongs to no group stops the flow.
 
 Power grid
@@ -190,12 +224,49 @@ none.
 orders the scan flops in a serpentine over bands of 20 rows and cuts the order
 into ``SCAN_CHAINS`` equal chains from ``scan_in[c]`` to ``scan_out[c]``, each
 output driven by a buffer beside the last flop. Chains invert, because
-``SDFH`` has only ``QN``. The stitcher stops when the flops exceed
-``SCAN_CHAINS`` times ``SCAN_CHAIN_LIMIT`` (3 x 2,000). The first real RTL
-has 10,471 flops and needs six chains of at most 1,746. Until the lane has
-six scan ports or fewer flops, the flow stops at stitching, and the placed
-runs recorded under ``runs/lane`` were made with the limit raised on the
-command line.
+``SDFH`` has only ``QN``. The lane has six chains of at most 2,000 flops, and
+the stitcher stops when the flops exceed ``SCAN_CHAINS`` times
+``SCAN_CHAIN_LIMIT``. The current RTL gives five chains of 1,394 flops and
+one of 1,390. The lane has no synchronizer, and ``check_floorplan.py`` fails
+any scan flop named like a synchronizer first stage (``*stage_meta*``, or
+the patterns of ``SCAN_EXCLUDE``).
+
+Clock tree
+----------
+
+The lane's share of the tile's clock insertion is 300 ps from its ``clk`` pin
+to every flop and SRAM clock pin. The tree is built from ``BUFx12`` in LVT,
+the first Vt, and ``flow/scripts/lane_cts_prepare.tcl`` sets the clock wire
+estimate to M5 (``set_wire_rc -clock -layer M5``). The platform's default
+estimate is 51 ohm/um against 19 on M5, which makes the builder add levels
+that the routed tree does not need.
+
+The same hook takes the four SRAM clock pins off ``clk`` before the tree is
+built, because the builder gives macros a tree of their own that is clocked
+well ahead of the flops around them. ``flow/scripts/lane_cts_repair.tcl``
+then connects each SRAM clock pin to the nearest leaf net of the register
+tree that reaches ``clk`` through buffers only, so the SRAMs share the
+latency of their neighbouring flops and never sit behind a clock gate.
+
+Timing repair after the tree is left to that hook (``SKIP_CTS_REPAIR_TIMING
+= 1``). It sets ``::clock_tree_built``, reads the functional SDC again so that
+the port budgets count from the mean register clock arrival of the built
+tree, frees ``scan_en`` as at the floorplan, repairs setup and hold with a
+hold margin of 15 ps, and legalizes. ``SDC_FILE`` is unset by the flow at this
+stage, so the path comes in as ``LANE_CTS_SDC``.
+
+Timing views
+------------
+
+``make lane-views`` writes ``eat_lane_slow.lib``, ``eat_lane_typical.lib``,
+``eat_lane_fast.lib`` and ``eat_lane.lef`` into ``build/eat_lane/views``, one
+OpenROAD session for each corner. With several corners loaded, every view
+takes the slow clock to output, which hides hold at the top. The views are
+written from the functional SDC with ``::lane_clock_undriven`` set, which
+leaves the driving cell off the ``clk`` port, because ``write_timing_model``
+counts that cell into every arc and the top's own last tree buffer already
+drives the pin. The source latency is set to zero, so the views carry the
+lane's own insertion only.
 
 Timing budget
 -------------
@@ -265,19 +336,26 @@ Settings by stage
      - settings in ``flow/eat_lane/config.mk``
    * - synthesis
      - ``CORNER = WC``, ``ASAP7_USE_VT = LVT RVT``, empty ``ADDER_MAP_FILE``,
-       ``SYNTH_ARGS = -noabc``, ``SYNTH_HIERARCHICAL = 1``; ``DFFHQx4`` is
-       added to ``DONT_USE_CELLS`` on the command line by ``flow/common.mk``
+       no ``SYNTH_ARGS`` (abc maps with the flow's speed script at the clock
+       period), ``SYNTH_HIERARCHICAL = 1``; ``DFFHQx4`` is added to
+       ``DONT_USE_CELLS`` on the command line by ``flow/common.mk``
    * - timing
      - ``CORNERS = slow fast`` with the SRAM views in both
    * - floorplan
      - ``LANE_UTILIZATION = 54``, ``LANE_MAX_ASPECT = 1.3``,
-       ``LANE_REPAIR_GROWTH``, ``LANE_PAIR_CHANNEL = 8.0``,
+       ``LANE_REPAIR_GROWTH = 1.02``, ``LANE_PAIR_CHANNEL = 8.0``,
        ``LANE_PIN_WINDOW_DEPTH = 6.0``, ``LANE_CORE_MARGIN = 0.54``
    * - routing
      - ``MIN_ROUTING_LAYER = M2``, ``MAX_ROUTING_LAYER = M6``
    * - placement
-     - ``PLACE_DENSITY = 0.58``, ``SCAN_CHAINS = 3``,
-       ``SCAN_CHAIN_LIMIT = 2000``
+     - ``PLACE_DENSITY = 0.58``, ``SCAN_CHAINS = 6``,
+       ``SCAN_CHAIN_LIMIT = 2000``, ``HOLD_SLACK_MARGIN = 15``
+   * - clock tree
+     - ``CTS_BUF_LIST = BUFx12_ASAP7_75t_L``, ``SKIP_CTS_REPAIR_TIMING = 1``,
+       ``PRE_CTS_TCL`` and ``POST_CTS_TCL`` as above, ``LANE_CTS_SDC``
 
 SLVT is left out of synthesis, because the first real synthesis with
 ``LVT RVT SLVT`` mapped 36% of the cells to SLVT against a limit of 28%.
+The first synthesis also used ``SYNTH_ARGS = -noabc``, which gave 94,613
+cells at four columns. The abc mapping gives fewer cells for the same RTL,
+and the placed timing of the current RTL meets the period with it.

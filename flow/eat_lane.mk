@@ -10,21 +10,31 @@ LANE_RTL    ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
 LANE_ORFS_VARS = LANE_RTL='$(abspath $(LANE_RTL))'
 LANE_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 
-.PHONY: lane-synth lane-floorplan lane-place lane-ci check-floorplan-lane
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-ci check-floorplan-lane
 
 lane-synth: $(LANE_DB)/1_synth.odb
 lane-floorplan: $(LANE_DB)/2_floorplan.odb
 lane-place: $(LANE_DB)/3_place.odb
+lane-cts: $(LANE_DB)/4_cts.odb
+lane-grt: $(LANE_DB)/5_1_grt.odb
+lane-route: $(LANE_DB)/5_route.odb
 
 # Stage inputs
 # Synthesis reads only some of the settings, so only those lines count for it.
+# Clock tree, routing and view settings count only for their own stages, so
+# that adding one does not place the lane again.
+LANE_LATE_PATTERN = ^(export +)?(CTS_|SKIP_CTS|HOLD_SLACK|PRE_CTS|POST_CTS|LANE_CTS|PRE_GLOBAL_ROUTE|POST_GLOBAL_ROUTE|GLOBAL_ROUTE|ROUTING_LAYER_ADJUSTMENT|SKIP_INCREMENTAL|DETAILED_ROUTE|LANE_VIEW)
 LANE_SYNTH_SETTINGS = $(shell grep -E '^(export +)?(PLATFORM|DESIGN|LANE_RTL|VERILOG|LANE_MACROS|ADDITIONAL|CORNER|ASAP7|ADDER|SYNTH|ABC)' $(LANE_CONFIG) | sha256sum | cut -c1-64)
+LANE_EARLY_SETTINGS = $(shell grep -E '^(export +)?[A-Z]' $(LANE_CONFIG) | grep -vE '$(LANE_LATE_PATTERN)' | sha256sum | cut -c1-64)
+LANE_LATE_SETTINGS = $(shell grep -E '$(LANE_LATE_PATTERN)' $(LANE_CONFIG) | sha256sum | cut -c1-64)
 $(eval $(call content_stamp,$(LANE_STAMPS)/synth,$(LANE_RTL) \
   $(PROJECT_ROOT)/constraints/eat_lane.func.sdc $(PROJECT_ROOT)/flow/common.mk,$(ASAP7_DONT_USE) $(LANE_SYNTH_SETTINGS)))
-$(eval $(call content_stamp,$(LANE_STAMPS)/floorplan,$(LANE_CONFIG) $(LANE_SCRIPTS)/lane_floorplan.tcl \
+$(eval $(call content_stamp,$(LANE_STAMPS)/floorplan,$(LANE_SCRIPTS)/lane_floorplan.tcl \
   $(LANE_SCRIPTS)/lane_pins.tcl $(LANE_SCRIPTS)/lane_macros.tcl $(LANE_SCRIPTS)/common_scan_replace.tcl \
-  $(LANE_SCRIPTS)/lane_pdn.tcl $(LANE_SCRIPTS)/lane_pdn_check.tcl))
-$(eval $(call content_stamp,$(LANE_STAMPS)/place,$(LANE_CONFIG) $(LANE_SCRIPTS)/common_scan_stitch.tcl))
+  $(LANE_SCRIPTS)/lane_pdn.tcl $(LANE_SCRIPTS)/lane_pdn_check.tcl,$(LANE_EARLY_SETTINGS)))
+$(eval $(call content_stamp,$(LANE_STAMPS)/place,$(LANE_SCRIPTS)/common_scan_stitch.tcl,$(LANE_EARLY_SETTINGS)))
+$(eval $(call content_stamp,$(LANE_STAMPS)/cts,$(LANE_SCRIPTS)/lane_cts_prepare.tcl $(LANE_SCRIPTS)/lane_cts_repair.tcl \
+  $(PROJECT_ROOT)/constraints/eat_lane.func.sdc,$(LANE_LATE_SETTINGS)))
 
 # Synthesis
 $(LANE_DB)/1_synth.odb: $(LANE_STAMPS)/synth
@@ -52,6 +62,24 @@ $(LANE_DB)/3_place.odb: $(LANE_DB)/3_3_place_gp.odb
 	$(call orfs,eat_lane,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(LANE_ORFS_VARS))
 	cp $(LANE_RESULTS)/3_place.odb $@
 
+# Clock tree, SRAM clocks on the register leaves, and repair
+$(LANE_DB)/4_cts.odb: $(LANE_DB)/3_place.odb $(LANE_STAMPS)/cts
+	@echo "Lane: clock tree"
+	$(call orfs,eat_lane,clean_cts do-cts,$(LANE_ORFS_VARS))
+	cp $(LANE_RESULTS)/4_cts.odb $@
+
+# Global route
+$(LANE_DB)/5_1_grt.odb: $(LANE_DB)/4_cts.odb
+	@echo "Lane: global route"
+	$(call orfs,eat_lane,clean_route do-5_1_grt,$(LANE_ORFS_VARS))
+	cp $(LANE_RESULTS)/5_1_grt.odb $@
+
+# Detailed route and fill
+$(LANE_DB)/5_route.odb: $(LANE_DB)/5_1_grt.odb
+	@echo "Lane: detailed route"
+	$(call orfs,eat_lane,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(LANE_ORFS_VARS))
+	cp $(LANE_RESULTS)/5_route.odb $@
+
 # CI: the flow through global placement, held to its own logs
 lane-ci: $(LANE_DB)/3_3_place_gp.odb
 	@echo "Lane CI: reading the flow's logs"
@@ -64,17 +92,43 @@ lane-ci: $(LANE_DB)/3_3_place_gp.odb
 	if [ $$fail -ne 0 ]; then echo "Lane CI: FAIL"; exit 1; fi; \
 	echo "Lane CI: PASS"
 
-# Floorplan and scan targets on the placed database
-check-floorplan-lane: $(LANE_DB)/3_place.odb
+# Floorplan and scan targets on the database that CI places
+check-floorplan-lane: $(LANE_DB)/3_3_place_gp.odb
 	openroad -python -exit -threads $(NUM_CORES) $(PROJECT_ROOT)/scripts/check_floorplan.py eat_lane $< $(LANE_CONFIG)
 
-# Worst paths at the slow corner after placement
+# Worst paths at the slow corner: make lane-paths LANE_PATHS_STAGE=4_cts
+LANE_PATHS_STAGE ?= 3_place
 .PHONY: lane-paths
-lane-paths: $(LANE_DB)/3_place.odb
-	$(call orfs,eat_lane,run,$(LANE_ORFS_VARS) RUN_SCRIPT=$(LANE_SCRIPTS)/lane_paths.tcl RUN_LOG_NAME_STEM=lane_paths)
-	@head -30 $(LANE_BUILD)/reports/asap7/eat_lane/base/lane_paths.rpt
+lane-paths: $(LANE_DB)/$(LANE_PATHS_STAGE).odb
+	$(call orfs,eat_lane,run,$(LANE_ORFS_VARS) RUN_SCRIPT=$(LANE_SCRIPTS)/lane_paths.tcl \
+	  RUN_LOG_NAME_STEM=lane_paths_$(LANE_PATHS_STAGE) LANE_PATHS_STAGE=$(LANE_PATHS_STAGE))
+	@head -30 $(LANE_BUILD)/reports/asap7/eat_lane/base/lane_paths_$(LANE_PATHS_STAGE).rpt
 
 # Cells, flops, classes and Vt of the synthesized lane
 .PHONY: lane-counts
 lane-counts: $(LANE_DB)/1_synth.odb
 	$(call orfs,eat_lane,run,$(LANE_ORFS_VARS) RUN_SCRIPT=$(LANE_SCRIPTS)/lane_counts.tcl RUN_LOG_NAME_STEM=lane_counts LANE_COUNTS=$(LANE_BUILD)/lane_counts.txt)
+
+# Layout picture of a lane database: make lane-image LANE_IMAGE_STAGE=4_cts
+LANE_IMAGE_STAGE ?= 3_place
+LANE_IMAGE_FILE ?= $(PROJECT_ROOT)/runs/lane/lane_placed.png
+.PHONY: lane-image
+lane-image: $(LANE_DB)/$(LANE_IMAGE_STAGE).odb
+	@mkdir -p $(dir $(LANE_IMAGE_FILE))
+	QT_QPA_PLATFORM=offscreen LANE_IMAGE_DB=$< LANE_IMAGE=$(LANE_IMAGE_FILE) \
+	  openroad -gui -no_splash -exit $(LANE_SCRIPTS)/lane_images.tcl
+
+# Timing views for the top, one session a corner
+# With both corners loaded, the fast view takes the slow clock to output.
+LANE_VIEW_DB ?= $(LANE_DB)/5_1_grt.odb
+LANE_VIEWS = $(LANE_BUILD)/views
+.PHONY: lane-views
+lane-views: $(LANE_VIEW_DB)
+	@mkdir -p $(LANE_VIEWS)
+	@for corner in slow typical fast; do \
+	  echo "Lane views: $$corner corner from $<"; \
+	  $(call orfs,eat_lane,run,$(LANE_ORFS_VARS) CORNERS=$$corner RUN_SCRIPT=$(LANE_SCRIPTS)/lane_views.tcl \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	    RUN_LOG_NAME_STEM=lane_views_$$corner LANE_VIEW_DB=$< LANE_VIEWS=$(LANE_VIEWS) \
+	    LANE_VIEW_SDC=$(PROJECT_ROOT)/constraints/eat_lane.func.sdc) || exit 1; \
+	done

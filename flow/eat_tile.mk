@@ -8,19 +8,22 @@ TILE_DB      = $(TILE_BUILD)/db
 TILE_STAMPS  = $(TILE_BUILD)/stamps
 TILE_CONFIG  = $(PROJECT_ROOT)/flow/eat_tile/config.mk
 TILE_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
-TILE_RTL    ?= $(filter-out $(PROJECT_ROOT)/rtl/eat_lane.v,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v)))
+TILE_RTL    ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/eat_tile*.v) $(addprefix $(PROJECT_ROOT)/rtl/,eat_sync.v eat_clock_gate.v eat_sram_256x256.v))
 
-# Lane views, from the lane flow unless given
-TILE_LANE_VIEWS ?= $(PROJECT_ROOT)/build/eat_lane/results/asap7/eat_lane/base
+# Lane views, written from the lane's placed database unless given
+TILE_LANE_PLACED ?= $(PROJECT_ROOT)/build/eat_lane/results/asap7/eat_lane/base/3_place.odb
+TILE_LANE_IDEAL_CLOCK ?= 1
+TILE_LANE_VIEWS ?= $(TILE_BUILD)/lane_views
 TILE_LANE_LEF   ?= $(TILE_LANE_VIEWS)/eat_lane.lef
 TILE_LANE_SLOW  ?= $(TILE_LANE_VIEWS)/eat_lane_slow.lib
+TILE_LANE_TYPICAL ?= $(TILE_LANE_VIEWS)/eat_lane_typical.lib
 TILE_LANE_FAST  ?= $(TILE_LANE_VIEWS)/eat_lane_fast.lib
 
-# M5 tracks move to the M3 offset so that turned lanes keep their pins on track.
-TILE_ORFS_VARS = TILE_RTL='$(abspath $(TILE_RTL))' MAKE_TRACKS=$(TILE_SCRIPTS)/tile_tracks.tcl \
+TILE_ORFS_VARS = TILE_RTL='$(abspath $(TILE_RTL))' \
   TILE_LANE_LEF=$(TILE_LANE_LEF) TILE_LANE_SLOW=$(TILE_LANE_SLOW) TILE_LANE_FAST=$(TILE_LANE_FAST)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-grt tile-images tile-bumps tile-paths check-floorplan-tile
+.PHONY: tile-synth tile-floorplan tile-place tile-grt tile-images tile-bumps tile-paths check-floorplan-tile \
+  tile-lane-views
 
 tile-synth: $(TILE_DB)/1_synth.odb
 tile-floorplan: $(TILE_DB)/2_floorplan.odb
@@ -32,9 +35,28 @@ TILE_SYNTH_SETTINGS = $(shell grep -E '^(export +)?(PLATFORM|DESIGN|TILE_RTL|VER
 $(eval $(call content_stamp,$(TILE_STAMPS)/synth,$(TILE_RTL) $(TILE_LANE_LEF) $(TILE_LANE_SLOW) \
   $(PROJECT_ROOT)/constraints/eat_tile.func.sdc $(PROJECT_ROOT)/flow/common.mk,$(ASAP7_DONT_USE) $(TILE_SYNTH_SETTINGS)))
 $(eval $(call content_stamp,$(TILE_STAMPS)/floorplan,$(TILE_CONFIG) $(TILE_SCRIPTS)/tile_die.tcl \
-  $(TILE_SCRIPTS)/tile_pins.tcl $(TILE_SCRIPTS)/tile_macros.tcl $(TILE_SCRIPTS)/tile_tracks.tcl \
+  $(TILE_SCRIPTS)/tile_pins.tcl $(TILE_SCRIPTS)/tile_macros.tcl \
   $(TILE_SCRIPTS)/common_scan_replace.tcl $(TILE_SCRIPTS)/tile_pdn.tcl))
 $(eval $(call content_stamp,$(TILE_STAMPS)/place,$(TILE_CONFIG) $(TILE_SCRIPTS)/tile_scan_stitch.tcl))
+
+# Lane abstract and timing views from the lane's placed database
+# Each corner is written in a session of its own, and the clock port has no
+# driving cell, which would otherwise count into every arc of the view.
+tile-lane-views: $(TILE_LANE_PLACED)
+	@mkdir -p $(TILE_LANE_VIEWS)
+	sed 's/^set lane_inputs \[all_inputs\]$$/set lane_inputs [all_inputs -no_clocks]/' \
+	  $(PROJECT_ROOT)/constraints/eat_lane.func.sdc > $(TILE_LANE_VIEWS)/eat_lane.views.sdc
+	@grep -q 'all_inputs -no_clocks' $(TILE_LANE_VIEWS)/eat_lane.views.sdc || \
+	  { echo "Tile lane views: the lane SDC no longer sets its drivers on [all_inputs]"; exit 1; }
+	for corner in slow:WC typical:TC fast:BC; do \
+	  $(MAKE) --no-print-directory -C $(ORFS_FLOW) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/eat_lane/config.mk \
+	    WORK_HOME=$(TILE_LANE_VIEWS)/work NUM_CORES=$(NUM_CORES) CORNER=$${corner#*:} CORNERS= \
+	    TILE_LANE_PLACED=$(TILE_LANE_PLACED) TILE_LANE_VIEWS=$(TILE_LANE_VIEWS) TILE_LANE_CORNER=$${corner%:*} \
+	    TILE_LANE_VIEW_SDC=$(TILE_LANE_VIEWS)/eat_lane.views.sdc TILE_LANE_IDEAL_CLOCK=$(TILE_LANE_IDEAL_CLOCK) \
+	    RUN_SCRIPT=$(TILE_SCRIPTS)/tile_lane_views.tcl \
+	    RUN_LOG_NAME_STEM=lane_views_$${corner%:*} run || exit 1; \
+	done
+	test -s $(TILE_LANE_LEF) && test -s $(TILE_LANE_SLOW) && test -s $(TILE_LANE_TYPICAL) && test -s $(TILE_LANE_FAST)
 
 # Synthesis, the lanes as black boxes
 $(TILE_DB)/1_synth.odb: $(TILE_STAMPS)/synth
@@ -72,6 +94,12 @@ $(TILE_DB)/5_1_grt.odb: $(TILE_DB)/3_place.odb
 	$(call orfs,eat_tile,do-5_1_grt,$(TILE_ORFS_VARS))
 	cp $(TILE_RESULTS)/5_1_grt.odb $@
 
+# Global route of the placed top that allows overflow, for the congestion figures
+.PHONY: tile-congestion
+tile-congestion: $(TILE_DB)/3_place.odb
+	$(call orfs,eat_tile,run,$(TILE_ORFS_VARS) RUN_SCRIPT=$(TILE_SCRIPTS)/tile_congestion.tcl RUN_LOG_NAME_STEM=tile_congestion)
+	@grep -A11 "^Layer  *Resource" $(TILE_LOGS)/tile_congestion.log | tail -12
+
 # Congestion map and layout pictures of the placed top
 tile-images: $(TILE_DB)/3_place.odb
 	@mkdir -p $(PROJECT_ROOT)/runs/tile
@@ -89,9 +117,9 @@ tile-paths: $(TILE_DB)/3_place.odb
 	$(call orfs,eat_tile,run,$(TILE_ORFS_VARS) RUN_SCRIPT=$(TILE_SCRIPTS)/tile_paths.tcl RUN_LOG_NAME_STEM=tile_paths)
 	@head -40 $(TILE_REPORTS)/tile_paths.rpt
 
-# Floorplan and scan targets on the placed database
-check-floorplan-tile: $(TILE_DB)/3_place.odb
-	openroad -python -exit -threads $(NUM_CORES) $(PROJECT_ROOT)/scripts/check_floorplan.py eat_tile $< $(TILE_CONFIG)
+# Floorplan and scan targets on the database after global placement
+check-floorplan-tile: $(TILE_DB)/3_3_place_gp.odb
+	openroad -python -exit -threads $(NUM_CORES) $(PROJECT_ROOT)/scripts/check_floorplan_tile.py $< $(TILE_CONFIG)
 
 # Cells and flops of the top alone, from the synthesized netlist
 .PHONY: tile-counts

@@ -118,9 +118,15 @@ module eat_lane_row_queue #(
         end
     end
 
+    // Return port register
+    // It loads on every cycle without an enable, so that no gated clock
+    // launches into another gated clock across the lane edge.
+    reg [255:0] port_row;
+
+    always @(posedge clk)
+        port_row <= port_data;
+
     // Row storage
-    // The entries take the row straight from the lane pins, so they are the
-    // return port registers.
     wire [1023:0] all_rows;
     wire [3:0]    row_clk;
 
@@ -132,13 +138,13 @@ module eat_lane_row_queue #(
 
             eat_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (port_valid && return_head == entry),
+                .enable      (return_valid && landed_entry == entry),
                 .test_enable (scan_en),
                 .gated_clk   (row_clk[entry])
             );
 
             always @(posedge row_clk[entry])
-                row <= port_data;
+                row <= port_row;
 
             assign all_rows[256*entry +: 256] = row;
         end

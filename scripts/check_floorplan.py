@@ -1,8 +1,7 @@
 #!/usr/bin/env python3
 # Floorplan and scan check
-#
-# Run as: openroad -python -exit scripts/check_floorplan.py LEVEL DATABASE CONFIG
 
+import fnmatch
 import re
 import sys
 
@@ -97,18 +96,17 @@ class Checker:
             self.report(blocked, f"soft placement blockage in the channel of {left.getName()}")
 
         # Keep-outs around the macros
+        # Rows stop short of every macro, so no legalized cell can come nearer.
         halo = int(HALO * self.dbu)
-        intruders = []
-        for inst in self.block.getInsts():
-            if inst.getMaster().isBlock() or not inst.isPlaced():
-                continue
-            box = inst.getBBox()
+        intruding = []
+        for row in self.block.getRows():
+            box = row.getBBox()
             for macro in macros:
                 edge = macro.getBBox()
                 if (box.xMin() < edge.xMax() + halo and box.xMax() > edge.xMin() - halo
                         and box.yMin() < edge.yMax() + halo and box.yMax() > edge.yMin() - halo):
-                    intruders.append(inst.getName())
-        self.report(not intruders, f"no cell within {HALO} um of a macro ({len(intruders)} found{': ' + ' '.join(intruders[:5]) if intruders else ''})")
+                    intruding.append(row.getName())
+        self.report(not intruding, f"no row within {HALO} um of a macro ({len(intruding)} found)")
 
     # Pins in the inner half of the north edge, alternating M3 and M5
     def check_pins(self):
@@ -183,11 +181,18 @@ class Checker:
     def check_chains(self):
         chains = int(self.settings["SCAN_CHAINS"])
         limit = int(self.settings["SCAN_CHAIN_LIMIT"])
+        excluded = self.settings.get("SCAN_EXCLUDE", "").split() or ["*stage_meta*"]
+        ports = [bterm.getName() for bterm in self.block.getBTerms() if bterm.getName().startswith("scan_in[")]
+        self.report(len(ports) == chains, f"{chains} chains set, {len(ports)} scan_in ports")
         flops = [inst for inst in self.block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
         plain = [inst.getName() for inst in self.block.getInsts()
-                 if re.match(r"(DFF|DHL|DLL)", inst.getMaster().getName())]
+                 if re.match(r"(DFF|DHL|DLL)", inst.getMaster().getName())
+                 and not any(fnmatch.fnmatch(inst.getName(), pattern) for pattern in excluded)]
         self.report(not plain, f"{len(flops)} scan flops, {len(plain)} flops without scan")
         self.report(len(flops) <= chains * limit, f"{len(flops)} flops fit {chains} chains of {limit}")
+        first_stages = [inst.getName() for inst in flops
+                        if any(fnmatch.fnmatch(inst.getName(), pattern) for pattern in excluded)]
+        self.report(not first_stages, f"no synchronizer first stage among the scan flops ({len(first_stages)} found)")
         stitched = [inst for inst in flops if inst.findITerm("SI").getNet() is not None]
         if not stitched:
             self.report(False, "scan chains are not stitched")

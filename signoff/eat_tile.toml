@@ -1,5 +1,5 @@
 # Sprat-EAT tile top
-include = ["signoff/eat_tile.limits.toml"]
+include = ["signoff/eat_tile.limits.toml", "signoff/eat_tile.ports.toml"]
 design = "designs/eat_tile.json"
 
 [files]
@@ -14,6 +14,19 @@ sdc = ["constraints/eat_tile.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/eat_tile.shift.sdc"]
+
+# Lane views, written from the lane's placed database by make tile-lane-views
+# A run on another view passes it with -D, as make tile-early does.
+[vars]
+lane_lef = "build/eat_tile/lane_views/eat_lane.lef"
+lane_slow_lib = "build/eat_tile/lane_views/eat_lane_slow.lib"
+lane_typical_lib = "build/eat_tile/lane_views/eat_lane_typical.lib"
+lane_fast_lib = "build/eat_tile/lane_views/eat_lane_fast.lib"
+
+[[macro]]
+name = "eat_lane"
+lef = "$lane_lef"
+lib = { slow = "$lane_slow_lib", typical = "$lane_typical_lib", fast = "$lane_fast_lib" }
 
 # Banks and lane macros
 [[macro]]

@@ -106,10 +106,15 @@ module eat_tile_tb;
 
     // Clocks
     real clk_period = 1.25;
+    real clk_rise_ns = -1.0;
 
     initial begin
         void'($value$plusargs("period_ns=%f", clk_period));
-        forever #(clk_period / 2.0) clk = ~clk;
+        forever begin
+            #(clk_period / 2.0) clk = ~clk;
+            if (clk)
+                clk_rise_ns = $realtime;
+        end
     end
 
     // Start pclk at a seed-dependent phase against clk
@@ -458,7 +463,15 @@ module eat_tile_tb;
         #(clk_period * 0.25);
     endtask
 
+    // Step off a rising edge before driving, so the port monitors and the
+    // design see the same beats when a task is started right at an edge.
+    task automatic leave_edge();
+        if ($realtime == clk_rise_ns)
+            clk_skew();
+    endtask
+
     task automatic send_beats(int first, int last, int stall_percent);
+        leave_edge();
         for (int i = first; i < last && !stream_abort; i++) begin
             while (stall_percent > 0 && random_below(100) < stall_percent) begin
                 edge_valid <= 1'b0;
@@ -484,6 +497,7 @@ module eat_tile_tb;
     endtask
 
     task automatic send_raw_beat(logic [63:0] data, logic last);
+        leave_edge();
         edge_valid <= 1'b1;
         edge_data <= data;
         edge_last <= last;
@@ -496,6 +510,7 @@ module eat_tile_tb;
     endtask
 
     task automatic send_fills(int first, int last, int stall_percent);
+        leave_edge();
         for (int i = first; i < last && !stream_abort; i++) begin
             while (stall_percent > 0 && random_below(100) < stall_percent) begin
                 fill_valid <= 1'b0;
@@ -963,9 +978,16 @@ module eat_tile_tb;
             any_nonfinite |= has_nonfinite(case_expect[i][255:0]);
         prepare_case(0, 1'b0);
         ready_percent = 100;
-        run_case(0, "full rate");
-        wait_idle(1'b1);
-        check_counters();
+
+        // Replay the case so that its destinations reach other lanes. The
+        // dispatcher hands lanes with credits their destinations in rotation,
+        // and the case holds one more than a multiple of four, so each pass
+        // starts one lane further on.
+        for (int pass = 0; pass < 3; pass++) begin
+            run_case(0, $sformatf("full rate, pass %0d", pass + 1));
+            wait_idle(1'b1);
+            check_counters();
+        end
         if (!any_nonfinite)
             fail("case ranges owes no NaN or infinity, so STATUS.nonfinite goes unchecked");
 
@@ -989,6 +1011,139 @@ module eat_tile_tb;
         ready_percent = 100;
         wait_idle(1'b1);
         check_counters();
+
+        // Push single edges to the ends of the exponent range in every lane
+        test_exponent_limits();
+        wait_idle(1'b1);
+        check_counters();
+    endtask
+
+    // A one-edge destination has e = 1, a sum of 1 and a reciprocal of 1, so
+    // with zero slopes channel c is gain[k(c)] * value[c] and the bench can
+    // give every result from the exponents alone.
+    localparam int LIMIT_ROW = 22;
+    localparam logic [9:0] LIMIT_ATOM = 10'd1000;
+    localparam logic [31:0] LIMIT_DISTANCE = 32'h41B4_0000;
+
+    function automatic int filter_of(int channel);
+        return channel < 4 ? channel : 4 + (channel - 4) / 3;
+    endfunction
+
+    function automatic logic [15:0] scaled_channel(logic [15:0] value, int shift);
+        int exponent;
+        exponent = int'(value[14:7]);
+        if (exponent == 0)
+            return 16'h0000;
+        if (exponent == 255)
+            return value[6:0] != 0 ? 16'h7FC0 : value;
+        exponent += shift;
+        if (exponent >= 255)
+            return {value[15], 15'h7F80};
+        if (exponent <= 0)
+            return 16'h0000;
+        return {value[15], 8'(exponent), value[6:0]};
+    endfunction
+
+    task automatic fill_row(logic [9:0] atom, bit is_value, logic [255:0] data);
+        leave_edge();
+        fill_valid <= 1'b1;
+        fill_atom <= atom;
+        fill_is_value <= is_value;
+        fill_data <= data;
+        @(posedge clk);
+        while (!fill_ready)
+            @(posedge clk);
+        clk_skew();
+        fill_valid <= 1'b0;
+    endtask
+
+    task automatic test_exponent_limits();
+        int shift [0:7];
+        logic [15:0] gain [0:7];
+        logic [15:0] value [0:15];
+        logic [255:0] value_row;
+        logic [255:0] owed;
+        logic [31:0] row_word [0:7];
+        logic [31:0] results_before [0:3];
+        logic [31:0] results_after;
+        shift = '{0, 1, -1, 0, 1, -1, 0, 1};
+        gain = '{16'h3F80, 16'h4000, 16'h3F00, 16'h3F80, 16'h4000, 16'h3F00, 16'h3F80, 16'h4000};
+        value = '{16'h7F7F, 16'h7F7F, 16'h0080, 16'hFF7F, 16'h7F00, 16'h0100, 16'h8080,
+                  16'h0040, 16'h00FF, 16'h8100, 16'h7F80, 16'hFFC1, 16'h8000,
+                  16'hFF7F, 16'h3F80, 16'h7EFF};
+        value_row = '0;
+        owed = '0;
+        for (int c = 0; c < 16; c++) begin
+            value_row[16*c +: 16] = value[c];
+            owed[16*c +: 16] = scaled_channel(value[c], shift[filter_of(c)]);
+        end
+        for (int w = 0; w < 4; w++) begin
+            row_word[w] = {gain[2*w+1], gain[2*w]};
+            row_word[w + 4] = 32'h0;
+        end
+
+        // Load the row, reset settings and source rows
+        $display("loading table row %0d and atom %0d for the exponent limits", LIMIT_ROW, LIMIT_ATOM);
+        for (int lane = 0; lane < 4; lane++) begin
+            apb_write_ok(lane_address(lane, OFFSET_BIN_SHIFT), 32'h0);
+            apb_write_ok(lane_address(lane, OFFSET_CUTOFF_SCALE), CUTOFF_SCALE_RESET);
+            for (int w = 0; w < 8; w++)
+                apb_write_ok(table_address(lane, LIMIT_ROW, w), row_word[w]);
+        end
+        fill_row(LIMIT_ATOM, 1'b0, {16{16'h3F80}});
+        fill_row(LIMIT_ATOM, 1'b1, value_row);
+
+        // Give the first edge of a pair a dot product of minus infinity, from
+        // either operand of the first second-level addition, so that its weight
+        // is +0 and the pair owes the same update as a single edge.
+        fill_row(LIMIT_ATOM + 10'd1, 1'b0, {192'h0, 16'h3F80, 16'h3F80, 16'h0000, 16'hFF7F});
+        fill_row(LIMIT_ATOM + 10'd1, 1'b1, {16{16'h3F80}});
+        fill_row(LIMIT_ATOM + 10'd2, 1'b0, {192'h0, 16'hFF7F, 16'hFF7F, 16'h3F80, 16'h0000});
+        fill_row(LIMIT_ATOM + 10'd2, 1'b1, {16{16'h3F80}});
+        fill_row(LIMIT_ATOM + 10'd3, 1'b0, {{15{16'h3F80}}, 16'h0000});
+        fill_row(LIMIT_ATOM + 10'd3, 1'b1, value_row);
+        wait_idle(1'b0);
+
+        // Send one destination to each lane in turn
+        for (int lane = 0; lane < 4; lane++)
+            apb_read_ok(lane_address(lane, OFFSET_RESULT_COUNT), results_before[lane]);
+        owe_nothing();
+        for (int d = 0; d < 4; d++)
+            owe_one(10'(1010 + d), owed);
+        $display("streaming 4 one-edge destinations at the exponent limits");
+        for (int d = 0; d < 4; d++) begin
+            send_raw_beat({39'h0, 9'd1, 6'h0, 10'(1010 + d)}, 1'b0);
+            for (int b = 1; b < 5; b++)
+                send_raw_beat({4{16'h3F80}}, 1'b0);
+            send_raw_beat({LIMIT_DISTANCE, 22'h0, LIMIT_ATOM}, 1'b1);
+        end
+        wait_updates(5000);
+        $display("checked %0d updates at the exponent limits", owed_matched);
+
+        // Send each kind of pair to each lane in turn
+        owe_nothing();
+        for (int d = 0; d < 8; d++)
+            owe_one(10'(1014 + d), owed);
+        $display("streaming 8 two-edge destinations with an infinite first score");
+        for (int d = 0; d < 8; d++) begin
+            send_raw_beat({39'h0, 9'd2, 6'h0, 10'(1014 + d)}, 1'b0);
+            send_raw_beat({16'h3F80, 16'h3F80, 16'h3F80, 16'h7F7F}, 1'b0);
+            for (int b = 2; b < 5; b++)
+                send_raw_beat({4{16'h3F80}}, 1'b0);
+            send_raw_beat({LIMIT_DISTANCE, 22'h0, LIMIT_ATOM + 10'(1 + d / 4)}, 1'b0);
+            send_raw_beat({LIMIT_DISTANCE, 22'h0, LIMIT_ATOM + 10'd3}, 1'b1);
+        end
+        wait_updates(5000);
+        $display("checked %0d updates with an infinite first score", owed_matched);
+
+        // Require the rotation to have given every lane three of the twelve
+        wait_idle(1'b1);
+        for (int lane = 0; lane < 4; lane++) begin
+            apb_read_ok(lane_address(lane, OFFSET_RESULT_COUNT), results_after);
+            if (results_after != results_before[lane] + 3)
+                fail($sformatf("lane %0d took %0d of 12 destinations sent to idle lanes, not 3", lane,
+                               results_after - results_before[lane]));
+        end
     endtask
 
     // Access where either response is allowed
@@ -1321,7 +1476,7 @@ module eat_tile_tb;
     endtask
 
     // Read the sweep row and require the old or the new contents whole
-    task automatic sweep_row_check(int number, bit performed_known, bit performed, string label);
+    task automatic sweep_row_check(int number, bit performed_known, bit performed, string label, output bit written);
         logic [31:0] word [0:7];
         bit old_row;
         bit new_row;
@@ -1337,6 +1492,7 @@ module eat_tile_tb;
                            label, word[0], word[7]));
         else if (performed_known && performed && !new_row)
             fail($sformatf("%s: write ended without apb_slverr but was not performed", label));
+        written = new_row && !old_row;
         if (new_row)
             for (int w = 0; w < 8; w++)
                 sweep_row[w] = word[w];
@@ -1371,6 +1527,7 @@ module eat_tile_tb;
         int number;
         real sub_cycle;
         string label;
+        bit written;
         sweep_number++;
         number = sweep_number;
         label = $sformatf("%s reset in cycle %0d of a %s", reset_name(kind), offset, access_name(write));
@@ -1423,8 +1580,10 @@ module eat_tile_tb;
                                first_slverr));
             repeat (4) @(posedge pclk);
         end
-        if (write)
-            sweep_row_check(number, ended && !slverr, 1'b1, label);
+        if (write) begin
+            sweep_row_check(number, ended && !slverr, 1'b1, label, written);
+            outcome = {outcome, written ? "/written" : "/kept"};
+        end
         if (kind != 1)
             clear_core_reset_flag();
         else

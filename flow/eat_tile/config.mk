@@ -6,15 +6,15 @@ export DESIGN_NICKNAME  = eat_tile
 
 # Sources
 # The lane is hardened on its own, so its module comes from the lane's
-# Liberty view and its RTL is left out.
-TILE_RTL ?= $(filter-out $(PROJECT_ROOT)/rtl/eat_lane.v,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v)))
+# Liberty view, and only the top's own modules and wrappers are read.
+TILE_RTL ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/eat_tile*.v) $(addprefix $(PROJECT_ROOT)/rtl/,eat_sync.v eat_clock_gate.v eat_sram_256x256.v))
 export VERILOG_FILES    = $(TILE_RTL)
 export SDC_FILE         = $(PROJECT_ROOT)/constraints/eat_tile.func.sdc
 export TILE_SHIFT_SDC   = $(PROJECT_ROOT)/constraints/eat_tile.shift.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
 # Lane views
-TILE_LANE_VIEWS  ?= $(PROJECT_ROOT)/build/eat_lane/results/asap7/eat_lane/base
+TILE_LANE_VIEWS  ?= $(PROJECT_ROOT)/build/eat_tile/lane_views
 TILE_LANE_LEF    ?= $(TILE_LANE_VIEWS)/eat_lane.lef
 TILE_LANE_SLOW   ?= $(TILE_LANE_VIEWS)/eat_lane_slow.lib
 TILE_LANE_FAST   ?= $(TILE_LANE_VIEWS)/eat_lane_fast.lib
@@ -40,7 +40,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # Floorplan
 # tile_die.tcl derives the die from the lane outline, the band and the channel.
-export TILE_BAND_ROWS       = 645
+# The stream channel between the bank rows carries the fill, edge and update
+# buses, so that they need not cross the banks on M6.
+export TILE_BANK_MARGIN_ROWS = 10
+export TILE_STREAM_CHANNEL  = 24.0
 export TILE_CHANNEL_SITES   = 185
 export TILE_MAX_ASPECT      = 1.4
 export TILE_ESCAPE_CHANNEL  = 8.0
@@ -57,7 +60,7 @@ export PDN_TCL              = $(PROJECT_ROOT)/flow/scripts/tile_pdn.tcl
 # Synchronizer first stages stay plain flops and off the chains.
 export SCAN_EXCLUDE         = *stage_meta*
 export POST_TAPCELL_TCL     = $(PROJECT_ROOT)/flow/scripts/common_scan_replace.tcl
-export TILE_SCAN_FIRST      = 12
+export TILE_SCAN_FIRST      = 24
 export TILE_SCAN_CLK_CHAINS = 4
 export TILE_SCAN_PCLK_CHAINS = 1
 export SCAN_CHAIN_LIMIT     = 2000

@@ -11,6 +11,11 @@ proc master_area {master} {
   return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
+# Remove unloaded logic before sizing
+# The floorplan step removes it anyway, and counted here it would leave the
+# placed lane below its utilization.
+eliminate_dead_logic
+
 # Sum cells, scan growth and macros
 set cell_area 0.0
 set scan_growth 0.0

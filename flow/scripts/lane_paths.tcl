@@ -1,9 +1,24 @@
-# Lane path report after placement
+# Lane path report
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
-set report $::env(REPORTS_DIR)/lane_paths.rpt
+set stage $::env(LANE_PATHS_STAGE)
+load_design $stage.odb $stage.sdc
+
+# Estimate wires as the stage's own repair saw them
+# After the tree the clocks are propagated and clock wires are taken on M5.
+if {[string index $stage 0] >= 4} {
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer M5
+}
+if {[string index $stage 0] >= 5} {
+  if {[catch {estimate_parasitics -global_routing}]} {
+    global_route -congestion_iterations 0 -allow_congestion
+    estimate_parasitics -global_routing
+  }
+} else {
+  estimate_parasitics -placement
+}
+set report $::env(REPORTS_DIR)/lane_paths_$stage.rpt
 set out [open $report w]
 
 # Summarize setup slack, which the slow corner sets
@@ -36,5 +51,5 @@ puts $out "\ncells by Vt: [join [lmap {vt count} $counts {format "%s %d (%.1f%%)
 close $out
 
 # Print the worst paths in full
-report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} -digits 1 > $::env(REPORTS_DIR)/lane_worst_paths.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} -digits 1 > $::env(REPORTS_DIR)/lane_worst_paths_$stage.rpt
 puts "Lane paths: $report"

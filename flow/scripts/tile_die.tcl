@@ -18,8 +18,15 @@ set lane_master [[lindex $lanes 0] getMaster]
 set lane_width [expr {double([$lane_master getWidth]) / $dbu}]
 set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
 
-# Add the band and the channel
-set band_height [expr {$::env(TILE_BAND_ROWS) * $row_height}]
+# Stack the band: two bank rows around the stream channel
+# Each bank row takes whole rows, with a margin of rows to the lanes.
+set bank_master [[ord::get_db] findMaster fakeram7_256x256]
+if {$bank_master eq "NULL"} { utl::error FLW 956 "No fakeram7_256x256 master" }
+set bank_rows [expr {int(ceil(double([$bank_master getHeight]) / $dbu / $row_height))}]
+set margin_rows $::env(TILE_BANK_MARGIN_ROWS)
+set stream_rows [expr {int(ceil($::env(TILE_STREAM_CHANNEL) / $row_height))}]
+set band_rows [expr {2 * $bank_rows + 2 * $margin_rows + $stream_rows}]
+set band_height [expr {$band_rows * $row_height}]
 set channel [expr {$::env(TILE_CHANNEL_SITES) * $site_width}]
 set height [expr {2 * $lane_height + $band_height}]
 set lanes_width [expr {2 * $lane_width + $channel}]
@@ -34,8 +41,9 @@ if {$aspect > $max_aspect} {
   utl::error FLW 952 [format "Die aspect %.3f exceeds %.2f" $aspect $max_aspect]
 }
 
-puts [format "Tile die: lane %.3f x %.3f um, band %.3f um (%d rows), channel %.3f um (%d sites)" \
-  $lane_width $lane_height $band_height $::env(TILE_BAND_ROWS) $channel $::env(TILE_CHANNEL_SITES)]
+puts [format "Tile die: lane %.3f x %.3f um, band %.3f um (%d rows: banks 2 x %d, margins 2 x %d, stream channel %d)" \
+  $lane_width $lane_height $band_height $band_rows $bank_rows $margin_rows $stream_rows]
+puts [format "Tile die: channel between lanes %.3f um (%d sites)" $channel $::env(TILE_CHANNEL_SITES)]
 puts [format "Tile die: %.3f x %.3f um, aspect %.3f, %.3f um added at each band end" \
   $width $height $aspect $end_width]
 

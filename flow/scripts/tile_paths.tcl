@@ -11,15 +11,30 @@ report_worst_slack -max -digits 1 > $report
 report_tns -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 
-# Worst paths at the slow corner, one per endpoint
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
-  -fields {fanout cap slew} -digits 1 >> $report
+# Worst endpoints of each kind of path at the slow corner
+set lane_inputs [get_pins -of_objects [get_cells u_lane*] -filter "direction == input"]
+set lane_outputs [get_pins -of_objects [get_cells u_lane*] -filter "direction == output"]
+set bank_outputs [get_pins -hierarchical u_bank*/u_sram/rd_out*]
+set kinds [list \
+  "register to register" [list -from [all_registers -clock_pins] -to [all_registers -data_pins]] \
+  "inputs to registers" [list -from [all_inputs] -to [all_registers -data_pins]] \
+  "registers to outputs" [list -from [all_registers -clock_pins] -to [all_outputs]] \
+  "into the lanes" [list -to $lane_inputs] \
+  "out of the lanes" [list -from $lane_outputs] \
+  "bank read cycle" [list -through $bank_outputs]]
+foreach {kind selection} $kinds {
+  set file [open $report a]
+  puts $file "\n==== $kind"
+  close $file
+  report_checks -path_delay max -corner slow {*}$selection -group_path_count 5 -endpoint_path_count 1 \
+    -format end >> $report
+  report_checks -path_delay max -corner slow {*}$selection -fields {fanout cap slew} -digits 1 >> $report
+  puts "Tile paths: $kind done"
+}
 
-# Worst register to register paths inside the top
-report_checks -path_delay max -corner slow -from [all_registers -clock_pins] -to [all_registers -data_pins] \
-  -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $report
-
-# Bank read cycle
-report_checks -path_delay max -corner slow -through [get_pins -hierarchical u_bank*/u_sram/rd_out*] \
-  -digits 1 >> $report
+# Hold at the fast corner
+set file [open $report a]
+puts $file "\n==== hold"
+close $file
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 puts "Tile paths: done"

@@ -1,0 +1,34 @@
+# Lane timing view of one corner
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(LANE_VIEW_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set corner $::env(CORNERS)
+puts "Lane view: $::env(LANE_VIEW_DB) at the $corner corner"
+
+# Read the constraints with the clock port undriven
+# write_timing_model counts the clock port's driving cell into every arc, so
+# the view would carry about 25 ps that the top's own tree buffer adds again.
+set ::clock_tree_built 1
+set ::lane_clock_undriven 1
+read_sdc $::env(LANE_VIEW_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+
+# Estimate wires from the global route where one is stored
+if {[catch {estimate_parasitics -global_routing} message]} {
+  puts "Lane view: no global route in the database ($message), placement estimate used"
+  estimate_parasitics -placement
+}
+
+# Write the model and, once, the abstract
+# The model includes the source latency, which the top sets itself.
+set_clock_latency -source 0 [all_clocks]
+report_clock_latency -digits 1
+write_timing_model -library_name eat_lane_$corner $::env(LANE_VIEWS)/eat_lane_$corner.lib
+puts "Lane view: wrote $::env(LANE_VIEWS)/eat_lane_$corner.lib"
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(LANE_VIEWS)/eat_lane.lef
+  puts "Lane view: wrote $::env(LANE_VIEWS)/eat_lane.lef"
+}
