@@ -201,9 +201,14 @@ reg [255:0]                    out_scale_q;
 reg [31:0]                     out_e_q;
 reg                            out_valid_q;
 
+// Write each slot by a constant index, because Yosys reads the variable
+// part-select of this register as out of range and keeps only slot 0
+integer slot;
+
 always @(posedge clk) begin
-  if (group_ready & ~group_last)
-    staging[group_index*GROUP_BITS +: GROUP_BITS] <= scales;
+  for (slot = 0; slot < SLOTS - 1; slot = slot + 1)
+    if (group_ready & ~group_last & (group_index == slot))
+      staging[slot*GROUP_BITS +: GROUP_BITS] <= scales;
   if (group_ready & (group_index == {INDEX_BITS{1'b0}}))
     staged_e <= e_q;
   if (group_ready & group_last) begin
