@@ -6,7 +6,7 @@ set -u
 scale=${1:-1}
 seed=${2:-1}
 out=build/units
-mkdir -p $out
+mkdir -p $out/verilator
 
 # Generate the vectors and their expected results
 echo "units: generating vectors, scale $scale, seed $seed"
@@ -21,6 +21,7 @@ run() {
   top=$2
   shift 2
   echo "units: building $name"
+  mkdir -p $out/verilator/$name
   if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $top \
        -Mdir $out/verilator/$name "$@" > $out/$name.build.log 2>&1; then
     tail -20 $out/$name.build.log
