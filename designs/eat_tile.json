@@ -103,7 +103,8 @@
     "fakeram7_256x256",
     "fakeram_256x64",
     "fakeram7_256x32",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "eat_lane"
   ],
   "platform": "asap7",
   "flow": {

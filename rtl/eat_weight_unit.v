@@ -201,8 +201,8 @@ reg [255:0]                    out_scale_q;
 reg [31:0]                     out_e_q;
 reg                            out_valid_q;
 
-// Write each slot by a constant index, because Yosys reads the variable
-// part-select of this register as out of range and keeps only slot 0
+// Write each slot by a constant index. Yosys writes a variable part-select
+// of this register with a negative start, which Verilator reads as zero.
 integer slot;
 
 always @(posedge clk) begin

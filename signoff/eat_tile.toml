@@ -50,3 +50,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by script after placement"
+
+# Hardened lane, from its own flow
+[[macro]]
+name = "eat_lane"
+lef = "build/eat_lane/views/eat_lane.lef"
+gds = "build/eat_lane/results/asap7/eat_lane/base/6_final.gds"
+lib = { slow = "build/eat_lane/views/eat_lane_slow.lib", typical = "build/eat_lane/views/eat_lane_typical.lib", fast = "build/eat_lane/views/eat_lane_fast.lib" }
