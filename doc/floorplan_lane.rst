@@ -262,7 +262,8 @@ Timing views
 ``eat_lane_fast.lib`` and ``eat_lane.lef`` into ``build/eat_lane/views``, one
 OpenROAD session for each corner. With several corners loaded, every view
 takes the slow clock to output, which hides hold at the top. The views are
-written from the functional SDC with ``::lane_clock_undriven`` set, which
+written from the functional SDC with ``::lane_clock_undriven`` set and
+placement parasitics (a database keeps no global route), which
 leaves the driving cell off the ``clk`` port, because ``write_timing_model``
 counts that cell into every arc and the top's own last tree buffer already
 drives the pin. The source latency is set to zero, so the views carry the
@@ -349,13 +350,14 @@ Settings by stage
      - ``MIN_ROUTING_LAYER = M2``, ``MAX_ROUTING_LAYER = M6``
    * - placement
      - ``PLACE_DENSITY = 0.58``, ``SCAN_CHAINS = 6``,
-       ``SCAN_CHAIN_LIMIT = 2000``, ``HOLD_SLACK_MARGIN = 15``
+       ``SCAN_CHAIN_LIMIT = 2000``
    * - clock tree
      - ``CTS_BUF_LIST = BUFx12_ASAP7_75t_L``, ``SKIP_CTS_REPAIR_TIMING = 1``,
-       ``PRE_CTS_TCL`` and ``POST_CTS_TCL`` as above, ``LANE_CTS_SDC``
+       ``PRE_CTS_TCL`` and ``POST_CTS_TCL`` as above, ``LANE_CTS_SDC``,
+       ``HOLD_SLACK_MARGIN = 15``
 
 SLVT is left out of synthesis, because the first real synthesis with
 ``LVT RVT SLVT`` mapped 36% of the cells to SLVT against a limit of 28%.
 The first synthesis also used ``SYNTH_ARGS = -noabc``, which gave 94,613
-cells at four columns. The abc mapping gives fewer cells for the same RTL,
-and the placed timing of the current RTL meets the period with it.
+cells at four columns. With abc mapping at two columns the functional paths
+of commit 55f009a meet the period after placement, so abc stays.

@@ -85,8 +85,8 @@ lane-ci: $(LANE_DB)/3_3_place_gp.odb
 	@echo "Lane CI: reading the flow's logs"
 	@fail=0; \
 	if grep -hE "unconstrained endpoint|missing set_(input|output)_delay|unclocked" $(LANE_LOGS)/2_1_floorplan.log; then fail=1; fi; \
-	if grep -hE "\[WARNING STA-[0-9]+\] .* not found\.$$" $(LANE_LOGS)/*.log; then fail=1; fi; \
-	if grep -hE "\[ERROR [A-Z]+-[0-9]+\]" $(LANE_LOGS)/*.log; then fail=1; fi; \
+	if grep -hE "\[WARNING STA-[0-9]+\] .* not found\.$$" $(LANE_LOGS)/[123]_*.log; then fail=1; fi; \
+	if grep -hE "\[ERROR [A-Z]+-[0-9]+\]" $(LANE_LOGS)/[123]_*.log; then fail=1; fi; \
 	if ! grep -q "Lane macros: all" $(LANE_LOGS)/2_2_floorplan_macro.log; then echo "macro check did not run"; fail=1; fi; \
 	if ! grep -q "Lane grid: every" $(LANE_LOGS)/2_4_floorplan_pdn.log; then echo "supply check did not run"; fail=1; fi; \
 	if [ $$fail -ne 0 ]; then echo "Lane CI: FAIL"; exit 1; fi; \

@@ -28,6 +28,26 @@ and uncertainty in. A dash means the stage was not reached.
      - -
      - 12,447
      - ``runs/lane/first_real_place.rst``
+   * - lane-2
+     - ``eat_lane`` 700a03f, COLUMNS 2, abc
+     - detailed placement
+     - +11
+     - 0
+     - -
+     - -
+     - -
+     - 8,647 at synthesis
+     - ``runs/lane/abc_place_cts.rst``
+   * - lane-3
+     - ``eat_lane`` 55f009a, COLUMNS 2, abc
+     - clock tree (first tree)
+     - +4 after the tree (placement: -8 on scan enable, +16 functional)
+     - 0
+     - +14 with a 15 ps margin
+     - -
+     - -
+     - 8,275 at synthesis
+     - ``runs/lane/abc_place_cts.rst``
    * - tile-1
      - ``eat_tile``, stand-in lane view
      - global route, stopped
@@ -38,3 +58,33 @@ and uncertainty in. A dash means the stage was not reached.
      - -
      - 3,993 own cells
      - ``runs/tile/first_route.rst``
+   * - tile-2
+     - ``eat_tile``, stream channel, stand-in lane at the new outline
+     - global route
+     - -40
+     - -40
+     - -9 (before the tree)
+     - 0 after 2 iterations
+     - -
+     - -
+     - ``runs/tile/stream_channel.rst``
+   * - tile-3
+     - ``eat_tile``, first lane views with the bare lane clock
+     - detailed placement
+     - -3,352
+     - -
+     - -3,316
+     - 0 after 6 iterations
+     - -
+     - -
+     - ``runs/tile/stream_channel.rst``
+   * - tile-4
+     - ``eat_tile``, lane views with ideal lane clock
+     - global route (pin access left out)
+     - -4
+     - -8
+     - -8 (before the tree)
+     - 0 after 3 iterations
+     - -
+     - 5,142 with repair buffers
+     - ``runs/tile/stream_channel.rst``

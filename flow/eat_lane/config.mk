@@ -70,14 +70,9 @@ export TNS_END_PERCENT      = 100
 # again with the built tree, so that the port budgets follow the mean clock
 # arrival. The SRAM clock pins are taken off before the tree is built and
 # hung on its register leaves afterwards.
-export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/lane_cts_prepare.tcl
 export POST_CTS_TCL          = $(PROJECT_ROOT)/flow/scripts/lane_cts_repair.tcl
 export LANE_CTS_SDC          = $(PROJECT_ROOT)/constraints/eat_lane.func.sdc
-
-# Hold margin after the tree
-# Flat timing at the top reads hold inside a lane 4 to 6 ps worse than the
-# lane alone, so 6 ps covers it. With 15 ps nearly every QN to SI shift path
-# took a buffer (10,839 in all).
-export HOLD_SLACK_MARGIN     = 6
+export HOLD_SLACK_MARGIN     = 15

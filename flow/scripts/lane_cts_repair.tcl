@@ -5,7 +5,9 @@ set block [ord::get_db_block]
 # Trace a leaf net up to the clock port through buffers only
 proc reaches_port_ungated {net clock_net} {
   while {$net ne "NULL"} {
-    if {[$net getName] eq $clock_net} { return 1 }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $clock_net} { return 1 }
+    }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return 0 }
     set master [[$driver getInst] getMaster]

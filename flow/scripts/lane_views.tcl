@@ -16,11 +16,9 @@ read_sdc $::env(LANE_VIEW_SDC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
-# Estimate wires from the global route where one is stored
-if {[catch {estimate_parasitics -global_routing} message]} {
-  puts "Lane view: no global route in the database ($message), placement estimate used"
-  estimate_parasitics -placement
-}
+# Estimate wires from the placement
+# A database keeps no global route, so the routed estimate is not at hand here.
+estimate_parasitics -placement
 
 # Write the model and, once, the abstract
 # The model includes the source latency, which the top sets itself.
