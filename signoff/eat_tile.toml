@@ -15,17 +15,18 @@ sdc = ["constraints/eat_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/eat_tile.shift.sdc"]
 
-# Lane views, written from the lane's placed database by make tile-lane-views
-# A run on another view passes it with -D, as make tile-early does.
+# Hardened lane, from its own flow
+# make tile-early passes the views that the top was placed with, by -D.
 [vars]
-lane_lef = "build/eat_tile/lane_views/eat_lane.lef"
-lane_slow_lib = "build/eat_tile/lane_views/eat_lane_slow.lib"
-lane_typical_lib = "build/eat_tile/lane_views/eat_lane_typical.lib"
-lane_fast_lib = "build/eat_tile/lane_views/eat_lane_fast.lib"
+lane_lef = "build/eat_lane/views/eat_lane.lef"
+lane_slow_lib = "build/eat_lane/views/eat_lane_slow.lib"
+lane_typical_lib = "build/eat_lane/views/eat_lane_typical.lib"
+lane_fast_lib = "build/eat_lane/views/eat_lane_fast.lib"
 
 [[macro]]
 name = "eat_lane"
 lef = "$lane_lef"
+gds = "build/eat_lane/results/asap7/eat_lane/base/6_final.gds"
 lib = { slow = "$lane_slow_lib", typical = "$lane_typical_lib", fast = "$lane_fast_lib" }
 
 # Banks and lane macros
@@ -51,9 +52,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by script after placement"
 
-# Hardened lane, from its own flow
-[[macro]]
-name = "eat_lane"
-lef = "build/eat_lane/views/eat_lane.lef"
-gds = "build/eat_lane/results/asap7/eat_lane/base/6_final.gds"
-lib = { slow = "build/eat_lane/views/eat_lane_slow.lib", typical = "build/eat_lane/views/eat_lane_typical.lib", fast = "build/eat_lane/views/eat_lane_fast.lib" }
