@@ -297,7 +297,10 @@ Resets at the ports
        normally; one that starts earlier may end with ``apb_slverr``.
    * - ``presetn`` low
      - ``apb_ready`` and ``apb_slverr`` are low. An access open when
-       ``presetn`` falls is abandoned and not performed. The streams go on.
+       ``presetn`` falls is abandoned without a response. It may still be
+       performed, because the request can cross to the core before the
+       synchronized reset reaches the slave; a table row is then either
+       unchanged or whole. The streams go on.
    * - ``presetn`` rises
      - an access that starts in the first ``pclk`` cycle after it rises, or
        later, completes normally, after extra wait states while the slave

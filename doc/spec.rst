@@ -443,8 +443,9 @@ cycles after the top.
        ``STATUS.core_reset`` is set.
    * - ``presetn`` alone
      - 4 ``pclk`` cycles
-     - resets the APB slave. An open access is abandoned without being
-       performed, and the core keeps running.
+     - resets the APB slave. An open access is abandoned without a
+       response (it may already have been performed), and the core keeps
+       running.
    * - both
      - both of the above
      - everything above
