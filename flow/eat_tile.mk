@@ -11,7 +11,7 @@ TILE_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 TILE_RTL    ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/eat_tile*.v) $(addprefix $(PROJECT_ROOT)/rtl/,eat_sync.v eat_clock_gate.v eat_sram_256x256.v))
 
 # Lane views, written from the lane's placed database unless given
-TILE_LANE_PLACED ?= $(PROJECT_ROOT)/build/eat_lane/results/asap7/eat_lane/base/3_place.odb
+TILE_LANE_PLACED ?= $(PROJECT_ROOT)/build/eat_lane/db/3_place.odb
 TILE_LANE_IDEAL_CLOCK ?= 1
 TILE_LANE_VIEWS ?= $(TILE_BUILD)/lane_views
 TILE_LANE_LEF   ?= $(TILE_LANE_VIEWS)/eat_lane.lef
@@ -57,6 +57,12 @@ tile-lane-views: $(TILE_LANE_PLACED)
 	    RUN_LOG_NAME_STEM=lane_views_$${corner%:*} run || exit 1; \
 	done
 	test -s $(TILE_LANE_LEF) && test -s $(TILE_LANE_SLOW) && test -s $(TILE_LANE_TYPICAL) && test -s $(TILE_LANE_FAST)
+
+# Build the lane views first on a clean checkout
+$(TILE_STAMPS)/synth: | $(TILE_LANE_LEF)
+
+$(TILE_LANE_LEF): $(TILE_LANE_PLACED)
+	$(MAKE) --no-print-directory tile-lane-views
 
 # Synthesis, the lanes as black boxes
 $(TILE_DB)/1_synth.odb: $(TILE_STAMPS)/synth
