@@ -381,6 +381,34 @@ def ranges():
     # Send typical destinations after the special ones
     for _ in range(4):
         case.random_destination(next(indices), case.random.randint(2, 12), near, case.atoms[:40])
+
+    # Give the last edge a score of -inf, which must not become the maximum
+    query = case.normal_row(1.0)
+    query[0] = bf16(0.75)
+    case.destination(next(indices), query, edges_at([fp32(3.0), fp32(18.0)]) + [(108, fp32(25.0))])
+
+    # Multiply a dot product of -inf by a zero cutoff, which gives NaN
+    case.destination(next(indices), query, edges_at([fp32(5.0)]) + [(108, fp32(190.0))])
+
+    # Multiply zero key elements by the largest query elements
+    # Place the edges at distinct cutoffs, because a product that is not
+    # flushed to zero adds the same amount to every dot product.
+    query = case.normal_row(1.0)
+    query[1] = 0x7F00
+    query[7] = 0x7F00
+    for atom in (124, 125):
+        key = case.normal_row(1.0)
+        key[1] = 0x0000
+        key[7] = 0x0000
+        case.fill(atom, key, case.normal_row(2.0))
+    edges = [(124, fp32(10.0)), (125, fp32(60.0)), (124, fp32(120.0))]
+    case.destination(next(indices), query, edges)
+
+    # Multiply the largest value elements by a weight that underflows to zero
+    value = case.normal_row(2.0)
+    value[1::2] = [BF16_MAX, 0xFF7F] * 4
+    case.fill(126, [bf16(-64.0)] * 16, value)
+    case.destination(next(indices), ones, [(113, 0x00000000), (126, 0x00000000)])
     case.write()
 
 
