@@ -23,7 +23,7 @@ figure below names the run that made it and the commit of its sources;
 | testbench | every run BENCH PASS | 11 of 11 runs pass | sign-off bench, 153f161 | met |
 | coverage | 90% of lines and branches | 99.865% lines, 99.612% branches | sign-off coverage, 153f161 | met |
 | mutants, tile draw | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | sign-off mutants, 153f161 | met |
-| mutants, lane draw | 26 of 30, 14 of 20 | 25 of 30 | sign-off mutants at the lane, 673b88a | open |
+| mutants, lane draw | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off mutants at the lane, 966a670 | met |
 | throughput, 32 edges per destination | at most 2.25 cycles per edge | 4.07 at two columns (2.10 at four) | `test=workload`, 153f161 (1a95d87 for four) | open, see below |
 | lane cells at first synthesis | about 27,000 | 94,685 at four columns (first mapping), 64,431 at two columns (abc) | `runs/lane_synth_counts.txt` | `COLUMNS` set to 2 |
 | lane placed setup slack at SS | no worse than -62 ps | -8.0 ps (scan enable only), +16.0 ps functional | lane-3, 55f009a | met |
