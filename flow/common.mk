@@ -7,7 +7,8 @@ ORFS_FLOW ?= /opt/orfs/flow
 NUM_CORES ?= 4
 
 # The platform's list plus DFFHQx4, which has no scan twin. It goes on the
-# command line because the platform overwrites DONT_USE_CELLS.
+# command line because the platform overwrites DONT_USE_CELLS, and so does
+# the tracks script.
 ASAP7_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Run ORFS targets for one level: $(call orfs,LEVEL,TARGETS,EXTRA VARIABLES)
@@ -16,6 +17,7 @@ orfs = $(MAKE) --no-print-directory -C $(ORFS_FLOW) \
   WORK_HOME=$(PROJECT_ROOT)/build/$(1) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
+  MAKE_TRACKS=$(PROJECT_ROOT)/flow/scripts/common_tracks.tcl \
   $(3) $(2)
 
 # Stage stamps by content

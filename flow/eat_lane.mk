@@ -6,11 +6,11 @@ LANE_LOGS    = $(LANE_BUILD)/logs/asap7/eat_lane/base
 LANE_DB      = $(LANE_BUILD)/db
 LANE_STAMPS  = $(LANE_BUILD)/stamps
 LANE_CONFIG  = $(PROJECT_ROOT)/flow/eat_lane/config.mk
-LANE_RTL    ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+LANE_RTL ?= $(filter-out $(wildcard $(PROJECT_ROOT)/rtl/eat_tile*.v) %/eat_sram_256x256.v,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v)))
 LANE_ORFS_VARS = LANE_RTL='$(abspath $(LANE_RTL))'
 LANE_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-ci check-floorplan-lane
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-ci check-floorplan-lane
 
 lane-synth: $(LANE_DB)/1_synth.odb
 lane-floorplan: $(LANE_DB)/2_floorplan.odb
@@ -18,8 +18,11 @@ lane-place: $(LANE_DB)/3_place.odb
 lane-cts: $(LANE_DB)/4_cts.odb
 lane-grt: $(LANE_DB)/5_1_grt.odb
 lane-route: $(LANE_DB)/5_route.odb
+lane-final: $(LANE_DB)/6_final.odb
 
 # Stage inputs
+# The top's own files are left out of the lane's sources, so that a change
+# at the top does not synthesize the lane again.
 # Synthesis reads only some of the settings, so only those lines count for it.
 # Clock tree, routing and view settings count only for their own stages, so
 # that adding one does not place the lane again.
@@ -29,7 +32,7 @@ LANE_EARLY_SETTINGS = $(shell grep -E '^(export +)?[A-Z]' $(LANE_CONFIG) | grep 
 LANE_LATE_SETTINGS = $(shell grep -E '$(LANE_LATE_PATTERN)' $(LANE_CONFIG) | sha256sum | cut -c1-64)
 $(eval $(call content_stamp,$(LANE_STAMPS)/synth,$(LANE_RTL) \
   $(PROJECT_ROOT)/constraints/eat_lane.func.sdc $(PROJECT_ROOT)/flow/common.mk,$(ASAP7_DONT_USE) $(LANE_SYNTH_SETTINGS)))
-$(eval $(call content_stamp,$(LANE_STAMPS)/floorplan,$(LANE_SCRIPTS)/lane_floorplan.tcl \
+$(eval $(call content_stamp,$(LANE_STAMPS)/floorplan,$(LANE_SCRIPTS)/lane_floorplan.tcl $(LANE_SCRIPTS)/common_tracks.tcl \
   $(LANE_SCRIPTS)/lane_pins.tcl $(LANE_SCRIPTS)/lane_macros.tcl $(LANE_SCRIPTS)/common_scan_replace.tcl \
   $(LANE_SCRIPTS)/lane_pdn.tcl $(LANE_SCRIPTS)/lane_pdn_check.tcl,$(LANE_EARLY_SETTINGS)))
 $(eval $(call content_stamp,$(LANE_STAMPS)/place,$(LANE_SCRIPTS)/common_scan_stitch.tcl,$(LANE_EARLY_SETTINGS)))
@@ -80,6 +83,13 @@ $(LANE_DB)/5_route.odb: $(LANE_DB)/5_1_grt.odb
 	$(call orfs,eat_lane,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(LANE_ORFS_VARS))
 	cp $(LANE_RESULTS)/5_route.odb $@
 
+# Metal fill, final report, netlist, parasitics and GDS
+$(LANE_DB)/6_final.odb: $(LANE_DB)/5_route.odb
+	@echo "Lane: fill, final report and GDS"
+	$(call orfs,eat_lane,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,$(LANE_ORFS_VARS))
+	$(call orfs,eat_lane,gds,$(LANE_ORFS_VARS))
+	cp $(LANE_RESULTS)/6_final.odb $@
+
 # CI: the flow through global placement, held to its own logs
 lane-ci: $(LANE_DB)/3_3_place_gp.odb
 	@echo "Lane CI: reading the flow's logs"
@@ -120,7 +130,8 @@ lane-image: $(LANE_DB)/$(LANE_IMAGE_STAGE).odb
 
 # Timing views for the top, one session a corner
 # With both corners loaded, the fast view takes the slow clock to output.
-LANE_VIEW_DB ?= $(LANE_DB)/5_1_grt.odb
+LANE_VIEW_DB ?= $(LANE_DB)/6_final.odb
+LANE_VIEW_SPEF ?= $(if $(filter %/6_final.odb,$(LANE_VIEW_DB)),$(LANE_RESULTS)/6_final.spef)
 LANE_VIEWS = $(LANE_BUILD)/views
 .PHONY: lane-views
 lane-views: $(LANE_VIEW_DB)
@@ -129,6 +140,6 @@ lane-views: $(LANE_VIEW_DB)
 	  echo "Lane views: $$corner corner from $<"; \
 	  $(call orfs,eat_lane,run,$(LANE_ORFS_VARS) CORNERS=$$corner RUN_SCRIPT=$(LANE_SCRIPTS)/lane_views.tcl \
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-	    RUN_LOG_NAME_STEM=lane_views_$$corner LANE_VIEW_DB=$< LANE_VIEWS=$(LANE_VIEWS) \
+	    RUN_LOG_NAME_STEM=lane_views_$$corner LANE_VIEW_DB=$< LANE_VIEW_SPEF=$(LANE_VIEW_SPEF) LANE_VIEWS=$(LANE_VIEWS) \
 	    LANE_VIEW_SDC=$(PROJECT_ROOT)/constraints/eat_lane.func.sdc) || exit 1; \
 	done

@@ -87,8 +87,8 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 against = "mean"
 
-# the clock pin is driven by the top's last tree buffer
+# the clock pin is driven by the top's last tree buffer, a BUFx12
 [[timing.port]]
 name = "clk"
 modes = ["func"]
-driver = "BUFx4_ASAP7_75t_R"
+driver = "BUFx12_ASAP7_75t_L"

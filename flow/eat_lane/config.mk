@@ -5,7 +5,7 @@ export DESIGN_NAME      = eat_lane
 export DESIGN_NICKNAME  = eat_lane
 
 # Sources
-LANE_RTL ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+LANE_RTL ?= $(filter-out $(wildcard $(PROJECT_ROOT)/rtl/eat_tile*.v) %/eat_sram_256x256.v,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v)))
 export VERILOG_FILES    = $(LANE_RTL)
 export SDC_FILE         = $(PROJECT_ROOT)/constraints/eat_lane.func.sdc
 export LANE_SHIFT_SDC   = $(PROJECT_ROOT)/constraints/eat_lane.shift.sdc

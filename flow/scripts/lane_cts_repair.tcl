@@ -17,6 +17,134 @@ proc reaches_port_ungated {net clock_net} {
   return 0
 }
 
+# Clock arrival of a pin at the slow corner, in ps
+proc rise_arrival {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    utl::error FLW 955 "No timing pin $pin_name"
+  }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    utl::error FLW 956 "No clock arrival at $pin_name"
+  }
+  return [expr {[sta::Path_arrival $path] * 1e12}]
+}
+
+proc is_clock_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match CLKBUF* $master]}]
+}
+
+# Scan flops below a net, through tree buffers
+proc flops_below {net} {
+  set flops {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend flops $inst
+      } elseif {[is_clock_buffer $inst]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+      }
+    }
+  }
+  return $flops
+}
+
+# Time the built tree, so that every clock pin has its arrival
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+
+# Move each clock gate to the tree level that lands its registers with the rest
+# The builder clocks a gate as early as a register, so the registers behind
+# it come one gate and two buffer levels late: 208 ps of skew and 10,839 hold
+# buffers in the first lane tree. Each gate is moved up the register tree to
+# the nearby net whose arrival best takes its own branch's delay out.
+set gated {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gated $inst }
+}
+set flop_sum 0.0
+set flop_count 0
+set gated_flops {}
+foreach gate $gated {
+  foreach flop [flops_below [[$gate findITerm GCLK] getNet]] { dict set gated_flops [$flop getName] 1 }
+}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[dict exists $gated_flops [$inst getName]]} continue
+  set flop_sum [expr {$flop_sum + [rise_arrival "[$inst getName]/CLK"]}]
+  incr flop_count
+}
+set target [expr {$flop_sum / $flop_count}]
+puts [format "Lane clock: %d ungated registers arrive at %.1f ps on average" $flop_count $target]
+
+# Candidate nets on the register tree, with their driver's arrival and place
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![is_clock_buffer $inst] || ![string match clkbuf* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || ![reaches_port_ungated $net clk]} continue
+  lassign [$inst getLocation] x y
+  lappend candidates [list $net [rise_arrival "[$inst getName]/Y"] $x $y]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+foreach gate $gated {
+  set clock_iterm [$gate findITerm CLK]
+  set flops [flops_below [[$gate findITerm GCLK] getNet]]
+  if {![llength $flops]} continue
+  set sum 0.0
+  foreach flop $flops { set sum [expr {$sum + [rise_arrival "[$flop getName]/CLK"]}] }
+  set branch [expr {$sum / [llength $flops] - [rise_arrival "[$gate getName]/CLK"]}]
+  set wanted [expr {$target - $branch}]
+  lassign [$gate getLocation] gate_x gate_y
+
+  # Pick the net by arrival error plus 0.3 ps a micron of wire to the gate
+  set best "NULL"
+  set best_cost 0
+  foreach candidate $candidates {
+    lassign $candidate net arrival x y
+    set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
+    set cost [expr {abs($arrival + 0.15 * $distance - $wanted) + 0.3 * $distance}]
+    if {$best ne "NULL" && $cost >= $best_cost} continue
+    set best $net
+    set best_cost $cost
+    set best_arrival $arrival
+    set best_distance $distance
+  }
+  set old [[$clock_iterm getNet] getName]
+  $clock_iterm disconnect
+  $clock_iterm connect $best
+  puts [format "Lane clock: %s branch %.1f ps, wants %.1f, moved from %s to %s (%.1f ps, %.1f um)" \
+    [$gate getName] $branch $wanted $old [$best getName] $best_arrival $best_distance]
+}
+
+# Remove tree buffers left without loads
+set removed 1
+set removed_total 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![is_clock_buffer $inst]} continue
+    if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+    foreach iterm [$inst getITerms] { $iterm disconnect }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr removed
+    incr removed_total
+  }
+}
+puts "Lane clock: $removed_total tree buffers left without loads removed"
+estimate_parasitics -placement
+
 # Collect the ungated leaf nets with their driver places
 # A leaf net drives at least one scan flop and reaches the clock port through
 # tree buffers alone.

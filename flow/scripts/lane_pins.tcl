@@ -7,13 +7,16 @@ set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 
 # Order interfaces along the edge, west to east
+# The clock pin comes first, at the middle of the edge, so that the port wire
+# to the tree root is short.
 set interfaces {
+  {clk}
   {edge_valid edge_data* edge_last edge_credit}
   {cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_rvalid cfg_error cfg_rdata* busy error}
   {req_valid req_atom* req_is_value req_credit}
   {rsp_valid rsp_data*}
   {res_credit res_valid res_index* res_data*}
-  {rst_n scan_en scan_in* scan_out* clk}
+  {rst_n scan_en scan_in* scan_out*}
 }
 
 # Collect the ports of each group in bit order
@@ -47,7 +50,7 @@ set window_start [expr {$die_width / 2.0}]
 set window_end [expr {$die_width - 1.0}]
 set step [expr {($window_end - $window_start) / [llength $ordered]}]
 set layers {M3 M5}
-set track_offset {M3 0.009 M5 0.012}
+set track_offset {M3 0.009 M5 0.009}
 set track_pitch {M3 0.036 M5 0.048}
 set pin_width {M3 0.018 M5 0.024}
 set pin_depth 0.27

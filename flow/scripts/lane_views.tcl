@@ -16,9 +16,19 @@ read_sdc $::env(LANE_VIEW_SDC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
-# Estimate wires from the placement
-# A database keeps no global route, so the routed estimate is not at hand here.
-estimate_parasitics -placement
+# Read the routed parasitics, or estimate them from the placement
+# A database keeps no global route, so a view of an unrouted lane takes the
+# placement estimate.
+if {[info exists ::env(LANE_VIEW_SPEF)] && $::env(LANE_VIEW_SPEF) ne ""} {
+  if {![file exists $::env(LANE_VIEW_SPEF)]} {
+    utl::error FLW 960 "No parasitics file $::env(LANE_VIEW_SPEF)"
+  }
+  read_spef $::env(LANE_VIEW_SPEF)
+  puts "Lane view: parasitics from $::env(LANE_VIEW_SPEF)"
+} else {
+  estimate_parasitics -placement
+  puts "Lane view: parasitics estimated from the placement"
+}
 
 # Write the model and, once, the abstract
 # The model includes the source latency, which the top sets itself.
