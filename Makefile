@@ -36,10 +36,10 @@ lock:
 	$(SIGNOFF) lock
 
 tile-function:
-	$(SIGNOFF) run signoff/eat_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/ci/tile-function
+	$(SIGNOFF) run signoff/eat_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/ci/tile-function
 
 lane-function:
-	$(SIGNOFF) run signoff/eat_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/ci/lane-function
+	$(SIGNOFF) run signoff/eat_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/ci/lane-function
 
 function: tile-function lane-function
 
@@ -59,3 +59,24 @@ test: model-test units function lane-ci check-floorplan-lane early
 	@echo "make test: all steps passed"
 
 ci: test
+
+# Every level from the checkout through sign-off and the own checks
+# A sign-off run or check that fails does not stop the ones after it, and the
+# target fails at the end unless both levels say SIGNOFF PASS. The top is built
+# on the routed lane's views.
+SIGNOFF_LOGS = $(PROJECT_ROOT)/build/signoff_logs
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory lane-final
+	$(MAKE) --no-print-directory lane-views
+	-$(SIGNOFF) run signoff/eat_lane.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(SIGNOFF_LOGS)/eat_lane.log
+	$(MAKE) --no-print-directory tile-final TILE_LANE_VIEWS=$(PROJECT_ROOT)/build/eat_lane/views
+	-$(SIGNOFF) run signoff/eat_tile.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(SIGNOFF_LOGS)/eat_tile.log
+	-$(MAKE) --no-print-directory own-checks 2>&1 | tee $(SIGNOFF_LOGS)/own_checks.log
+	@failed=""; \
+	for level in eat_lane eat_tile; do \
+	  tail -1 $(SIGNOFF_LOGS)/$$level.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$level"; \
+	done; \
+	tail -1 $(SIGNOFF_LOGS)/own_checks.log | grep -q "^own checks: all passed" || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
+	echo "make signoff: both levels signed off and every own check passed"

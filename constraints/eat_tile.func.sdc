@@ -30,7 +30,7 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 
-set edge_inputs [get_ports {edge_valid edge_data[*] edge_last}]
+set edge_inputs [get_ports {edge_valid edge_data[*] edge_first edge_last}]
 set_input_delay {*}$core_outside -max 625 $edge_inputs
 set_input_delay {*}$core_outside -min 0 $edge_inputs
 set_output_delay {*}$core_outside -max 625 [get_ports edge_ready]

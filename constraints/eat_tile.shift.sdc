@@ -45,7 +45,7 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[28]}]
 set_output_delay {*}$apb_outside -max 2000 [get_ports {scan_out[28]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[28]}]
 
-set core_inputs [get_ports {edge_valid edge_data[*] edge_last fill_valid fill_atom[*] fill_is_value fill_data[*] upd_ready}]
+set core_inputs [get_ports {edge_valid edge_data[*] edge_first edge_last fill_valid fill_atom[*] fill_is_value fill_data[*] upd_ready}]
 set core_outputs [get_ports {edge_ready fill_ready upd_valid upd_index[*] upd_data[*]}]
 set_input_delay {*}$core_outside -max 625 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs

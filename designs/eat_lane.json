@@ -83,7 +83,8 @@
       "+test=registers",
       "+test=core_reset +seed=2 +verilator+rand+reset+2",
       "+test=apb_reset +seed=3 +verilator+rand+reset+2",
-      "+test=both_resets +seed=4 +verilator+rand+reset+2"
+      "+test=both_resets +seed=4 +verilator+rand+reset+2",
+      "+test=reset_framing +seed=5 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -169,3 +169,52 @@ was checked the same way, by working the case that made it necessary.
        older context's last write. The younger context's first pass-2 slot
        waits until the tail can take the older one.
      - ``test=workload`` and the lane smoke test
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found three more
+cases. Each was worked through the design as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A header gives 32 edges and ``edge_last`` comes with edge 20. The lane
+       already holds the header and 19 edges, and a lane port without a
+       cancel would either return a wrong update or keep the edge credit,
+       so eight such destinations would stop the stream.
+     - high
+     - None needed. The closing beat of change A1 carries the drop, and the
+       lane frees the buffer and returns the credit.
+     - ``test=framing`` (twelve such destinations in a row, then good ones)
+       and the dispatcher unit test
+   * - S2
+     - ``rst_n`` alone is asserted after edge 27 of a 32-edge destination,
+       and the builder, which is not reset, then offers edges 28 to 32. The
+       dispatcher takes them as a header, and a count of 0 on edge 28 frames
+       correctly, so an all-zero update leaves for the wrong atom.
+     - high
+     - A new input ``edge_first`` marks the first header beat. After a core
+       reset the dispatcher discards beats until ``edge_first``, and counts
+       the discarded run as one framing error. A new ``edge_first`` before
+       ``edge_last`` drops the open destination.
+     - ``test=reset_framing`` (a core reset at every beat position with the
+       builder running), ``test=framing``, the model case ``cut`` and the
+       dispatcher unit test
+   * - S3
+     - The top's IR analysis lists only the banks' 32 mW, so the current
+       that four lanes draw through the M8 and M9 grid is never analyzed.
+     - medium
+     - None needed in the configuration. The sign-off command counts each
+       hardened lane at the top with the power of the lane's own sign-off
+       run. ``scripts/ir_split.py`` fails unless the top's power report gives
+       each of the four lanes a power above zero.
+     - the ``ir`` check of ``signoff/eat_tile.toml`` and
+       ``scripts/ir_split.py``

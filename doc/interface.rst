@@ -36,6 +36,11 @@ Tile ports
      - 64
      - west
      - header or edge beat
+   * - ``edge_first``
+     - in
+     - 1
+     - west
+     - first header beat of a destination
    * - ``edge_last``
      - in
      - 1
@@ -157,7 +162,8 @@ Global registers
      - ``FRAME_ERRORS``
      - RO
      - 0
-     - destinations dropped for framing
+     - destinations dropped for framing, and runs of beats discarded outside
+       a destination
    * - ``0x000C``
      - ``UPDATE_COUNT``
      - RO
@@ -167,7 +173,8 @@ Global registers
      - ``EDGE_COUNT``
      - RO
      - 0
-     - edge beats taken from the edge stream, dropped destinations included
+     - edge beats of destinations, dropped destinations included, and not
+       beats discarded outside a destination
    * - ``0x0014``
      - ``FILL_COUNT``
      - RO
@@ -198,7 +205,7 @@ reset.
    * - 1
      - ``frame_error``
      - W1C
-     - a destination was dropped for framing
+     - a destination was dropped, or beats were discarded, for framing
    * - 2
      - ``core_reset``
      - W1C

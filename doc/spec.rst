@@ -68,9 +68,10 @@ Stream formats
 Edge stream
 ~~~~~~~~~~~
 
-Each beat is 64 bits. A destination is framed by ``edge_last`` alone: it is
-five header beats followed by exactly as many edge beats as the header's
-count, and ``edge_last`` is high on its final beat.
+Each beat is 64 bits. A destination is five header beats followed by exactly
+as many edge beats as the header's count. ``edge_first`` is high on its first
+header beat and low on every other beat, and ``edge_last`` is high on its
+final beat.
 
 .. list-table::
    :header-rows: 1
@@ -347,8 +348,11 @@ The top
 Dispatcher
 ~~~~~~~~~~
 
-The dispatcher takes the first header beat of a destination only when a lane
-holds an edge credit, and holds ``edge_ready`` low while none does. It chooses
+Between destinations, the dispatcher takes a beat from the stream only when a
+lane holds an edge credit that no waiting first beat has claimed, and holds
+``edge_ready`` low while none does. Inside a destination it takes every beat.
+A first header beat that arrives while a destination is open waits in the
+input register until a credit is free. The dispatcher chooses
 the next lane in round-robin order (0, 1, 2, 3) among the lanes with a credit,
 takes that lane's credit and forwards the header and the edges to it as they
 arrive. After the destination's last beat it sends the lane one more beat, the
@@ -362,9 +366,25 @@ A destination is dropped, with no update, when:
 * the number of edge beats differs from the count.
 
 A drop sets ``STATUS.frame_error`` and increments ``FRAME_ERRORS``. The
-dispatcher forwards at most 256 edges, so an edge buffer never wraps. The next
-destination starts with the beat after ``edge_last``, so a bad destination
-never shifts the framing of the ones after it.
+dispatcher forwards at most 256 edges, so an edge buffer never wraps. A lane
+discards a dropped destination at its closing beat and returns the edge
+credit, so any number of drops leaves the credits intact.
+
+A destination starts only on a beat with ``edge_first`` high. The two markers
+resolve every framing fault as follows:
+
+* A beat with ``edge_first`` high while a destination is still open (no
+  ``edge_last`` yet) ends the open destination, which is dropped as above, and
+  starts the new one.
+* A beat with ``edge_first`` low outside a destination, that is after
+  ``edge_last`` or after a core reset, is taken and discarded. Each run of
+  such beats, up to the next ``edge_first``, counts as one framing error at
+  its first beat. An ``edge_last`` inside the run does not end it.
+
+After a core reset the dispatcher therefore waits for ``edge_first``. The
+remainder of a destination that the reset cut off is discarded and counted as
+one framing error, and a destination that starts after the reset is processed
+normally, wherever the reset fell.
 
 Bank access
 ~~~~~~~~~~~
@@ -508,9 +528,13 @@ Error cases
 
    * - case
      - outcome
-   * - short header, count above 256, count unequal to the edges received
+   * - short header, count above 256, count unequal to the edges received,
+       or a new ``edge_first`` before ``edge_last``
      - destination dropped without an update, ``STATUS.frame_error`` set,
        ``FRAME_ERRORS`` incremented
+   * - beats with ``edge_first`` low outside a destination
+     - beats discarded, ``STATUS.frame_error`` set, ``FRAME_ERRORS``
+       incremented once for each run of them
    * - APB access to an unmapped address or with ``apb_addr[1:0]`` not 0
      - ``apb_slverr``, nothing changes, read data 0
    * - APB write to a read-only register

@@ -430,39 +430,51 @@ def destination(query, edges, memory, table, bin_shift, cutoff_scale, rows_used=
 
 # Dispatcher framing
 
+def judge(beats):
+    # Check header length, count and edges received
+    header = beats[:HEADER_BEATS]
+    edge_beats = beats[HEADER_BEATS:]
+    if len(header) < HEADER_BEATS:
+        return ("drop", "short header")
+    count = (header[0] >> 16) & 0x1FF
+    if count > MAX_EDGES:
+        return ("drop", "count above 256")
+    if len(edge_beats) != count:
+        return ("drop", "count unequal to edges")
+
+    index = header[0] & 0x3FF
+    query = []
+    for beat in header[1:]:
+        query.extend((beat >> (16 * k)) & 0xFFFF for k in range(4))
+    edges = [(beat & 0x3FF, (beat >> 32) & 0xFFFFFFFF) for beat in edge_beats]
+    return ("keep", index, query, edges)
+
+
 def frame(beats):
-    destinations = []
-    current = []
-    for last, data in beats:
+    # Start outside a destination, as after a core reset
+    items = []
+    current = None
+    discarding = False
+    for first, last, data in beats:
+        if first:
+            if current is not None:
+                items.append(("drop", "cut by edge_first"))
+            current = []
+            discarding = False
+        elif current is None:
+            if not discarding:
+                items.append(("discard", "beats outside a destination"))
+                discarding = True
+            continue
+
         current.append(data)
-        if not last:
-            continue
+        if last:
+            items.append(judge(current))
+            current = None
 
-        # Check header length, count and edges received
-        header = current[:HEADER_BEATS]
-        edge_beats = current[HEADER_BEATS:]
-        current = []
-        if len(header) < HEADER_BEATS:
-            destinations.append(("drop", "short header"))
-            continue
-        count = (header[0] >> 16) & 0x1FF
-        if count > MAX_EDGES:
-            destinations.append(("drop", "count above 256"))
-            continue
-        if len(edge_beats) != count:
-            destinations.append(("drop", "count unequal to edges"))
-            continue
-
-        index = header[0] & 0x3FF
-        query = []
-        for beat in header[1:]:
-            query.extend((beat >> (16 * k)) & 0xFFFF for k in range(4))
-        edges = [(beat & 0x3FF, (beat >> 32) & 0xFFFFFFFF) for beat in edge_beats]
-        destinations.append(("keep", index, query, edges))
-
-    if current:
+    if current is not None:
         raise ValueError("edge stream ends inside a destination")
-    return destinations
+    return items
 
 
 def decode_config(bin_shift_word, cutoff_scale_word):
@@ -475,11 +487,13 @@ def decode_config(bin_shift_word, cutoff_scale_word):
 # Whole stream
 
 class StreamResult:
-    def __init__(self, updates, dropped, rows_used, drops):
+    def __init__(self, updates, drops, discards, rows_used):
         self.updates = updates
-        self.dropped = dropped
-        self.rows_used = rows_used
         self.drops = drops
+        self.dropped = len(drops)
+        self.discards = discards
+        self.frame_errors = len(drops) + discards
+        self.rows_used = rows_used
 
 
 def run_stream(fills, table, config, beats):
@@ -490,12 +504,16 @@ def run_stream(fills, table, config, beats):
     bin_shift, cutoff_scale = decode_config(*config)
     updates = []
     drops = []
+    discards = 0
     rows_used = set()
     for item in frame(beats):
         if item[0] == "drop":
             drops.append(item[1])
             continue
+        if item[0] == "discard":
+            discards += 1
+            continue
         _, index, query, edges = item
         data = destination(query, edges, memory, table, bin_shift, cutoff_scale, rows_used)
         updates.append((index, data))
-    return StreamResult(updates, len(drops), rows_used, drops)
+    return StreamResult(updates, drops, discards, rows_used)

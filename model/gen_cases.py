@@ -70,7 +70,7 @@ class Case:
             return 0
         return self.random.getrandbits(64) & mask
 
-    def destination(self, index, query, edges, count=None, header=5):
+    def destination(self, index, query, edges, count=None, header=5, cut=None):
         if count is None:
             count = len(edges)
         words = [(count << 16) | index | self.noise(0xFFFFFFFFFE00FC00)]
@@ -84,14 +84,24 @@ class Case:
             for source, distance in edges:
                 self.distances.append(distance)
                 words.append((distance << 32) | source | self.noise(0xFFFFFC00))
-        for i, word in enumerate(words):
-            self.beats.append((1 if i == len(words) - 1 else 0, word))
 
-    def random_destination(self, index, edge_count, distance, sources=None, count=None):
+        # Leave a cut destination open, so that the next edge_first ends it
+        if cut is not None:
+            for i, word in enumerate(words[:cut]):
+                self.beats.append((1 if i == 0 else 0, 0, word))
+            return
+        for i, word in enumerate(words):
+            self.beats.append((1 if i == 0 else 0, 1 if i == len(words) - 1 else 0, word))
+
+    def orphans(self, length, last_at=()):
+        for i in range(length):
+            self.beats.append((0, 1 if i in last_at else 0, self.random.getrandbits(64)))
+
+    def random_destination(self, index, edge_count, distance, sources=None, count=None, cut=None):
         pool = sources if sources is not None else self.atoms
         query = self.normal_row(1.0)
         edges = [(self.random.choice(pool), fp32(distance())) for _ in range(edge_count)]
-        self.destination(index, query, edges, count)
+        self.destination(index, query, edges, count, cut=cut)
 
     def write(self):
         result = m.run_stream(self.fills, self.table, self.config, self.beats)
@@ -105,10 +115,10 @@ class Case:
             "rows_used.hex": ["1" if row in result.rows_used else "0" for row in range(m.TABLE_ROWS)],
             "fill_data.hex": [f"{data:064x}" for _, _, data in self.fills],
             "fill_ctl.hex": [f"{(is_value << 10) | atom:03x}" for atom, is_value, _ in self.fills],
-            "edges.hex": [f"{(last << 64) | data:017x}" for last, data in self.beats],
+            "edges.hex": [f"{(first << 65) | (last << 64) | data:017x}" for first, last, data in self.beats],
             "expect.hex": [f"{(index << 256) | data:067x}" for index, data in result.updates],
             "counts.hex": [f"{n:08x}" for n in (len(self.fills), len(self.beats),
-                                                 len(result.updates), result.dropped)],
+                                                 len(result.updates), result.frame_errors)],
         }
         for filename, lines in files.items():
             (folder / filename).write_text("\n".join([HEADER] + lines) + "\n")
@@ -116,7 +126,8 @@ class Case:
         nonfinite = sum(1 for _, data in result.updates if has_nonfinite(data))
         print(f"{self.name}: {len(self.fills)} fill beats, {len(self.beats)} edge beats, "
               f"{len(result.updates)} updates ({nonfinite} with NaN or infinity), "
-              f"{result.dropped} dropped, {len(result.rows_used)} table rows used")
+              f"{result.dropped} dropped, {result.discards} runs discarded, "
+              f"{len(result.rows_used)} table rows used")
         return result
 
 
@@ -158,11 +169,14 @@ def framing():
     case.noisy = True
     case.radial_table(1.0, 1.0, 1.5, 2.5)
     case.fill_normal(case.random.sample(range(1024), 48))
-    indices = iter(case.random.sample(range(1024), 40))
+    indices = iter(case.random.sample(range(1024), 100))
     near = uniform(case, 0.5, 12.0)
 
     def good(edge_count):
         case.random_destination(next(indices), edge_count, near)
+
+    # Open with beats that no edge_first has started
+    case.orphans(3)
 
     # Send good destinations of every size
     good(3)
@@ -193,6 +207,37 @@ def framing():
     case.random_destination(next(indices), 0, near, count=1)
     good(9)
     case.random_destination(next(indices), 2, near, count=511)
+    good(256)
+
+    # Drop more destinations in a row than the lanes hold edge credits
+    for _ in range(12):
+        case.random_destination(next(indices), 20, near, count=32)
+    for _ in range(8):
+        good(6)
+
+    # Cut destinations short with the next edge_first
+    case.random_destination(next(indices), 4, near, cut=1)
+    good(2)
+    case.random_destination(next(indices), 4, near, cut=3)
+    good(5)
+    case.random_destination(next(indices), 6, near, cut=8)
+    case.random_destination(next(indices), 3, near, cut=5)
+    good(4)
+    case.random_destination(next(indices), 0, near, cut=5)
+    good(0)
+    case.random_destination(next(indices), 2, near, cut=7)
+    good(1)
+
+    # Discard runs of beats between destinations, some holding edge_last
+    case.orphans(1)
+    good(3)
+    case.orphans(7, last_at=(3,))
+    good(2)
+    case.orphans(1, last_at=(0,))
+    good(0)
+    case.random_destination(next(indices), 5, near, count=4)
+    case.orphans(4, last_at=(1, 3))
+    good(7)
     good(256)
     good(0)
     result = case.write()
@@ -508,6 +553,21 @@ def table():
     assert len(result.rows_used) == m.TABLE_ROWS
 
 
+# Core reset under a destination
+
+def cut():
+    # Leave the ignored bits clear, so that the last five edges of the first
+    # destination would read as an empty destination to a dispatcher that
+    # framed by edge_last alone
+    case = Case("cut", 8)
+    case.radial_table(1.0, 1.0, 1.5, 2.5)
+    case.fill_normal(case.random.sample(range(1024), 64))
+    near = uniform(case, 0.5, 12.0)
+    for index, size in zip(case.random.sample(range(1024), 5), (32, 6, 1, 20, 0)):
+        case.random_destination(index, size, near)
+    case.write()
+
+
 def main():
     workload()
     framing()
@@ -516,6 +576,7 @@ def main():
     bank()
     refill()
     table()
+    cut()
 
 
 if __name__ == "__main__":

@@ -28,17 +28,22 @@ def fmt(value):
 
 
 def header_beats(index, count, query):
-    beats = [(0, (count << 16) | index)]
+    beats = [(1, 0, (count << 16) | index)]
     for b in range(4):
         word = 0
         for k in range(4):
             word |= query[4 * b + k] << (16 * k)
-        beats.append((0, word))
+        beats.append((0, 0, word))
     return beats
 
 
-def edge_beat(source, distance):
-    return (distance << 32) | source
+def edge_beat(source, distance, last=0):
+    return (0, last, (distance << 32) | source)
+
+
+def closed(beats):
+    first, _, data = beats[-1]
+    return beats[:-1] + [(first, 1, data)]
 
 
 ONE = 0x3F800000
@@ -137,7 +142,7 @@ for w in range(4):
     table[8 * 5 + 4 + w] = slopes[2 * w] | (slopes[2 * w + 1] << 16)
 fills = [(17, 0, m.join_row([0x3F80] * 16)), (17, 1, m.join_row([0x3F80] * 16))]
 beats = header_beats(300, 1, [0x3F80] * 16)
-beats.append((1, edge_beat(17, m.fp32_from_float(5.5))))
+beats.append(edge_beat(17, m.fp32_from_float(5.5), last=1))
 result = m.run_stream(fills, table, (0, 0x400), beats)
 channels = m.split_row(result.updates[0][1])
 check("one edge gives gain + slope * fraction", [channels[i] for i in (0, 3, 4, 6, 15)],
@@ -145,18 +150,44 @@ check("one edge gives gain + slope * fraction", [channels[i] for i in (0, 3, 4, 
 check("one edge uses row 5", sorted(result.rows_used), [5])
 
 # Frame destinations
-beats = header_beats(7, 0, [0] * 16)
-beats[-1] = (1, beats[-1][1])
-short = header_beats(8, 1, [0] * 16)[:3]
-short[-1] = (1, short[-1][1])
+beats = closed(header_beats(7, 0, [0] * 16))
+short = closed(header_beats(8, 1, [0] * 16)[:3])
 result = m.run_stream(fills, table, (0, 0x400), short + beats)
 check("short header dropped, empty destination kept", (result.updates, result.dropped), ([(7, 0)], 1))
 
-mismatch = header_beats(9, 2, [0x3F80] * 16) + [(1, edge_beat(17, ONE))]
-large = header_beats(10, 300, [0x3F80] * 16) + [(1, edge_beat(17, ONE))]
+mismatch = header_beats(9, 2, [0x3F80] * 16) + [edge_beat(17, ONE, last=1)]
+large = header_beats(10, 300, [0x3F80] * 16) + [edge_beat(17, ONE, last=1)]
 result = m.run_stream(fills, table, (0, 0x400), mismatch + large + beats)
 check("count mismatch and count 300 dropped", (len(result.updates), result.drops),
       (1, ["count unequal to edges", "count above 256"]))
+
+# End an open destination at the next edge_first
+good = header_beats(11, 1, [0x3F80] * 16) + [edge_beat(17, ONE, last=1)]
+for length in (1, 3, 5, 6):
+    open_part = (header_beats(12, 1, [0x3F80] * 16) + [edge_beat(17, ONE)])[:length]
+    result = m.run_stream(fills, table, (0, 0x400), open_part + good)
+    check(f"destination cut after {length} beats dropped, next kept",
+          ([index for index, _ in result.updates], result.drops, result.frame_errors),
+          ([11], ["cut by edge_first"], 1))
+cuts = header_beats(12, 1, [0] * 16)[:2] + header_beats(13, 0, [0] * 16)[:4]
+result = m.run_stream(fills, table, (0, 0x400), cuts + beats)
+check("two cuts in a row count twice", ([index for index, _ in result.updates], result.frame_errors), ([7], 2))
+result = m.run_stream(fills, table, (0, 0x400), [(1, 1, 14)] + beats)
+check("edge_first with edge_last is a short header", (result.drops, len(result.updates)),
+      (["short header"], 1))
+
+# Discard runs of beats outside a destination
+stray = [(0, 0, 0x1234), (0, 1, 0x5678), (0, 0, 0x9ABC)]
+result = m.run_stream(fills, table, (0, 0x400), stray + good + stray[:1] + beats)
+check("two runs outside destinations count twice",
+      (len(result.updates), result.dropped, result.discards), (2, 0, 2))
+result = m.run_stream(fills, table, (0, 0x400), good + [(0, 1, 0)] * 3 + beats)
+check("run of three edge_last beats counts once", (result.discards, result.frame_errors), (1, 1))
+result = m.run_stream(fills, table, (0, 0x400), good + stray[1:2] + beats)
+check("lone edge_last after a destination counts once", (result.discards, len(result.updates)), (1, 2))
+unchanged = m.run_stream(fills, table, (0, 0x400), good).updates
+check("discarded beats leave the next update unchanged",
+      m.run_stream(fills, table, (0, 0x400), stray + good).updates, unchanged)
 
 print(f"{results['passed']} passed, {results['failed']} failed")
 sys.exit(1 if results["failed"] else 0)

@@ -6,6 +6,7 @@ module eat_tile (
     input  wire         edge_valid,
     output wire         edge_ready,
     input  wire [63:0]  edge_data,
+    input  wire         edge_first,
     input  wire         edge_last,
     input  wire         fill_valid,
     output wire         fill_ready,
@@ -77,7 +78,7 @@ module eat_tile (
 
     // Event pulses and idle
     wire edge_beat;
-    wire frame_drop;
+    wire frame_fault;
     wire fill_beat;
     wire update_beat;
     wire conflict;
@@ -94,13 +95,14 @@ module eat_tile (
         .edge_valid       (edge_valid),
         .edge_ready       (edge_ready),
         .edge_data        (edge_data),
+        .edge_first       (edge_first),
         .edge_last        (edge_last),
         .lane_edge_credit (lane_edge_credit),
         .lane_edge_valid  (lane_edge_valid),
         .lane_edge_data   (lane_edge_data),
         .lane_edge_last   (lane_edge_last),
         .edge_beat        (edge_beat),
-        .frame_drop       (frame_drop),
+        .frame_fault      (frame_fault),
         .idle             (dispatch_idle)
     );
 
@@ -296,7 +298,7 @@ module eat_tile (
         .ack_toggle      (ack_toggle),
         .resp_rdata      (resp_rdata),
         .resp_error      (resp_error),
-        .frame_drop      (frame_drop),
+        .frame_fault     (frame_fault),
         .edge_beat       (edge_beat),
         .fill_beat       (fill_beat),
         .update_beat     (update_beat),

@@ -7,13 +7,14 @@ module eat_tile_dispatcher (
     input  wire        edge_valid,
     output wire        edge_ready,
     input  wire [63:0] edge_data,
+    input  wire        edge_first,
     input  wire        edge_last,
     input  wire [3:0]  lane_edge_credit,
     output reg  [3:0]  lane_edge_valid,
     output reg  [63:0] lane_edge_data,
     output reg         lane_edge_last,
     output reg         edge_beat,
-    output reg         frame_drop,
+    output reg         frame_fault,
     output wire        idle
 );
 
@@ -24,6 +25,7 @@ module eat_tile_dispatcher (
     reg [7:0]  credit;
     reg [3:0]  last_lane;
     reg        dest_active;
+    reg        orphan_run;
     reg        closing;
     reg        close_keep;
     reg [3:0]  dest_lane;
@@ -40,7 +42,7 @@ module eat_tile_dispatcher (
     wire        skid_valid;
     wire [65:0] skid_word;
 
-    // Input register, tagged with the first beat of each destination
+    // Input register
     eat_tile_skid_buffer #(
         .WIDTH (66)
     ) u_input (
@@ -48,7 +50,7 @@ module eat_tile_dispatcher (
         .reset_n      (reset_n),
         .ready_enable (ready_enable),
         .in_valid     (edge_valid),
-        .in_data      ({!port_mid, edge_last, edge_data}),
+        .in_data      ({edge_first, edge_last, edge_data}),
         .in_ready     (edge_ready),
         .in_accept    (accept),
         .out_valid    (main_valid),
@@ -63,11 +65,13 @@ module eat_tile_dispatcher (
     wire [63:0] main_data  = main_word[63:0];
 
     // Track framing at the port
+    wire port_mid_next = accept ? (edge_first || port_mid) && !edge_last : port_mid;
+
     always @(posedge clk) begin
         if (!reset_n)
             port_mid <= 1'b0;
-        else if (accept)
-            port_mid <= !edge_last;
+        else
+            port_mid <= port_mid_next;
     end
 
     // Count lane credits
@@ -90,23 +94,27 @@ module eat_tile_dispatcher (
         .grant      (chosen)
     );
 
-    // Take a new first beat at the port only while an unclaimed credit is left.
-    // A credit that a lane returns this cycle is seen one cycle late, which
-    // only delays the ready.
-    wire       port_mid_next = accept ? !edge_last : port_mid;
-    wire [1:0] pending_heads = (main_valid && main_first) + (skid_valid && skid_word[65]) + (accept && !port_mid);
+    // Take a beat outside a destination only while an unclaimed credit is
+    // left. A credit that a lane returns this cycle is seen one cycle late,
+    // which only delays the ready. Inside a destination every beat is taken,
+    // so a head that comes early waits in the input register for a credit.
+    wire [1:0] pending_heads = (main_valid && main_first) + (skid_valid && skid_word[65]) + (accept && edge_first);
 
     assign ready_enable = stream_enable && (port_mid_next || credit_total > {2'b00, pending_heads});
 
     // Beat classification
-    wire start     = main_valid && !dest_active && |has_credit;
+    wire head      = main_valid && main_first;
+    wire start     = head && !dest_active && |has_credit;
+    wire cut       = head && dest_active && !closing;
+    wire body      = main_valid && !main_first && dest_active && !closing;
+    wire orphan    = main_valid && !main_first && !dest_active;
     wire in_header = dest_active && header_beats != HEADER_BEATS;
     wire in_edges  = dest_active && header_beats == HEADER_BEATS;
     wire count_bad = header_count[8] && |header_count[7:0];
 
-    assign main_take = main_valid && !closing && (start || dest_active);
+    assign main_take = start || body || orphan;
 
-    wire forward = start || (main_take && (in_header || !edge_total[8]));
+    wire forward = start || (body && (in_header || !edge_total[8]));
 
     // Decide keep or drop on the last beat
     wire header_keep = header_beats == 3'd4 && header_count == 9'd0;
@@ -133,17 +141,30 @@ module eat_tile_dispatcher (
             header_count <= main_data[24:16];
             closing      <= main_last;
             close_keep   <= 1'b0;
-        end else if (main_take) begin
+        end else if (body) begin
             if (in_header)
                 header_beats <= header_beats + 3'd1;
             else if (!edge_total[8])
                 edge_total <= edge_total + 9'd1;
             closing    <= main_last;
             close_keep <= keep;
+        end else if (cut) begin
+            closing    <= 1'b1;
+            close_keep <= 1'b0;
         end else if (closing) begin
             closing     <= 1'b0;
             dest_active <= 1'b0;
         end
+    end
+
+    // Discard beats outside a destination up to the next head
+    always @(posedge clk) begin
+        if (!reset_n)
+            orphan_run <= 1'b0;
+        else if (start)
+            orphan_run <= 1'b0;
+        else if (orphan)
+            orphan_run <= 1'b1;
     end
 
     // Credits
@@ -184,13 +205,16 @@ module eat_tile_dispatcher (
     end
 
     // Counter events
+    // A drop is counted at its closing beat, which needs an open destination,
+    // and an orphan run at its first beat, which needs none, so the two never
+    // fall in one cycle and one pulse serves both.
     always @(posedge clk) begin
         if (!reset_n) begin
-            edge_beat  <= 1'b0;
-            frame_drop <= 1'b0;
+            edge_beat   <= 1'b0;
+            frame_fault <= 1'b0;
         end else begin
-            edge_beat  <= main_take && in_edges;
-            frame_drop <= closing && !close_keep;
+            edge_beat   <= body && in_edges;
+            frame_fault <= (closing && !close_keep) || (orphan && !orphan_run);
         end
     end
 

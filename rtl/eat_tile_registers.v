@@ -12,7 +12,7 @@ module eat_tile_registers (
     output reg          ack_toggle,
     output reg  [31:0]  resp_rdata,
     output reg          resp_error,
-    input  wire         frame_drop,
+    input  wire         frame_fault,
     input  wire         edge_beat,
     input  wire         fill_beat,
     input  wire         update_beat,
@@ -232,7 +232,7 @@ module eat_tile_registers (
             frame_error <= 1'b0;
         end else begin
             idle_q <= units_idle && !(|busy_q);
-            if (frame_drop)
+            if (frame_fault)
                 frame_error <= 1'b1;
             else if (frame_clear)
                 frame_error <= 1'b0;
@@ -248,7 +248,7 @@ module eat_tile_registers (
             fill_count     <= 32'd0;
             conflict_count <= 32'd0;
         end else begin
-            frame_errors   <= frame_errors + frame_drop;
+            frame_errors   <= frame_errors + frame_fault;
             update_count   <= update_count + update_beat;
             edge_count     <= edge_count + edge_beat;
             fill_count     <= fill_count + fill_beat;

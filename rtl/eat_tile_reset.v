@@ -14,7 +14,7 @@ module eat_tile_reset (
 
     wire core_sync_n;
 
-    reg [3:0] lane_reset_mid_n;
+    reg       lane_reset_mid_n;
     reg [3:0] settle;
 
     // Synchronize each reset in its own domain
@@ -38,19 +38,23 @@ module eat_tile_reset (
             top_reset_n <= 1'b1;
     end
 
-    // Two stages to each lane, the second placed near the lane
+    // Shared middle stage
     always @(posedge clk) begin
         if (!top_reset_n)
-            lane_reset_mid_n <= 4'b0000;
+            lane_reset_mid_n <= 1'b0;
         else
-            lane_reset_mid_n <= 4'b1111;
+            lane_reset_mid_n <= 1'b1;
     end
 
+    // Keep a last stage for each lane, so that each is placed next to its
+    // own lane. Synthesis merges the four equal registers into one without
+    // the keep attribute.
     genvar lane;
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
+            (* keep *)
             always @(posedge clk) begin
-                if (!lane_reset_mid_n[lane])
+                if (!lane_reset_mid_n)
                     lane_reset_n[lane] <= 1'b0;
                 else
                     lane_reset_n[lane] <= 1'b1;

@@ -49,6 +49,7 @@ module eat_tile_tb;
     logic         edge_valid = 1'b0;
     wire          edge_ready;
     logic [63:0]  edge_data = '0;
+    logic         edge_first = 1'b0;
     logic         edge_last = 1'b0;
     logic         fill_valid = 1'b0;
     wire          fill_ready;
@@ -79,6 +80,7 @@ module eat_tile_tb;
         .edge_valid    (edge_valid),
         .edge_ready    (edge_ready),
         .edge_data     (edge_data),
+        .edge_first    (edge_first),
         .edge_last     (edge_last),
         .fill_valid    (fill_valid),
         .fill_ready    (fill_ready),
@@ -173,14 +175,14 @@ module eat_tile_tb;
     logic         case_rows_used [0:63];
     logic [255:0] case_fill_data [0:FILL_MAX-1];
     logic [10:0]  case_fill_ctl [0:FILL_MAX-1];
-    logic [64:0]  case_beats [0:BEAT_MAX-1];
+    logic [65:0]  case_beats [0:BEAT_MAX-1];
     logic [265:0] case_expect [0:UPDATE_MAX-1];
     logic [31:0]  case_counts [0:3];
     string        case_name = "";
     int           fill_total = 0;
     int           beat_total = 0;
     int           expect_total = 0;
-    int           dropped_total = 0;
+    int           frame_error_total = 0;
     int           edge_total = 0;
     int           destination_total = 0;
     int           destination_start [0:DESTINATION_MAX];
@@ -196,7 +198,7 @@ module eat_tile_tb;
     int           owed_matched = 0;
     bit           nonfinite_seen = 1'b0;
     bit           frame_error_owed = 1'b0;
-    int           dropped_since_reset = 0;
+    int           frame_errors_seen = 0;
     int           updates_since_reset = 0;
     longint       last_update_cycle = 0;
 
@@ -209,6 +211,11 @@ module eat_tile_tb;
     logic [9:0]   hold_index = '0;
     logic [255:0] hold_data = '0;
     int           beat_position = 0;
+    bit           frame_open = 1'b0;
+    bit           discarding = 1'b0;
+    int           frame_count = 0;
+    int           offered_beat = -1;
+    int           last_taken_beat = -1;
     int           stream_beats_taken = 0;
     int           edge_beats_taken = 0;
     int           fill_beats_taken = 0;
@@ -266,7 +273,8 @@ module eat_tile_tb;
 
     task automatic load_case(string name);
         string folder;
-        int destination;
+        int heads;
+        int position;
         folder = {"tests/cases/", name};
         case_name = name;
         read_hex_check({folder, "/counts.hex"});
@@ -281,7 +289,7 @@ module eat_tile_tb;
         fill_total = int'(case_counts[0]);
         beat_total = int'(case_counts[1]);
         expect_total = int'(case_counts[2]);
-        dropped_total = int'(case_counts[3]);
+        frame_error_total = int'(case_counts[3]);
         if (fill_total > FILL_MAX || beat_total > BEAT_MAX || expect_total > UPDATE_MAX) begin
             fail($sformatf("case %s is larger than the bench arrays", name));
             conclude();
@@ -295,21 +303,28 @@ module eat_tile_tb;
         if (expect_total > 0)
             $readmemh({folder, "/expect.hex"}, case_expect, 0, expect_total - 1);
 
-        // Find the destinations and count the edge beats
-        destination = 0;
+        // Find each destination from its edge_first and count its edge beats
+        // Beats ahead of the first edge_first are sent with destination 0.
+        heads = 0;
+        position = -1;
         destination_start[0] = 0;
         edge_total = 0;
         for (int i = 0; i < beat_total; i++) begin
-            if (i - destination_start[destination] >= 5)
-                edge_total++;
-            if (case_beats[i][64]) begin
-                destination++;
-                destination_start[destination] = i + 1;
+            if (case_beats[i][65]) begin
+                if (heads > 0)
+                    destination_start[heads] = i;
+                heads++;
+                position = 0;
             end
+            if (position >= 5)
+                edge_total++;
+            if (position >= 0)
+                position = case_beats[i][64] ? -1 : position + 1;
         end
-        destination_total = destination;
-        $display("case %s: %0d fill beats, %0d destinations, %0d edges, %0d updates owed, %0d dropped",
-                 name, fill_total, destination_total, edge_total, expect_total, dropped_total);
+        destination_total = heads;
+        destination_start[heads] = beat_total;
+        $display("case %s: %0d fill beats, %0d destinations, %0d edges, %0d updates owed, %0d framing errors",
+                 name, fill_total, destination_total, edge_total, expect_total, frame_error_total);
     endtask
 
     function automatic int header_count(int destination);
@@ -382,6 +397,38 @@ module eat_tile_tb;
         return text;
     endfunction
 
+    // Framing of the beats taken
+    function automatic void note_frame_error();
+        frame_errors_seen++;
+        frame_error_owed = 1'b1;
+    endfunction
+
+    function automatic void take_framing(logic first, logic last, logic [63:0] data);
+        if (first) begin
+            if (frame_open)
+                note_frame_error();
+            frame_open = 1'b1;
+            discarding = 1'b0;
+            beat_position = 0;
+            frame_count = int'(data[24:16]);
+        end else if (!frame_open) begin
+            if (!discarding)
+                note_frame_error();
+            discarding = 1'b1;
+            return;
+        end
+
+        // Count edge beats and judge the destination on its last beat
+        if (beat_position >= 5)
+            edge_beats_taken++;
+        if (last) begin
+            frame_open = 1'b0;
+            if (beat_position < 4 || frame_count > 256 || beat_position - 4 != frame_count)
+                note_frame_error();
+        end
+        beat_position++;
+    endfunction
+
     // Clock-domain monitors
     always @(posedge clk) begin
         cycle++;
@@ -400,9 +447,8 @@ module eat_tile_tb;
             // Count stream beats
             if (edge_valid && edge_ready) begin
                 stream_beats_taken++;
-                if (beat_position >= 5)
-                    edge_beats_taken++;
-                beat_position = edge_last ? 0 : beat_position + 1;
+                last_taken_beat = offered_beat;
+                take_framing(edge_first, edge_last, edge_data);
                 if (first_beat_cycle < 0)
                     first_beat_cycle = cycle;
             end
@@ -476,19 +522,23 @@ module eat_tile_tb;
             while (stall_percent > 0 && random_below(100) < stall_percent) begin
                 edge_valid <= 1'b0;
                 edge_data <= {random_word(), random_word()};
+                edge_first <= 1'(random_word());
                 edge_last <= 1'(random_word());
                 @(posedge clk);
                 clk_skew();
             end
             edge_valid <= 1'b1;
             edge_data <= case_beats[i][63:0];
+            edge_first <= case_beats[i][65];
             edge_last <= case_beats[i][64];
+            offered_beat = i;
             @(posedge clk);
             while (!edge_ready && !stream_abort)
                 @(posedge clk);
             clk_skew();
         end
         edge_valid <= 1'b0;
+        edge_first <= 1'b0;
         edge_last <= 1'b0;
     endtask
 
@@ -496,16 +546,19 @@ module eat_tile_tb;
         send_beats(destination_start[first], destination_start[last], stall_percent);
     endtask
 
-    task automatic send_raw_beat(logic [63:0] data, logic last);
+    task automatic send_raw_beat(logic [63:0] data, logic first, logic last);
         leave_edge();
         edge_valid <= 1'b1;
         edge_data <= data;
+        edge_first <= first;
         edge_last <= last;
+        offered_beat = -1;
         @(posedge clk);
         while (!edge_ready)
             @(posedge clk);
         clk_skew();
         edge_valid <= 1'b0;
+        edge_first <= 1'b0;
         edge_last <= 1'b0;
     endtask
 
@@ -727,10 +780,12 @@ module eat_tile_tb;
         logic [31:0] status;
         logic [31:0] value;
         int results;
+        int errors_before;
+        errors_before = error_count;
         apb_check(ADDR_UPDATE_COUNT, updates_since_reset, "UPDATE_COUNT");
         apb_check(ADDR_EDGE_COUNT, edge_beats_taken, "EDGE_COUNT");
         apb_check(ADDR_FILL_COUNT, fill_beats_taken, "FILL_COUNT");
-        apb_check(ADDR_FRAME_ERRORS, dropped_since_reset, "FRAME_ERRORS");
+        apb_check(ADDR_FRAME_ERRORS, frame_errors_seen, "FRAME_ERRORS");
         results = 0;
         for (int lane = 0; lane < 4; lane++) begin
             apb_read_ok(lane_address(lane, OFFSET_RESULT_COUNT), value);
@@ -745,19 +800,22 @@ module eat_tile_tb;
             fail($sformatf("STATUS.frame_error is %b, not %b", status[STATUS_FRAME_ERROR], frame_error_owed));
         if (status[STATUS_NONFINITE] !== nonfinite_seen)
             fail($sformatf("STATUS.nonfinite is %b, not %b", status[STATUS_NONFINITE], nonfinite_seen));
-        $display("counters agree: %0d updates, %0d edge beats, %0d fill beats, %0d dropped",
-                 updates_since_reset, edge_beats_taken, fill_beats_taken, dropped_since_reset);
+        if (error_count == errors_before)
+            $display("counters agree: %0d updates, %0d edge beats, %0d fill beats, %0d framing errors",
+                     updates_since_reset, edge_beats_taken, fill_beats_taken, frame_errors_seen);
     endtask
 
     // Stream the whole case and check every update
     task automatic run_case(int edge_stall, string label);
+        int errors_before;
         owe_case();
+        errors_before = frame_errors_seen;
         $display("streaming %0d destinations (%s)", destination_total, label);
         send_destinations(0, destination_total, edge_stall);
         wait_updates(30000);
-        dropped_since_reset += dropped_total;
-        if (dropped_total > 0)
-            frame_error_owed = 1'b1;
+        if (frame_errors_seen - errors_before != frame_error_total)
+            fail($sformatf("the bench counted %0d framing errors in case %s, the model %0d",
+                           frame_errors_seen - errors_before, case_name, frame_error_total));
         $display("checked %0d updates", owed_matched);
     endtask
 
@@ -775,7 +833,9 @@ module eat_tile_tb;
         stream_beats_taken = 0;
         edge_beats_taken = 0;
         fill_beats_taken = 0;
-        dropped_since_reset = 0;
+        frame_errors_seen = 0;
+        frame_open = 1'b0;
+        discarding = 1'b0;
         beat_position = 0;
         first_beat_cycle = -1;
         frame_error_owed = 1'b0;
@@ -954,7 +1014,7 @@ module eat_tile_tb;
             fail("STATUS.frame_error did not clear when written with 1");
         frame_error_owed = 1'b0;
         apb_write_refused(ADDR_FRAME_ERRORS, 32'h0, "FRAME_ERRORS");
-        apb_check(ADDR_FRAME_ERRORS, dropped_since_reset, "FRAME_ERRORS");
+        apb_check(ADDR_FRAME_ERRORS, frame_errors_seen, "FRAME_ERRORS");
 
         // Repeat with stalls on both sides
         ready_wander = 1'b1;
@@ -1112,10 +1172,10 @@ module eat_tile_tb;
             owe_one(10'(1010 + d), owed);
         $display("streaming 4 one-edge destinations at the exponent limits");
         for (int d = 0; d < 4; d++) begin
-            send_raw_beat({39'h0, 9'd1, 6'h0, 10'(1010 + d)}, 1'b0);
+            send_raw_beat({39'h0, 9'd1, 6'h0, 10'(1010 + d)}, 1'b1, 1'b0);
             for (int b = 1; b < 5; b++)
-                send_raw_beat({4{16'h3F80}}, 1'b0);
-            send_raw_beat({LIMIT_DISTANCE, 22'h0, LIMIT_ATOM}, 1'b1);
+                send_raw_beat({4{16'h3F80}}, 1'b0, 1'b0);
+            send_raw_beat({LIMIT_DISTANCE, 22'h0, LIMIT_ATOM}, 1'b0, 1'b1);
         end
         wait_updates(5000);
         $display("checked %0d updates at the exponent limits", owed_matched);
@@ -1126,12 +1186,12 @@ module eat_tile_tb;
             owe_one(10'(1014 + d), owed);
         $display("streaming 8 two-edge destinations with an infinite first score");
         for (int d = 0; d < 8; d++) begin
-            send_raw_beat({39'h0, 9'd2, 6'h0, 10'(1014 + d)}, 1'b0);
-            send_raw_beat({16'h3F80, 16'h3F80, 16'h3F80, 16'h7F7F}, 1'b0);
+            send_raw_beat({39'h0, 9'd2, 6'h0, 10'(1014 + d)}, 1'b1, 1'b0);
+            send_raw_beat({16'h3F80, 16'h3F80, 16'h3F80, 16'h7F7F}, 1'b0, 1'b0);
             for (int b = 2; b < 5; b++)
-                send_raw_beat({4{16'h3F80}}, 1'b0);
-            send_raw_beat({LIMIT_DISTANCE, 22'h0, LIMIT_ATOM + 10'(1 + d / 4)}, 1'b0);
-            send_raw_beat({LIMIT_DISTANCE, 22'h0, LIMIT_ATOM + 10'd3}, 1'b1);
+                send_raw_beat({4{16'h3F80}}, 1'b0, 1'b0);
+            send_raw_beat({LIMIT_DISTANCE, 22'h0, LIMIT_ATOM + 10'(1 + d / 4)}, 1'b0, 1'b0);
+            send_raw_beat({LIMIT_DISTANCE, 22'h0, LIMIT_ATOM + 10'd3}, 1'b0, 1'b1);
         end
         wait_updates(5000);
         $display("checked %0d updates with an infinite first score", owed_matched);
@@ -1381,9 +1441,9 @@ module eat_tile_tb;
 
         // Set frame_error with a short header, then clear it
         $display("sending a short header");
-        send_raw_beat({39'h0, 9'd2, 6'h0, 10'd77}, 1'b0);
-        send_raw_beat(64'h3F80_3F80_3F80_3F80, 1'b0);
-        send_raw_beat(64'h3F80_3F80_3F80_3F80, 1'b1);
+        send_raw_beat({39'h0, 9'd2, 6'h0, 10'd77}, 1'b1, 1'b0);
+        send_raw_beat(64'h3F80_3F80_3F80_3F80, 1'b0, 1'b0);
+        send_raw_beat(64'h3F80_3F80_3F80_3F80, 1'b0, 1'b1);
         repeat (60) @(posedge clk);
         read_status(status);
         if (status !== 32'h0000_0003)
@@ -1401,9 +1461,9 @@ module eat_tile_tb;
         owe_nothing();
         owe_one(10'd901, '0);
         ready_percent = 100;
-        send_raw_beat({39'h0, 9'd0, 6'h0, 10'd901}, 1'b0);
+        send_raw_beat({39'h0, 9'd0, 6'h0, 10'd901}, 1'b1, 1'b0);
         for (int b = 1; b < 5; b++)
-            send_raw_beat({16'h3F80, 16'hBF80, 16'h4000, 16'h3F80}, b == 4);
+            send_raw_beat({16'h3F80, 16'hBF80, 16'h4000, 16'h3F80}, 1'b0, b == 4);
         wait_updates(2000);
         wait_idle(1'b1);
         apb_check(ADDR_UPDATE_COUNT, 32'h1, "UPDATE_COUNT");
@@ -1640,7 +1700,9 @@ module eat_tile_tb;
             // Offer a beat on each stream in the first cycle after the reset
             edge_valid <= 1'b1;
             edge_data <= case_beats[0][63:0];
+            edge_first <= case_beats[0][65];
             edge_last <= case_beats[0][64];
+            offered_beat = 0;
             fill_valid <= 1'b1;
             fill_atom <= case_fill_ctl[0][9:0];
             fill_is_value <= case_fill_ctl[0][10];
@@ -1842,6 +1904,153 @@ module eat_tile_tb;
         check_counters();
     endtask
 
+    // Core reset at each beat of a destination, with the builder running on
+    localparam int FOLLOWERS = 4;
+    localparam int BUILDER_LEAD = 6;
+    localparam int BUILDER_GAP = 12;
+
+    int   cut_target = -1;
+    int   cut_errors_owed = 0;
+    real  cut_phase = 0.5;
+
+    function automatic string held_name(int held);
+        int offset;
+        int edges;
+        offset = held - destination_start[cut_target];
+        edges = header_count(cut_target);
+        if (offset < 5)
+            return $sformatf("header beat %0d", offset);
+        if (offset < 4 + edges)
+            return $sformatf("edge %0d", offset - 4);
+        if (offset == 4 + edges)
+            return $sformatf("edge %0d, the last beat", offset - 4);
+        if (offset == 5 + edges)
+            return "the first beat of the next destination";
+        return $sformatf("beat %0d of the next destination", offset - 5 - edges);
+    endfunction
+
+    // Owe the destinations that start at or after the held beat
+    function automatic void owe_after_cut(int held);
+        bit at_start;
+        owe_nothing();
+        at_start = 1'b0;
+        for (int d = cut_target; d <= cut_target + 1 + FOLLOWERS; d++)
+            if (held == destination_start[d])
+                at_start = 1'b1;
+        for (int d = cut_target; d < cut_target + 1 + FOLLOWERS; d++)
+            if (destination_start[d] >= held)
+                for (int i = 0; i < expect_total; i++)
+                    if (case_expect[i][265:256] == case_beats[destination_start[d]][9:0])
+                        owe_one(case_expect[i][265:256], case_expect[i][255:0]);
+        cut_errors_owed = at_start ? 0 : 1;
+    endfunction
+
+    // Stream the target and its followers and reset the core under them
+    // With gap set, the builder pauses after the target and the reset falls
+    // in the pause. Otherwise it falls reset_cycle cycles after the builder
+    // starts.
+    task automatic cut_round(int reset_cycle, bit gap, output int held);
+        int target_end;
+        bit valid_at_reset;
+        string pause;
+        target_end = destination_start[cut_target + 1];
+        wait_idle(1'b1);
+        owe_nothing();
+        last_taken_beat = destination_start[cut_target] - 1;
+        fork
+            begin
+                repeat (BUILDER_LEAD) @(posedge clk);
+                clk_skew();
+                if (gap) begin
+                    send_destinations(cut_target, cut_target + 1, 0);
+                    repeat (BUILDER_GAP) @(posedge clk);
+                    clk_skew();
+                    send_destinations(cut_target + 1, cut_target + 1 + FOLLOWERS, 0);
+                end else begin
+                    send_destinations(cut_target, cut_target + 1 + FOLLOWERS, 0);
+                end
+            end
+            begin
+                if (gap) begin
+                    wait (last_taken_beat == target_end - 1);
+                    repeat (2) @(posedge clk);
+                end else begin
+                    repeat (reset_cycle) @(posedge clk);
+                end
+                #(cut_phase * clk_period);
+                valid_at_reset = edge_valid;
+                rst_n = 1'b0;
+                reset_fall_time = $realtime;
+                #(RST_CYCLES * clk_period);
+                core_reset_end();
+                held = last_taken_beat + 1;
+                owe_after_cut(held);
+                if (gap && (valid_at_reset || held != target_end))
+                    fail($sformatf("the reset meant for the gap found edge_valid %b and beat %0d next, not %0d",
+                                   valid_at_reset, held, target_end));
+                pause = "";
+                if (gap)
+                    pause = " in a pause";
+                $display("reset with %s held%s: %0d updates owed, FRAME_ERRORS %0d",
+                         held_name(held), pause, owed_total, cut_errors_owed);
+            end
+        join
+        wait_updates(30000);
+        wait_idle(1'b1);
+        clear_core_reset_flag();
+        apb_check(ADDR_FRAME_ERRORS, cut_errors_owed, "FRAME_ERRORS after the cut");
+        check_counters();
+    endtask
+
+    task automatic test_reset_framing();
+        int target_length;
+        int held;
+        int reset_cycle;
+        bit covered [0:BEAT_MAX-1];
+        int missing;
+        watchdog_ns = 2.0e6;
+        phase = "reset framing";
+        load_case("cut");
+        prepare_case(0, 1'b0);
+        ready_percent = 100;
+        cut_phase = real'(5 + random_below(90)) / 100.0;
+
+        // Cut the first destination, which the others follow
+        cut_target = 0;
+        target_length = destination_start[1] - destination_start[0];
+        if (destination_total < 1 + FOLLOWERS || target_length != 5 + header_count(0)) begin
+            fail($sformatf("case cut does not open with a whole destination and %0d after it", FOLLOWERS));
+            return;
+        end
+        $display("cutting destination %0d (%0d edges) with a core reset, %0d destinations after it, reset %0.2f cycles after an edge",
+                 cut_target, header_count(cut_target), FOLLOWERS, cut_phase);
+
+        // Move the reset on one cycle a round until it falls past the target
+        for (int i = 0; i <= target_length; i++)
+            covered[i] = 1'b0;
+        held = 0;
+        reset_cycle = 0;
+        while (held <= destination_start[cut_target + 1] && reset_cycle < BUILDER_LEAD + target_length + 8) begin
+            cut_round(reset_cycle, 1'b0, held);
+            if (held >= destination_start[cut_target] && held <= destination_start[cut_target + 1])
+                covered[held - destination_start[cut_target]] = 1'b1;
+            reset_cycle++;
+        end
+
+        // Reset in a pause of the builder between destinations
+        cut_round(0, 1'b1, held);
+
+        // Require a round with each beat of the target held
+        missing = 0;
+        for (int i = 0; i <= target_length; i++)
+            if (!covered[i]) begin
+                missing++;
+                fail($sformatf("no reset fell with %s held", held_name(destination_start[cut_target] + i)));
+            end
+        $display("reset fell with each of the %0d beats of destination %0d held and between destinations, %0d missed",
+                 target_length, cut_target, missing);
+    endtask
+
     // Test selection
     initial begin
         string test;
@@ -1857,18 +2066,19 @@ module eat_tile_tb;
         $display("test %s, seed %0d, clk period %0.3f ns", test, seed, clk_period);
         power_up();
         case (test)
-            "workload":     test_workload();
-            "backpressure": test_backpressure();
-            "bank":         test_bank();
-            "framing":      test_framing();
-            "ranges":       test_ranges();
-            "table":        test_table();
-            "fill":         test_fill();
-            "registers":    test_registers();
-            "core_reset":   test_core_reset();
-            "apb_reset":    test_apb_reset();
-            "both_resets":  test_both_resets();
-            default:        fail($sformatf("unknown test %s", test));
+            "workload":      test_workload();
+            "backpressure":  test_backpressure();
+            "bank":          test_bank();
+            "framing":       test_framing();
+            "ranges":        test_ranges();
+            "table":         test_table();
+            "fill":          test_fill();
+            "registers":     test_registers();
+            "core_reset":    test_core_reset();
+            "apb_reset":     test_apb_reset();
+            "both_resets":   test_both_resets();
+            "reset_framing": test_reset_framing();
+            default:         fail($sformatf("unknown test %s", test));
         endcase
         repeat (20) @(posedge clk);
         conclude();

@@ -100,7 +100,7 @@ proc spread {names edge low high layers} {
 set margin 0.5
 set west [concat \
   [ports_matching {fill_data* fill_atom* fill_is_value fill_valid fill_ready}] \
-  [ports_matching {edge_data* edge_last edge_valid edge_ready}]]
+  [ports_matching {edge_data* edge_first edge_last edge_valid edge_ready}]]
 spread $west west [expr {$stream_low + $margin}] [expr {$stream_high - $margin}] {M4 M6}
 
 # East edge: updates, in the stream channel

@@ -81,7 +81,7 @@ module eat_lane_tb;
     reg [31:0]  counts [0:3];
     reg [10:0]  fill_ctl [0:MAX_FILLS-1];
     reg [255:0] fill_data [0:MAX_FILLS-1];
-    reg [64:0]  beats [0:MAX_BEATS-1];
+    reg [65:0]  beats [0:MAX_BEATS-1];
     reg [267:0] expected [0:MAX_UPDATES-1];
 
     reg [255:0] key_rows [0:1023];
@@ -265,26 +265,32 @@ module eat_lane_tb;
             start = 0;
             sent = 0;
             while (start < edge_beats && sent < limit) begin
-                length = 1;
-                while (!beats[start + length - 1][64])
-                    length = length + 1;
-                count = beats[start][24:16];
-                keep = length >= 5 && count <= 256 && length - 5 == count;
+                // Skip beats that no edge_first has started
+                while (start < edge_beats && !beats[start][65])
+                    start = start + 1;
+                if (start < edge_beats) begin
+                    // End the destination at edge_last or at the next edge_first
+                    length = 1;
+                    while (!beats[start + length - 1][64] && start + length < edge_beats && !beats[start + length][65])
+                        length = length + 1;
+                    count = beats[start][24:16];
+                    keep = beats[start + length - 1][64] && length >= 5 && count <= 256 && length - 5 == count;
 
-                while (edge_credits == 0)
-                    @(negedge clk);
-                edge_credits = edge_credits - 1;
-                if (destinations == 0)
-                    first_beat_time = $realtime;
-                for (b = 0; b < length && b < 5 + 256; b = b + 1)
-                    send(beats[start + b][63:0], 1'b0);
-                send({63'd0, keep}, 1'b1);
-                if (keep) begin
-                    edges_kept = edges_kept + count;
-                    destinations = destinations + 1;
+                    while (edge_credits == 0)
+                        @(negedge clk);
+                    edge_credits = edge_credits - 1;
+                    if (destinations == 0)
+                        first_beat_time = $realtime;
+                    for (b = 0; b < length && b < 5 + 256; b = b + 1)
+                        send(beats[start + b][63:0], 1'b0);
+                    send({63'd0, keep}, 1'b1);
+                    if (keep) begin
+                        edges_kept = edges_kept + count;
+                        destinations = destinations + 1;
+                    end
+                    start = start + length;
+                    sent = sent + 1;
                 end
-                start = start + length;
-                sent = sent + 1;
             end
         end
     endtask

@@ -21,6 +21,7 @@ module eat_tile_smoke_tb;
     logic         edge_valid = 1'b0;
     logic         edge_ready;
     logic [63:0]  edge_data = '0;
+    logic         edge_first = 1'b0;
     logic         edge_last = 1'b0;
     logic         fill_valid = 1'b0;
     logic         fill_ready;
@@ -47,6 +48,7 @@ module eat_tile_smoke_tb;
         .edge_valid    (edge_valid),
         .edge_ready    (edge_ready),
         .edge_data     (edge_data),
+        .edge_first    (edge_first),
         .edge_last     (edge_last),
         .fill_valid    (fill_valid),
         .fill_ready    (fill_ready),
@@ -85,6 +87,7 @@ module eat_tile_smoke_tb;
 
     // Edge stream driver
     typedef struct packed {
+        logic        first;
         logic        last;
         logic [63:0] data;
     } beat_t;
@@ -102,6 +105,7 @@ module eat_tile_smoke_tb;
             if (edge_queue.size() != 0 && $urandom_range(99) >= edge_gap_pct) begin
                 edge_valid <= 1'b1;
                 edge_data  <= edge_queue[0].data;
+                edge_first <= edge_queue[0].first;
                 edge_last  <= edge_queue[0].last;
             end else begin
                 edge_valid <= 1'b0;
@@ -174,6 +178,7 @@ module eat_tile_smoke_tb;
         int beats = header_beats + edges;
         for (int beat = 0; beat < beats; beat++) begin
             beat_t item;
+            item.first = (beat == 0);
             item.last = (beat == beats - 1);
             item.data = {$urandom, $urandom};
             if (beat == 0) begin

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Arithmetic unit tests
+# Unit tests
 # usage: tests/units/run_units.sh [vector scale] [seed], from the repository root
 
 set -u
@@ -50,6 +50,8 @@ for columns in 4 2; do
     rtl/eat_weight_unit.v rtl/eat_weight_bin.v rtl/eat_exp2.v rtl/eat_exp_table.v $common
 done
 run eat_tail tb_eat_tail tests/units/tb_eat_tail.v rtl/eat_tail.v rtl/eat_reciprocal.v rtl/eat_bf16_round.v $common
+run eat_tile_dispatcher tb_eat_tile_dispatcher tests/units/tb_eat_tile_dispatcher.v rtl/eat_tile_dispatcher.v \
+  rtl/eat_tile_skid_buffer.v rtl/eat_tile_round_robin.v
 
 if [ $failed -eq 0 ]; then
   echo "units: PASS"

@@ -20,6 +20,7 @@ module eat_tile_xcheck_tb;
     logic         presetn;
     logic         edge_valid;
     logic [63:0]  edge_data;
+    logic         edge_first;
     logic         edge_last;
     logic         fill_valid;
     logic [9:0]   fill_atom;
@@ -49,6 +50,7 @@ module eat_tile_xcheck_tb;
         .edge_valid    (edge_valid),
         .edge_ready    (edge_ready),
         .edge_data     (edge_data),
+        .edge_first    (edge_first),
         .edge_last     (edge_last),
         .fill_valid    (fill_valid),
         .fill_ready    (fill_ready),
@@ -81,7 +83,7 @@ module eat_tile_xcheck_tb;
     logic [31:0]  table_words [0:511];
     logic [255:0] fill_rows [0:2047];
     logic [10:0]  fill_ctl  [0:2047];
-    logic [64:0]  beats     [0:65535];
+    logic [65:0]  beats     [0:65535];
 
     // Unknown-output monitor
     // Sample on the falling edge of clk, half a period after every output
@@ -157,10 +159,11 @@ module eat_tile_xcheck_tb;
         if (edges_on && (edge_moved || edge_valid !== 1'b1)) begin
             if (next_beat < last_beat && $urandom_range(99) >= 15) begin
                 edge_valid = 1'b1;
-                {edge_last, edge_data} = beats[next_beat];
+                {edge_first, edge_last, edge_data} = beats[next_beat];
             end else begin
                 edge_valid = 1'b0;
                 edge_data  = 'x;
+                edge_first = 1'bx;
                 edge_last  = 1'bx;
             end
         end
