@@ -323,7 +323,8 @@ Where requests meet
      - outcome
    * - two or more lanes read one bank in the same cycle
      - round-robin grant among the requesters; each read returns the correct
-       row, the losers later
+       row, the losers later. Each bank's arbiter keeps its last grant
+       through idle cycles, so the round-robin order continues across them
    * - a fill and a read of one bank and one row
      - the grant order decides: the read returns the old row if it was
        granted first, the new row otherwise. The order is free, so software

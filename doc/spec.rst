@@ -236,7 +236,9 @@ Normalization and result
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The reciprocal r = 1 / sum is rounded by the rule (a zero sum gives an
-infinity of its sign, an infinite sum a zero). Each channel is then
+infinity of its sign, an infinite sum a zero). For a destination with at least
+one edge the sum lies between 1 and 256 or is NaN, because the edge that set
+the maximum has a weight of exactly 1. Each channel is then
 y\ :sub:`c` = acc\ :sub:`c` x r by the rule, rounded by the rule to BF16, and
 placed in the update. A NaN gives ``0x7FC0``. A destination with no edges
 skips both passes and gives an update of 256 zero bits.

@@ -568,6 +568,64 @@ def cut():
     case.write()
 
 
+# Arithmetic corners for every lane
+
+def corners():
+    # Give filter k the BF16 tie 1 + (2k+1) * 2^-8 at the fraction 0.5 of row 3
+    case = Case("corners", 9)
+    slopes = [bf16((2 * k + 1) * 2.0 ** -7) for k in range(8)]
+    case.set_row(3, [BF16_ONE] * 8, slopes)
+    distance = fp32(3.5)
+    ones = [BF16_ONE] * 16
+    zeros = [0x0000] * 16
+
+    def single(element):
+        return [element] + [0x0000] * 15
+
+    # Fill the source atoms
+    case.fill(200, [bf16(256.0), BF16_ONE, bf16(-256.0)] + [0x0000] * 13, ones)
+    case.fill(201, zeros, zeros)
+    case.fill(202, single(bf16(1.5 * 2.0 ** -59)), ones)
+    case.fill(203, single(BF16_ONE), ones)
+    case.fill(204, single(bf16(1.0078125)), ones)
+    case.fill(205, single(bf16(1.1484375)), ones)
+
+    # Send each destination four times, once to each lane of an idle tile
+    indices = iter(case.random.sample(range(1024), 16))
+
+    def four(query, sources):
+        for _ in range(4):
+            case.destination(next(indices), query, [(source, distance) for source in sources])
+
+    # Cancel 2^16 + 1 against -2^16 in the second tree level, which leaves a
+    # dot product of 1 and a normalizing shift of 17 places
+    four([bf16(256.0), BF16_ONE, bf16(256.0)] + [0x0000] * 13, (200, 201))
+
+    # Follow a zero score with a positive one of exponent field 8, which must
+    # replace it as the maximum
+    query = single(bf16(2.0 ** -60))
+    cut = m.cutoff(m.position(distance, 0), 0x0400)
+    tiny = m.score(m.dot_product(query, single(bf16(1.5 * 2.0 ** -59))), cut)
+    assert (tiny >> 23) & 0xFF == 8
+    four(query, (201, 202))
+
+    # Form weight sums of 1 + e whose reciprocals are rounded up, so that the
+    # rounding decides results that lie at a tie
+    four(single(BF16_ONE), (204, 203))
+    four(single(BF16_ONE), (205, 203))
+    case.write()
+
+
+# One lane on bank 1
+
+def bank_fill():
+    case = Case("bank_fill", 10)
+    case.radial_table(1.0, 1.0, 1.5, 2.5)
+    case.fill_normal(case.random.sample(range(1, 1024, 8), 16))
+    case.random_destination(case.random.randrange(1024), 64, uniform(case, 0.5, 12.0))
+    case.write()
+
+
 def main():
     workload()
     framing()
@@ -577,6 +635,8 @@ def main():
     refill()
     table()
     cut()
+    corners()
+    bank_fill()
 
 
 if __name__ == "__main__":

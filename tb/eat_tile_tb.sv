@@ -963,9 +963,23 @@ module eat_tile_tb;
         $display("held with lane_busy %b", status[7:4]);
     endtask
 
+    // Rewrite the case's rows one beat at a time until every owed update has left
+    localparam int SPARSE_FILL_GAP = 11;
+
+    task automatic send_sparse_fills();
+        int beat;
+        beat = 0;
+        while (owed_matched < owed_total && !finished) begin
+            fill_row(case_fill_ctl[beat][9:0], case_fill_ctl[beat][10], case_fill_data[beat]);
+            repeat (SPARSE_FILL_GAP - 1) @(posedge clk);
+            beat = (beat + 1) % fill_total;
+        end
+    endtask
+
     // Four lanes on one bank
     task automatic test_bank();
         logic [31:0] conflicts;
+        logic [31:0] conflicts_after;
         longint start;
         watchdog_ns = 1.0e6;
         phase = "bank";
@@ -987,6 +1001,30 @@ module eat_tile_tb;
         run_case(0, "one bank, upd_ready wandering");
         ready_wander = 1'b0;
         ready_percent = 100;
+        wait_idle(1'b1);
+        check_counters();
+
+        // Read bank 1 from one lane while single fill beats for bank 1 arrive
+        // every 11 cycles. The lane reads once per edge slot, and 11 is odd and
+        // longer than a slot, so some fill beat meets a read while the lane
+        // holds the bank's last grant. Round-robin order then grants the fill,
+        // and the lane's head loses. The beats rewrite the rows with their own
+        // contents, so either order gives the same update.
+        load_case("bank_fill");
+        prepare_case(0, 1'b0);
+        apb_read_ok(ADDR_CONFLICT_COUNT, conflicts);
+        owe_case();
+        $display("streaming %0d destination on bank 1 against a fill beat every %0d cycles",
+                 destination_total, SPARSE_FILL_GAP);
+        fork
+            send_destinations(0, destination_total, 0);
+            send_sparse_fills();
+        join
+        wait_updates(30000);
+        apb_read_ok(ADDR_CONFLICT_COUNT, conflicts_after);
+        if (conflicts_after == conflicts)
+            fail("CONFLICT_COUNT stayed the same with one lane and sparse fill beats on bank 1");
+        $display("CONFLICT_COUNT rose by %0d", conflicts_after - conflicts);
         wait_idle(1'b1);
         check_counters();
     endtask
@@ -1075,6 +1113,10 @@ module eat_tile_tb;
         // Push single edges to the ends of the exponent range in every lane
         test_exponent_limits();
         wait_idle(1'b1);
+        check_counters();
+
+        // Run the arithmetic corners in every lane
+        test_corners();
         check_counters();
     endtask
 
@@ -1203,6 +1245,38 @@ module eat_tile_tb;
             if (results_after != results_before[lane] + 3)
                 fail($sformatf("lane %0d took %0d of 12 destinations sent to idle lanes, not 3", lane,
                                results_after - results_before[lane]));
+        end
+    endtask
+
+    // Send the corner case in groups of four to an idle tile, which gives
+    // each lane one destination of every group
+    task automatic test_corners();
+        logic [31:0] results_before [0:3];
+        logic [31:0] results_after;
+        int groups;
+        load_case("corners");
+        prepare_case(0, 1'b0);
+        groups = destination_total / 4;
+        if (destination_total % 4 != 0 || expect_total != destination_total)
+            fail("case corners does not hold whole groups of four kept destinations");
+        for (int lane = 0; lane < 4; lane++)
+            apb_read_ok(lane_address(lane, OFFSET_RESULT_COUNT), results_before[lane]);
+        for (int group = 0; group < groups; group++) begin
+            owe_nothing();
+            for (int i = 4 * group; i < 4 * group + 4; i++)
+                owe_one(case_expect[i][265:256], case_expect[i][255:0]);
+            send_destinations(4 * group, 4 * group + 4, 0);
+            wait_updates(5000);
+            wait_idle(1'b1);
+        end
+        $display("checked %0d groups of corner destinations", groups);
+
+        // Require every lane to have taken one destination of each group
+        for (int lane = 0; lane < 4; lane++) begin
+            apb_read_ok(lane_address(lane, OFFSET_RESULT_COUNT), results_after);
+            if (results_after != results_before[lane] + groups)
+                fail($sformatf("lane %0d took %0d of the %0d corner destinations, not %0d", lane,
+                               results_after - results_before[lane], 4 * groups, groups));
         end
     endtask
 
