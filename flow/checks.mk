@@ -1,6 +1,6 @@
 # Own target checks
 
-.PHONY: xcheck scan-lane scan-tile slvt-share ir-split check-channels own-checks
+.PHONY: xcheck scan-lane scan-tile slvt-share ir-split check-channels flat-timing check-floorplan-final own-checks
 
 # Newest database of a level that has passed scan stitching
 # These targets read what the flow has built and never start it, so a level
@@ -29,8 +29,27 @@ ir-split:
 check-channels:
 	openroad -python -exit $(PROJECT_ROOT)/scripts/check_channels.py $(call checks_database,eat_tile)
 
+# Flat timing of both levels from their sign-off runs, each mode at both corners
+FLAT_RUNS ?= func-slow func-fast shift-slow shift-fast
+flat-timing:
+	@failed=""; for run in $(FLAT_RUNS); do \
+	  echo "Flat timing: $$run"; \
+	  FLAT_LANE=$(PROJECT_ROOT)/build/signoff/eat_lane FLAT_TOP=$(PROJECT_ROOT)/build/signoff/eat_tile \
+	  FLAT_MODE=$${run%-*} FLAT_CORNER=$${run#*-} FLAT_REPORT=$(PROJECT_ROOT)/build/flat_timing/$$run.rpt \
+	  sta -no_splash -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/scripts/flat_timing.tcl || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi; \
+	echo "flat timing: all runs passed"
+
+# Utilization, aspect, pins and chains of both final databases
+check-floorplan-final:
+	openroad -python -exit -threads $(NUM_CORES) $(PROJECT_ROOT)/scripts/check_floorplan.py eat_lane \
+	  $(PROJECT_ROOT)/build/eat_lane/results/asap7/eat_lane/base/6_final.odb $(LANE_CONFIG)
+	openroad -python -exit -threads $(NUM_CORES) $(PROJECT_ROOT)/scripts/check_floorplan_tile.py \
+	  $(PROJECT_ROOT)/build/eat_tile/results/asap7/eat_tile/base/6_final.odb $(TILE_CONFIG)
+
 # Run all of them and fail at the end if any failed
-OWN_CHECKS = xcheck scan-lane scan-tile slvt-share ir-split check-channels
+OWN_CHECKS = xcheck scan-lane scan-tile slvt-share ir-split check-channels flat-timing check-floorplan-final
 
 own-checks:
 	@failed=""; \
