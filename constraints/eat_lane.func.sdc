@@ -29,7 +29,7 @@ set_load 10 [all_outputs]
 # write_timing_model would count this cell into every arc of the view while
 # the top's own last tree buffer drives the pin.
 if {![info exists ::lane_clock_undriven] || !$::lane_clock_undriven} {
-  set_driving_cell -lib_cell BUFx12_ASAP7_75t_L -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk]
 }
 
 # Port budgets against the mean register clock arrival

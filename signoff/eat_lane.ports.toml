@@ -87,8 +87,9 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 against = "mean"
 
-# the clock pin is driven by the top's last tree buffer, a BUFx12
+# the clock pin is driven by the top's last tree buffer, taken as a BUFx8,
+# the largest mid-size cell
 [[timing.port]]
 name = "clk"
 modes = ["func"]
-driver = "BUFx12_ASAP7_75t_L"
+driver = "BUFx8_ASAP7_75t_L"

@@ -41,7 +41,10 @@ export LANE_UTILIZATION     = 54
 export LANE_MAX_ASPECT      = 1.3
 export LANE_REPAIR_GROWTH   = 1.02
 export LANE_PAIR_CHANNEL    = 8.0
-export LANE_PIN_WINDOW_DEPTH = 6.0
+# The straps stop 0.4 um short of the north edge, under the pins, so that
+# every rail in the pin window is fed from above. A 6 um window left the
+# cells under it on their rails alone, with 26% of drop at the corner.
+export LANE_PIN_WINDOW_DEPTH = 0.4
 export LANE_CORE_MARGIN     = 0.54
 export PRE_FLOORPLAN_TCL    = $(PROJECT_ROOT)/flow/scripts/lane_floorplan.tcl
 export FOOTPRINT_TCL        = $(PROJECT_ROOT)/flow/scripts/lane_pins.tcl
@@ -60,6 +63,10 @@ export MAX_ROUTING_LAYER     = M6
 
 # Placement
 export PLACE_DENSITY        = 0.58
+# Repair sizes for 20% slew and load headroom, because the scan enable tree
+# came out at 0.387 ns against the 0.32 ns limit once extracted.
+export SLEW_MARGIN          = 20
+export CAP_MARGIN           = 20
 export SCAN_CHAINS          = 6
 export SCAN_CHAIN_LIMIT     = 2000
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/common_scan_stitch.tcl

@@ -53,7 +53,14 @@ foreach vt {L R SL} {
 set per_chain [expr {int(ceil(double($flop_count) / $chain_count))}]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lrange $ordered [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  set previous [port_net "scan_in\[$chain\]"]
+  # Take the scan input through a buffer
+  # buffer_ports ran before the chains existed, so it left these ports bare.
+  set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  [$in_buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+  set previous [odb::dbNet_create $block "scan_in_net_$chain"]
+  [$in_buffer findITerm Y] connect $previous
+  $in_buffer setLocation {*}[[$block findInst [lindex $members 0]] getLocation]
+  $in_buffer setPlacementStatus PLACED
   foreach name $members {
     set inst [$block findInst $name]
     [$inst findITerm SI] connect $previous
