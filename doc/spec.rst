@@ -563,3 +563,10 @@ mixes clocks, and the synchronizers' first stages are on no chain. Clock gates
 take ``scan_en`` on their test enable. Scan flops replace the plain flops by
 script before placement, and the chains are stitched by location after
 placement.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4a5f88b, the source of both levels' first full
+sign-off runs. After it, an RTL change needs a reason from a report, a review
+or a failing test, and the change and its reason are recorded with it.

@@ -48,6 +48,26 @@ and uncertainty in. A dash means the stage was not reached.
      - -
      - 8,275 at synthesis
      - ``runs/lane/abc_place_cts.rst``
+   * - lane-4
+     - ``eat_lane`` 85681e5, rebalanced tree, pin tracks at 9 nm
+     - GDS and full sign-off (FAIL)
+     - +35
+     - 0
+     - -6 (scan input)
+     - 0
+     - 0
+     - 9,825
+     - ``runs/lane/routed.rst``
+   * - lane-5
+     - ``eat_lane`` 75cec8d, fed pin window, buffered scan inputs
+     - GDS and full sign-off (FAIL on ir and rtl)
+     - +42
+     - 0
+     - +7
+     - 0
+     - 0
+     - 9,822
+     - ``runs/lane/routed.rst``
    * - tile-1
      - ``eat_tile``, stand-in lane view
      - global route, stopped

@@ -102,3 +102,52 @@ Diagnosis and fixes
   values, so the two differ for one cycle. The fix is to narrow those
   registers in the RTL. It was not made in this pass, and the item stands in
   ``signoff/pending``.
+
+Second run
+----------
+
+The lane of commit 75cec8d, with those four fixes, was built again from
+synthesis and signed off the same way. Detailed routing again ended with no
+violation. ``signoff run`` ended with SIGNOFF FAIL, 25 checks passed and two
+failed::
+
+   FAIL  ir           drop/VSS : 0.778 % (at most 0.5), 5.45 mV at clkbuf_leaf_566_clk_regs (84.51, 49.14)
+                      drop/VDD : 0.65857 % (at most 0.5), 4.61 mV at clkbuf_leaf_566_clk_regs (84.51, 48.87)
+   FAIL  rtl          random : 9 differences from the RTL in 64 random runs of 20000 cycles: ... in cycle 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run (85681e5)
+     - second run (75cec8d)
+   * - setup slack, worst mode and corner
+     - +35.1 ps
+     - +42.5 ps
+   * - hold slack, worst mode and corner
+     - -5.7 ps
+     - +6.8 ps
+   * - IR drop, worst rail
+     - 25.94%
+     - 0.778%
+   * - slew misses
+     - 90 pins
+     - 0
+   * - clock insertion, SS (sign-off's mean arrival)
+     - 253 ps
+     - 252 ps
+   * - clock skew
+     - 30 ps
+     - 42 ps
+   * - cell area, utilization
+     - 9,825 um2, 57.6%
+     - 9,822 um2, 57.6%
+   * - power on the workload
+     - 29.0 mW
+     - 29.0 mW
+
+The drop now peaks at the leaf clock buffers between the M5 straps, which are
+5.4 um apart, so the next grid needs a closer strap pitch over the logic. The
+RTL comparison is unchanged. Both stand in ``signoff/pending``. The floorplan
+check on the final database fails utilization (57.6% against 54% within 3
+points), since the 10,127 hold buffers came after the outline was sized.
