@@ -33,8 +33,9 @@ query: the lanes by their master ``eat_lane`` and their instance number, the
 banks by their master ``fakeram7_256x256`` and the number in ``u_bankN``, and
 the lane pins and routing tracks from the database. The scripts are
 ``flow/scripts/tile_die.tcl`` (die), ``tile_pins.tcl`` (pins),
-``tile_macros.tcl`` (lanes, banks, blockages) and ``tile_pdn.tcl`` (grid). The
-top uses the platform's routing tracks.
+``tile_macros.tcl`` (lanes, banks, blockages) and ``tile_pdn.tcl`` (grid).
+Both levels take their routing tracks from ``flow/scripts/common_tracks.tcl``,
+which starts the M5 tracks at 9 nm like those of M3.
 
 Lane views
 ----------
@@ -65,7 +66,7 @@ The die follows from the lane outline, the band and the channel.
      - value
    * - lane outline
      - read from the lane abstract
-     - 172.584 x 133.920 um
+     - 173.232 x 134.460 um
    * - bank rows
      - one 84.0 um bank in whole rows of 0.27 um (312 rows), twice
      - 2 x 84.240 um
@@ -83,15 +84,15 @@ The die follows from the lane outline, the band and the channel.
      - 9.990 um
    * - die height
      - twice the lane height plus the band
-     - 465.750 um
+     - 466.830 um
    * - die width
      - twice the lane width plus the channel, at least the height over 1.4
-     - 355.158 um
+     - 356.454 um
    * - aspect
      - height over width, at most 1.4
-     - 1.311
+     - 1.310
 
-The stream channel carries 336 west pins (``fill_*`` and ``edge_*``) and 268
+The stream channel carries 337 west pins (``fill_*`` and ``edge_*``) and 268
 east pins (``upd_*``). The horizontal layers M4 and M6 give about 25 usable
 tracks per um after the router's 25% derating and the M6 straps, so the west
 buses need about 14 um. The channel has 24 um, which leaves room for the jogs
@@ -123,7 +124,7 @@ is turned so that its pin window faces the band and lies next to the channel:
    * - ``u_lane1``
      - north-east
      - R180
-     - 182.304
+     - 182.898
      - south edge, west half
    * - ``u_lane2``
      - south-west
@@ -133,22 +134,20 @@ is turned so that its pin window faces the band and lies next to the channel:
    * - ``u_lane3``
      - south-east
      - MY
-     - 182.304
+     - 182.898
      - north edge, west half
 
-The lane pins alternate between M3 (platform tracks from 9 nm on a 36 nm
-pitch) and M5 (from 12 nm on a 48 nm pitch). A lane turned in x (R180 or MY)
-maps the two offsets onto residues that differ by 6 nm from those of an
-unturned lane, so no pair of top track offsets puts the pins of both kinds of
-lane on track. ``tile_macros.tcl`` reads the lane's pin centres from the
-abstract and tries the eight site positions nearest each die edge. It takes the
-one with the most pins on the top's tracks, M5 first. The unturned lanes then
-have every pin on track, and the turned lanes every M5 pin, with their M3 pins
-18 nm off track. The east lanes stand 0.270 um in from the east edge, so the
-channel is 9.720 um wide. The lanes are placed with ``place_macro -exact``,
-because the macro placer's own snapping refuses a lane whose M3 and M5 pins
-cannot all be on track. Every pin lands on track once both levels use the same
-M5 offset as M3 (9 nm) for the lane's pins and routing tracks.
+The lane pins alternate between M3 (tracks from 9 nm on a 36 nm pitch) and
+M5 (tracks from 9 nm on a 48 nm pitch). Because both layers start at the same
+offset, a lane turned in x (R180 or MY) keeps its pins on the same residues as
+an unturned lane. ``tile_macros.tcl`` reads the lane's pin centres from the
+abstract and tries the eight site positions nearest each die edge, taking the
+one with the most pins on the top's tracks. Both columns then have all 700
+pins on track, which the floorplan log states as ``Tile lanes: ... pins on
+track M5 350, M3 350 of 700``. The east lanes stand 0.324 um in from the east
+edge, so the channel is 9.666 um wide. The lanes are placed with
+``place_macro -exact``, because the macro placer's own snapping refuses a lane
+whose pins cannot all be on track.
 
 The channels carry the south pins' wires, the clock trunk and buffers only.
 Soft placement blockages cover them, so global placement leaves them empty
@@ -186,17 +185,17 @@ banks with them.
      - crossbar column
    * - ``u_bank4``, ``u_bank5``
      - east, inner
-     - 280.638
+     - 281.934
      - R0
      - crossbar column
    * - ``u_bank6``, ``u_bank7``
      - east, outer
-     - 321.894
+     - 323.190
      - R0
      - east escape channel
 
-The lower banks (even numbers) sit at y = 136.656 um and the upper ones at
-244.896 um, each on the M4 track grid next to its margin rows. Banks 0 to 3
+The lower banks (even numbers) sit at y = 137.160 um and the upper ones at
+245.430 um, each on the M4 track grid next to its margin rows. Banks 0 to 3
 share the west write data and banks 4 to 7 the east write data, so each
 block's write bus stays at its own end.
 
@@ -220,7 +219,7 @@ block's write bus stays at its own end.
      - soft
      - the buses run through on M4 and M6 without cells in their way
    * - crossbar column
-     - 194.132
+     - 195.428
      - none
      - request queues, bank input registers, return multiplexers and
        registers, dispatcher, egress and APB block
@@ -251,7 +250,7 @@ to the band's M6 straps.
      - layer
      - span
    * - west
-     - ``fill_*`` (269 pins, lower part), ``edge_*`` (67 pins, upper part)
+     - ``fill_*`` (269 pins, lower part), ``edge_*`` (68 pins, upper part)
      - M4 and M6
      - the stream channel, 0.5 um in from each bank row
    * - east
@@ -328,18 +327,134 @@ bank block, whose 16 mW in four banks is the densest load of the top.
 ``signoff/eat_tile.power.toml``, and stops if a bank block lacks a bump of
 either rail.
 
-Clock plan
+Clock tree
 ----------
 
-``clk`` enters in the south channel and runs up the channel to
-the crossbar column. The tree is built from the middle of the column to the
-four lane clock pins, which lie in the lane pin windows next to the channels,
-to the eight bank clock pins and to the top's registers. Of the 600 ps cap,
-250 ps is for the path from the tile pin to each lane's clock pin, 300 ps is
-inside a lane and 50 ps is margin. The top's registers and the banks are
-balanced to the lanes' internal flops, because every path across the lane
-boundary is a single cycle. ``pclk`` enters beside ``clk`` and clocks only the
-APB slave in the column.
+``clk`` enters on the south edge in the channel between the lower lanes. A
+trunk of buffers runs up the channel to a hub buffer in the middle of the
+crossbar column, and everything on ``clk`` is clocked from the hub through one
+of three branches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - sinks
+     - built by
+   * - lanes
+     - the four lane clock pins, each through a chain of its own
+     - ``tile_cts_repair.tcl``
+   * - banks
+     - the eight bank clock pins, each through a chain of its own behind one
+       shared buffer at the hub
+     - ``tile_cts_repair.tcl``
+   * - registers
+     - the top's registers and clock gates
+     - the flow's tree builder, below the hub
+
+``tile_cts_prepare.tcl`` places the hub, builds the trunk and takes the lane
+and bank clock pins off the net before the builder runs. Left on the net, the
+lanes went onto the builder's macro tree together with the 14 clock gates,
+three buffer levels below its root. In a first run, on a lane view with
+308 ps of insertion, they reached their pins 322 to 357 ps after the tile pin.
+The builder does read the lane's ``max_clock_tree_path`` arc and balances its
+register tree against it (it added 62 delay buffers for that), so the top's
+registers then arrived at 632 ps on average, above the 600 ps cap.
+
+The trunk and the chains use ``BUFx16f_ASAP7_75t_SL`` every 100 um at most
+(``TILE_CTS_BUFFER``, ``TILE_CTS_BUFFER_SPACING``), the last one 2 um from the
+pin that it drives. At 40 um the buffers' own delay made the lane pins 380 ps
+late. The hub then adds buffers ahead of whichever branch is furthest behind,
+until the three arrive together at the slow corner: the mean of the top's
+registers, the lanes' flops (clock pin plus the lane's ``max_clock_tree_path``)
+and the banks' clock pins plus ``TILE_CTS_BANK_ADVANCE`` (40 ps). The banks are
+clocked that much ahead of their input registers, so those registers meet the
+SRAM's 50 ps hold with fewer buffers, and the read cycle gains the same 40 ps.
+The CTS log reports the balance for every lane at both corners
+(``Tile clock: ...``), and the final report repeats it with extracted
+parasitics.
+
+Of the 600 ps cap, 250 ps is planned for the path from the tile pin to each
+lane's clock pin, 300 ps inside a lane and 50 ps as margin. Measured on lane
+views written from the lane's clock tree database (estimates until the lane is
+routed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, after repair
+     - slow
+     - fast
+   * - tile pin to each lane clock pin (ps)
+     - 253.4 to 254.3
+     - 180.2 to 181.0
+   * - lane insertion from its view (ps)
+     - 268.2
+     - 166.2
+   * - lanes' flops against the top registers' mean (ps)
+     - -3.2 to -2.3
+     - +26.4 to +27.3
+   * - top registers' mean arrival (ps)
+     - 524.7
+     - 320.0
+
+The wires of the lane branches do not scale with the corner while the lane's
+own tree does, so at the fast corner the lanes' flops come about 27 ps after
+the top's registers. That skew adds to hold on the paths into the lanes, which
+hold repair covers.
+
+The builder's own tree puts its register sinks and clock gates on separate
+trees and balances them with delay buffers. ``pclk`` enters beside ``clk`` and
+its tree clocks only the APB slave in the column. The tree uses
+``set_wire_rc -clock -layer M5`` because the platform's clock wire estimate
+is 2.7 times M5's resistance.
+
+Repair after the tree runs in the same step, once the SDC has been read again
+with the built tree, because the port budgets count from the mean register
+clock arrival. ``HOLD_SLACK_MARGIN`` is 10 ps, which covers the few ps by which
+flat timing reads hold worse than the top alone.
+
+Lane reset registers
+--------------------
+
+The last stage of the core reset pipeline is one register for each lane. After
+global placement, ``tile_reset_place.tcl`` finds each register as the driver
+of the lane's ``rst_n`` net (through the inverter after the register's QN
+output), moves both cells to the free sites nearest the pin and locks them
+there. Each then stands 1.4 um from its pin, and the lane's 400 ps input budget
+is met with about 250 ps to spare (``Tile reset: ...`` in the CTS log and the
+final report).
+
+Routing and final stages
+------------------------
+
+Signals route on M2 to M7, with clock nets from M4, and the supply grid takes
+M8 and M9. You judge the route at global route first (``make tile-grt``), where
+the flow also repairs design rules, setup and hold on the routed estimates, and
+go on only with zero overflow. ``make tile-route`` runs the detailed router and
+places the filler cells. ``make tile-final`` runs the final report, writes
+``6_final.odb``, ``6_final.v``, ``6_final.spef`` and ``6_final.gds``, and copies
+the database to ``build/eat_tile/db``. The platform has no metal fill rules,
+so the fill step copies the database unchanged.
+
+The final report needs two settings of its own. ``tile_final_rc.tcl`` gives M8
+and M9 the extraction rules' sheet resistance (8.4e-3 and 8.9e-3 ohm a
+square), because the platform leaves both without one and the flow's IR
+analysis then stops with PSM-0021. ``tile_final_report.tcl`` reads the
+extracted parasitics into the slow and the fast corner one at a time and
+writes ``reports/.../tile_final.rpt``, since a single reading for every corner
+left fast-corner hold a few ps away from sign-off's.
+
+The GDS merges the lane's own GDS (``TILE_LANE_GDS``, by default the lane's
+``6_final.gds``). The fakerams ship no GDS, and ``GDS_ALLOW_EMPTY = fake.*``
+lets their cells stay empty in both levels. The merge matches that pattern
+from the start of each empty cell's name, and any other empty cell stops it.
+
+Each stage reruns only when its own scripts or settings change. You build on
+the routed lane's views with
+``make tile-final TILE_LANE_VIEWS=$(PROJECT_ROOT)/build/eat_lane/views``. Views
+given this way are read as they are and never written, and a change to them
+starts the top again from synthesis.
 
 Scan
 ----

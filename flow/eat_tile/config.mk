@@ -75,3 +75,38 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY        = 0.50
 export TNS_END_PERCENT      = 100
 
+
+# Lane reset registers
+# Each lane's last reset stage is moved beside the lane's rst_n pin and locked
+# after global placement, before repair sees its wire.
+export PRE_RESIZE_TCL       = $(PROJECT_ROOT)/flow/scripts/tile_reset_place.tcl
+
+# Clock tree
+# The clock runs from the south pin to a hub in the middle of the column.
+# The lanes get a branch of their own from the hub, the builder's tree serves
+# the registers, and buffers at the hub balance the two. The trunk and the
+# branches are SLVT buffers every 100 um at most, which is about the length
+# at which a buffer's own delay equals its wire's on M5. The banks are hung
+# on the register tree after it is built, 40 ps ahead of the registers.
+# Repair runs in POST_CTS_TCL once the SDC has been read again with the built
+# tree, so that the port budgets follow the mean register clock arrival. The
+# hold margin covers the few ps by which flat timing reads hold worse than
+# the top alone.
+export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L
+export TILE_CTS_BUFFER       = BUFx16f_ASAP7_75t_SL
+export TILE_CTS_BUFFER_SPACING = 100
+export TILE_CTS_BANK_ADVANCE = 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/tile_cts_prepare.tcl
+export POST_CTS_TCL          = $(PROJECT_ROOT)/flow/scripts/tile_cts_repair.tcl
+export TILE_CTS_SDC          = $(PROJECT_ROOT)/constraints/eat_tile.func.sdc
+export HOLD_SLACK_MARGIN     = 10
+
+# Final report and GDS
+# The lane's own GDS is merged in. The fakerams ship no GDS, so their cells
+# stay empty in the top's and the lane's layout.
+TILE_LANE_GDS ?= $(PROJECT_ROOT)/build/eat_lane/results/asap7/eat_lane/base/6_final.gds
+export ADDITIONAL_GDS        = $(TILE_LANE_GDS)
+export GDS_ALLOW_EMPTY       = fake.*
+export PRE_FINAL_REPORT_TCL  = $(PROJECT_ROOT)/flow/scripts/tile_final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/tile_final_report.tcl

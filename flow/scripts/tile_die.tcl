@@ -50,3 +50,9 @@ puts [format "Tile die: %.3f x %.3f um, aspect %.3f, %.3f um added at each band 
 set outline [format "0 0 %.3f %.3f" $width $height]
 set ::env(DIE_AREA) $outline
 set ::env(CORE_AREA) $outline
+
+# Free scan_en in the flow
+# The functional SDC holds scan_en at 0. Freed here, its net is buffered by
+# repair, and the shift paths through the scan inputs are timed and
+# hold-repaired with the functional ones.
+unset_case_analysis [get_ports scan_en]

@@ -7,11 +7,22 @@ set corner $::env(TILE_LANE_CORNER)
 puts "Lane views: $::env(TILE_LANE_PLACED), $corner corner"
 
 # Read one corner only
-# With several corners loaded, every view gets the slow clock-to-output.
+# With several corners loaded, every view gets the slow clock-to-output. The
+# clock port is left undriven, because write_timing_model would count its
+# driving cell into every arc while the top's own tree buffer drives the pin.
 foreach lib $::env(LIB_FILES) { read_liberty $lib }
+set ::lane_clock_undriven 1
+if {!$::env(TILE_LANE_IDEAL_CLOCK)} { set ::clock_tree_built 1 }
 read_sdc $::env(TILE_LANE_VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Time a lane with its tree on propagated clocks
+# The source latency is the top's, so the view leaves it out.
+if {!$::env(TILE_LANE_IDEAL_CLOCK)} {
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer M5
+  set_clock_latency -source 0 [all_clocks]
+}
 estimate_parasitics -placement
 
 # Write the timing view

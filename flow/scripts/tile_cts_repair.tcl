@@ -1,0 +1,126 @@
+# Tile clock tree completion and repair
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+source [file join [file dirname [info script]] tile_clock_common.tcl]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Give each lane and each bank a branch of its own from the hub
+# A chain of buffers runs from the hub to each lane's and each bank's clock
+# pin. The four lanes see the same short path from the middle of the column.
+# The banks share one buffer at the hub, ahead of which their delay is set.
+set hub $::tile_hub_net
+set hub_xy [pin_centre $::tile_hub_buffer Y]
+set registers_loads {}
+foreach iterm [$hub getITerms] {
+  if {[$iterm isInputSignal]} { lappend registers_loads [$iterm getName] }
+}
+foreach inst_name [concat $::tile_lane_clocks $::tile_bank_clocks] {
+  [[$block findInst $inst_name] findITerm clk] connect $hub
+}
+estimate_parasitics -placement
+set lanes_loads {}
+foreach lane_name $::tile_lane_clocks {
+  set branch [buffer_chain $lane_name/clk [pin_centre $lane_name clk] $hub_xy $::tile_clock_spacing 1 ${lane_name}_clk]
+  lappend lanes_loads [lindex $branch end]/A
+  puts [format "Tile clock: %s branch of %d buffers" $lane_name [llength $branch]]
+}
+set bank_heads {}
+foreach bank_name $::tile_bank_clocks {
+  set branch [buffer_chain $bank_name/clk [pin_centre $bank_name clk] $hub_xy $::tile_clock_spacing 1 \
+    [string map {/ _} $bank_name]_clk]
+  lappend bank_heads [lindex $branch end]/A
+  puts [format "Tile clock: %s branch of %d buffers" $bank_name [llength $branch]]
+}
+set bank_buffer [insert_buffer -buffer_cell $::tile_clock_buffer -load_pins [get_pins $bank_heads] \
+  -location $hub_xy -buffer_name clk_banks_buffer -net_name clk_banks]
+set banks_loads [list [get_full_name $bank_buffer]/A]
+estimate_parasitics -placement
+
+# Mean clock arrival of the lanes' flops and of the bank clock pins, in ps
+proc lane_flops_mean {corner} {
+  set insertion [lane_insertion $::env([expr {$corner eq "slow" ? "TILE_LANE_SLOW" : "TILE_LANE_FAST"}])]
+  set sum 0.0
+  foreach lane_name $::tile_lane_clocks {
+    set sum [expr {$sum + [latest_arrival $lane_name/clk $corner] + $insertion}]
+  }
+  return [expr {$sum / [llength $::tile_lane_clocks]}]
+}
+
+proc bank_clocks_mean {corner} {
+  set sum 0.0
+  foreach bank_name $::tile_bank_clocks {
+    set sum [expr {$sum + [latest_arrival $bank_name/clk $corner]}]
+  }
+  return [expr {$sum / [llength $::tile_bank_clocks]}]
+}
+
+# Arrival of a branch at the slow corner, the banks' moved by their advance
+proc branch_arrival {branch} {
+  switch $branch {
+    registers { return [mean_clock_arrival clk slow] }
+    lanes { return [lane_flops_mean slow] }
+    banks { return [expr {[bank_clocks_mean slow] + $::env(TILE_CTS_BANK_ADVANCE)}] }
+  }
+}
+
+# Balance the three branches at the slow corner
+# The lanes' flops are to arrive with the top's registers, and the banks
+# TILE_CTS_BANK_ADVANCE ps ahead of them. A bank clocked early meets the
+# SRAM's 50 ps hold with fewer buffers on its inputs, and the read cycle gains
+# the same time. Buffers are added at the hub, ahead of whichever branch is
+# furthest behind the latest, until each is within half a buffer of it. The
+# first buffer is taken as 20 ps, and each later one as the last measured.
+set stage 20.0
+for {set pads 0} {$pads < 40} {incr pads} {
+  set arrivals {}
+  foreach branch {registers lanes banks} { dict set arrivals $branch [branch_arrival $branch] }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set behind ""
+  set lag 0.0
+  dict for {branch arrival} $arrivals {
+    if {$latest - $arrival <= $lag} continue
+    set behind $branch
+    set lag [expr {$latest - $arrival}]
+  }
+  if {$lag < $stage / 2} break
+  set buffer [insert_buffer -buffer_cell $::tile_clock_buffer -load_pins [get_pins [set ${behind}_loads]] \
+    -location $hub_xy -buffer_name clk_balance_buffer -net_name clk_balance]
+  set ${behind}_loads [list [get_full_name $buffer]/A]
+  estimate_parasitics -placement
+  set stage [expr {abs([branch_arrival $behind] - [dict get $arrivals $behind])}]
+  puts [format "Tile clock: %s %.1f ps behind, one buffer ahead of them moves %.1f ps" $behind $lag $stage]
+}
+puts [format "Tile clock: %d balance buffers at the hub" $pads]
+foreach bank_name $::tile_bank_clocks {
+  puts [format "Tile clock: %s/clk at %.1f ps" $bank_name [latest_arrival $bank_name/clk slow]]
+}
+
+# Read the constraints again with the built tree
+# The port budgets count from the mean register clock arrival, which exists
+# only now. scan_en is freed again as at the floorplan.
+set ::clock_tree_built 1
+source $::env(TILE_CTS_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# Report the tree before repair
+report_lane_balance
+report_clock_skew -setup -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair setup and hold, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_lane_balance
+report_lane_resets

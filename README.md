@@ -8,38 +8,42 @@ BF16 update per destination. Eight 256 x 256 banks behind a crossbar hold the
 key and value rows of up to 1,024 atoms, and an APB block on its own clock
 controls the tile.
 
-![lane after placement](runs/lane/lane_placed.png)
+![routed lane](runs/lane/lane_routed.png)
 
-The design is **not signed off**. Both levels are placed on their designed
-floorplans and the top routes globally without overflow. Clock trees,
-detailed routing, GDS and the full sign-off runs are still to come. Every
-figure below names the run that made it and the commit of its sources;
-`runs/index.rst` lists the runs and their records.
+The design is **not signed off**. The lane is routed, filled and written to
+GDS, and its full sign-off run passes every check but two (IR drop and the
+RTL comparison's random runs). The top is being routed on the routed lane's
+views; its full sign-off run and the flat timing across both levels have not
+been made on that database yet. Every figure below names the run that made it
+and the commit of its sources; `runs/index.rst` lists the runs and their
+records. The RTL is frozen at commit 4a5f88b.
 
 ## Targets and results
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| testbench | every run BENCH PASS | 11 of 11 runs pass | sign-off bench, 153f161 | met |
-| coverage | 90% of lines and branches | 99.865% lines, 99.612% branches | sign-off coverage, 153f161 | met |
-| mutants, tile draw | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | sign-off mutants, 153f161 | met |
-| mutants, lane draw | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off mutants at the lane, 966a670 | met |
-| throughput, 32 edges per destination | at most 2.25 cycles per edge | 4.07 at two columns (2.10 at four) | `test=workload`, 153f161 (1a95d87 for four) | open, see below |
-| lane cells at first synthesis | about 27,000 | 94,685 at four columns (first mapping), 64,431 at two columns (abc) | `runs/lane_synth_counts.txt` | `COLUMNS` set to 2 |
-| lane placed setup slack at SS | no worse than -62 ps | -8.0 ps (scan enable only), +16.0 ps functional | lane-3, 55f009a | met |
-| top placed setup slack at SS | no worse than -62 ps | -4.2 ps on the lane views | tile-4, ceb66f1 | met, estimate |
-| top global route | no overflow | 0 (M6 21.5%, M7 0.7%) | tile-4, ceb66f1 | met |
-| lane outline | 54% utilization, aspect at most 1.3 | 53.0%, 1.291 (171.50 x 132.84 um core) | lane-3, 55f009a | met |
-| top aspect | at most 1.4 | 1.311 (355.2 x 465.8 um) | tile-4, ceb66f1 | met |
-| channels between lanes | at most 12 um | 9.6 um | `make check-channels`, ceb66f1 | met |
-| scan chains | at most 2,000 flops | lane 6 of at most 1,394; top 4 of 1,678 and 1 of 92 | lane-3, tile-4 | met |
-| scan shift through every chain | pattern arrives | lane 8 passed, tile 32 passed | `make scan-lane scan-tile`, 8605180 | met |
-| no unknown control output after reset | none | 13 passed | `make xcheck`, 8605180 | met |
+| testbench | every run BENCH PASS | 12 of 12 runs pass | lane sign-off bench, 75cec8d | met |
+| coverage | 90% of lines and branches | 99.87% lines, 99.61% branches (tile); 100% and 100% (lane) | tile function checks, 21ffbfc; lane sign-off, 75cec8d | met |
+| mutants, tile draw | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (the survivor needs an infinite reciprocal, which no kept destination gives: `doc/spec.rst`, Normalization and result) | tile function checks, 21ffbfc | met |
+| mutants, lane draw | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | lane sign-off, 75cec8d | met |
+| throughput, 32 edges per destination | at most 2.25 cycles per edge | 4.07 at two columns (2.10 at four) | `test=workload`, 75cec8d (1a95d87 for four) | open, see below |
+| lane cells | about 27,000, ceiling 81,000 at sign-off | 64,858 synthesized, 75,250 placed | lane sign-off, 75cec8d | met (`COLUMNS` = 2) |
+| lane setup and hold, both modes, SS/TT/FF | not negative | setup +42.5 ps, hold +6.8 ps | lane-5, 75cec8d | met |
+| lane routing and DRC | no violation | 0 router markers, 0 DRC, LVS clean | lane-5, 75cec8d | met |
+| lane static IR drop | 0.5% | 0.778% (VSS), 0.659% (VDD) | lane-5, 75cec8d | open |
+| lane clock insertion | at most 300 ps | 252 ps mean arrival, 208 to 287 ps in the routed SS view | lane-5, 75cec8d | met |
+| lane outline | 54% utilization, aspect at most 1.3 | sized from 54%, 57.6% routed, aspect 1.291 | `make check-floorplan-final`, 75cec8d | utilization open |
+| lane power on the workload | | 29.0 mW (15.2 mW in the SRAMs) | lane-5, 75cec8d | |
+| top aspect | at most 1.4 | 1.310 (356.5 x 466.8 um) | top floorplan on the routed lane, 21ffbfc | met |
+| channels between lanes | at most 12 um | 10.0 um | top floorplan on the routed lane, 21ffbfc | met |
+| scan chains | at most 2,000 flops | lane 6 of 1,436; top 4 of at most 1,678 and 1 of 92 | lane-5; tile-4 | met |
+| scan shift through every chain | pattern arrives | lane 8 passed on the routed lane | `make scan-lane`, 75cec8d | met |
+| no unknown control output after reset | none | 13 passed | four-state run, 4a5f88b | met |
 | SLVT share | at most 28% of cells | 3.1% of the tile (lane 0%, top 27.6%) | `make slvt-share`, 8605180 | met |
-| clock insertion | at most 300 ps in a lane, 600 ps in all | 381 ps in the lane (first tree) | lane-3, 55f009a | open |
-| static IR drop | lane 0.5%, top 2.5% | not measured | | open |
-| bank access latency in flat timing | 6 cycles | 6 cycles in RTL simulation; flat timing not run | | open |
-| sign-off at both levels | SIGNOFF PASS | not run | | open |
+| clock insertion, tile pin to every flop and SRAM | at most 600 ps | not measured flat | | open |
+| bank access latency in flat timing | 6 cycles | 6 cycles in RTL simulation; flat timing not run on routed databases | | open |
+| static IR drop, top | 2.5% | not measured | | open |
+| sign-off at both levels | SIGNOFF PASS | lane SIGNOFF FAIL (ir, rtl); top not run in full | lane-5, 75cec8d | open |
 
 The lane was built with four multiply columns first. It synthesized to
 60,188 cells with abc mapping, more than twice the planned 27,000, so the
@@ -47,6 +51,21 @@ lane is built with two columns, the value nearest the plan (design review
 A2). Two columns double the cycles per edge, and the throughput goal stands
 in `signoff/pending` with its figure. `signoff/pending` lists every other
 open item.
+
+## Closed and open
+
+Closed: the specification, interface and design review (R1 to R12, A1 to A4,
+S1 to S3); the RTL of both levels and its freeze; the testbench, coverage and
+mutants in CI; the lane from synthesis to GDS with its views, written one
+corner a session from the routed parasitics; 25 of the lane's 27 sign-off
+checks.
+
+Open: the lane's IR drop (the M5 strap pitch), the RTL comparison of the lane
+(registers that hold a constant), the lane's final utilization, the
+throughput goal, the top's routing and sign-off on the routed lane, flat
+timing with the 600 ps insertion cap and the 6-cycle bank access, the top's
+IR drop and the IR split. The own checks that read the top's final database
+(`make own-checks`) have not passed yet.
 
 ## Layout of the repository
 
@@ -59,7 +78,7 @@ open item.
 | `tests/` | model cases (`tests/cases/`), unit, lane and top tests, the four-state and scan shift simulations |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | ORFS configuration and hook scripts of both levels, by stage |
-| `scripts/` | the floorplan, channel, SLVT and IR-split checks |
+| `scripts/` | the floorplan, channel, SLVT, IR-split and flat timing checks |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | the design descriptions read by the sign-off command |
 | `doc/` | the specification, interface, floorplans and design review |
@@ -79,9 +98,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the model's checks, the arithmetic unit tests, the sign-off command's
-lock, design, bench and mutants checks at both levels, the lane flow through
+It runs the model's checks, the unit tests, the sign-off command's lock,
+design, bench, coverage and mutants checks at both levels, the lane flow through
 global placement with its log checks and floorplan check, and the early
-sign-off of both levels. `make help` lists the other targets, and
-`make own-checks` runs the project's own scripts. `build/` holds every result
+sign-off of both levels. `make help` lists the other targets,
+`make own-checks` runs the project's own scripts, and `make signoff` builds
+both levels to GDS, runs the sign-off command on each and then the own
+scripts (several hours). `build/` holds every result
 and can be a link to a cache folder.
