@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow or of the sign-off command that decided
 something. Figures are at the SS corner with scan flops, clock gates, derates
-and uncertainty in. A dash means the stage was not reached.
+and uncertainty in. A dash means the stage was not reached. ``runs/signoff.csv`` holds the main
+figures of the last full sign-off runs, written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +109,13 @@ and uncertainty in. A dash means the stage was not reached.
      - -
      - 5,142 with repair buffers
      - ``runs/tile/stream_channel.rst``
+   * - tile-5
+     - ``eat_tile`` bcd03c4 on the routed lane's views (lane 75cec8d)
+     - GDS, full sign-off (FAIL) and flat timing
+     - -13.5 sign-off, -38.7 flat
+     - -
+     - -4.5 sign-off, -28.4 flat
+     - 0
+     - 1 router marker in the flow (clk and pclk pins); sign-off routing passed
+     - 121,314 design area
+     - ``runs/tile/routed.rst``

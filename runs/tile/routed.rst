@@ -1,0 +1,84 @@
+Top on the routed lane: clock tree, routing, sign-off and flat timing
+=====================================================================
+
+The top of commit bcd03c4 was built from synthesis to GDS on eight threads
+(``make tile-final TILE_LANE_VIEWS=build/eat_lane/views``) on the views of the
+routed lane of commit 75cec8d, signed off with ``signoff run
+signoff/eat_tile.toml``, and timed flat with ``scripts/flat_timing.tcl`` at
+the slow and fast corners in functional mode. The routed top is
+``runs/tile/tile_routed.png``. An earlier top, routed on the placed lane's
+views with an ideal lane clock, showed that the flow reaches GDS and was then
+replaced, since its lane outline was 0.16 um wider than the routed lane's.
+
+Floorplan and clock tree
+------------------------
+
+The die is 356.454 x 466.830 um (aspect 1.310) with 9.99 um channels between
+the lanes, and every lane pin is on the top's tracks in both columns::
+
+   Tile lanes: west column at x 0.000 um, pins on track M5 350, M3 350 of 700
+   Tile lanes: east column at x 182.898 um, pins on track M5 350, M3 350 of 700
+
+The tree runs from the south pin over a two-buffer trunk to a hub in the
+crossbar column. Lanes, banks and the top's registers have their own
+branches, balanced so that the lanes' inner flops land on the top's
+registers::
+
+   Tile clock: slow corner, top registers arrive at 585.6 ps on average
+   Tile clock: slow corner, u_lane0/clk at 322.3 ps, its flops at 582.9 ps, -2.8 ps from the top's mean
+   Tile clock: fast corner, u_lane0/clk at 227.2 ps, its flops at 392.4 ps, +28.8 ps from the top's mean
+
+Repair after the tree inserted 4,362 hold buffers and ended at setup +0.8 ps
+and hold +6.6 ps on the placement estimate. Global route had no overflow
+(M6 22.3%, M7 0.7%). Detailed routing kept one M5 spacing marker between the
+``clk`` and ``pclk`` pins on the south edge through its last iterations. The
+final report gave setup -23.6 ps (``scan_in[2]`` into ``u_lane0``) and a design
+area of 121,314 um2.
+
+Flat timing
+-----------
+
+Both final netlists were linked in sta with every lane's parasitics read
+under its instance (339,561 leaf instances, no loaded net unannotated).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - setup, whole tile
+     - -38.7 ps (``u_lane0`` chain to ``scan_out[0]``)
+     - +122.7 ps
+   * - hold, whole tile
+     - -28.4 ps (``scan_in[24]`` to a top flop)
+     - -17.9 ps
+   * - setup inside each lane
+     - +42.5 ps
+     - -
+   * - hold inside each lane
+     - +29.1 ps
+     - -
+   * - hold across the lane boundaries
+     - -2.0 to -16.6 ps
+     - -6.7 to -17.9 ps
+   * - bank access, 32 pairs, six stages each
+     - all meet 1,250 ps (worst stage slack +501 ps, stage 4)
+     - all meet
+   * - clock insertion, tile pin to every flop and SRAM
+     - 476.1 to 605.2 ps (cap 600)
+     - -
+
+So the 6-cycle bank access holds for every lane and bank pair in flat timing.
+The insertion misses the 600 ps cap by 5.2 ps at one top register. The top's
+part reaches 299.0 ps against its 250 ps share while the lanes' part stays at
+252.4 ps against 300 ps, because the top's registers were balanced to the
+lanes' flops and the trunk to the upper lanes is long. The hold misses across
+the boundary run from lane result and configuration registers into top
+registers, which flat timing sees 10 to 30 ps later than the lanes' views
+suggest at the fast corner. The shift-mode flat runs were not made.
+
+Sign-off
+--------
+
+See the table of runs for the verdict and ``signoff/pending`` for each miss.

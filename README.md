@@ -8,15 +8,17 @@ BF16 update per destination. Eight 256 x 256 banks behind a crossbar hold the
 key and value rows of up to 1,024 atoms, and an APB block on its own clock
 controls the tile.
 
-![routed lane](runs/lane/lane_routed.png)
+![routed top](runs/tile/tile_routed.png)
 
-The design is **not signed off**. The lane is routed, filled and written to
-GDS, and its full sign-off run passes every check but two (IR drop and the
-RTL comparison's random runs). The top is being routed on the routed lane's
-views; its full sign-off run and the flat timing across both levels have not
-been made on that database yet. Every figure below names the run that made it
-and the commit of its sources; `runs/index.rst` lists the runs and their
-records. The RTL is frozen at commit 4a5f88b.
+The design is **not signed off**. Both levels are routed, filled and written
+to GDS, and both have had a full sign-off run. The lane passes 25 of its 27
+checks (IR drop and the RTL comparison's random runs fail), and the top,
+built on the routed lane's views, fails slack by 13.5 ps, slew, IR drop and
+the levels check. Flat timing across both levels shows the 6-cycle bank
+access met for every lane and bank pair, and the clock insertion 5.2 ps over
+its 600 ps cap. Every figure below names the run that made it and the commit
+of its sources; `runs/index.rst` lists the runs and their records. The RTL is
+frozen at commit 4a5f88b.
 
 ## Targets and results
 
@@ -34,16 +36,19 @@ records. The RTL is frozen at commit 4a5f88b.
 | lane clock insertion | at most 300 ps | 252 ps mean arrival, 208 to 287 ps in the routed SS view | lane-5, 75cec8d | met |
 | lane outline | 54% utilization, aspect at most 1.3 | sized from 54%, 57.6% routed, aspect 1.291 | `make check-floorplan-final`, 75cec8d | utilization open |
 | lane power on the workload | | 29.0 mW (15.2 mW in the SRAMs) | lane-5, 75cec8d | |
-| top aspect | at most 1.4 | 1.310 (356.5 x 466.8 um) | top floorplan on the routed lane, 21ffbfc | met |
-| channels between lanes | at most 12 um | 10.0 um | top floorplan on the routed lane, 21ffbfc | met |
+| top aspect | at most 1.4 | 1.310 (356.5 x 466.8 um) | tile-5, bcd03c4 | met |
+| channels between lanes | at most 12 um | 10.0 um | tile-5, bcd03c4 | met |
+| top setup and hold, both modes, SS/TT/FF | not negative | setup -13.5 ps (one scan input), hold -4.5 ps (FF) | tile-5, bcd03c4 | open |
+| top routing, LVS | no violation | sign-off routing and LVS pass | tile-5, bcd03c4 | met |
 | scan chains | at most 2,000 flops | lane 6 of 1,436; top 4 of at most 1,678 and 1 of 92 | lane-5; tile-4 | met |
 | scan shift through every chain | pattern arrives | lane 8 passed on the routed lane | `make scan-lane`, 75cec8d | met |
 | no unknown control output after reset | none | 13 passed | four-state run, 4a5f88b | met |
 | SLVT share | at most 28% of cells | 3.1% of the tile (lane 0%, top 27.6%) | `make slvt-share`, 8605180 | met |
-| clock insertion, tile pin to every flop and SRAM | at most 600 ps | not measured flat | | open |
-| bank access latency in flat timing | 6 cycles | 6 cycles in RTL simulation; flat timing not run on routed databases | | open |
-| static IR drop, top | 2.5% | not measured | | open |
-| sign-off at both levels | SIGNOFF PASS | lane SIGNOFF FAIL (ir, rtl); top not run in full | lane-5, 75cec8d | open |
+| clock insertion, tile pin to every flop and SRAM | at most 600 ps | 476.1 to 605.2 ps flat at SS | flat timing, bcd03c4 and 75cec8d | open (5.2 ps over) |
+| bank access latency in flat timing | 6 cycles | every stage of all 32 lane and bank pairs within one cycle (worst +501 ps) | flat timing, bcd03c4 and 75cec8d | met |
+| flat setup and hold | not negative | inside lanes +42.5 / +29.1 ps; whole tile -38.7 / -28.4 ps | flat timing, bcd03c4 and 75cec8d | open |
+| static IR drop, top | 2.5% | 6.86% (grid fed at its M8 pins) | tile-5, bcd03c4 | open |
+| sign-off at both levels | SIGNOFF PASS | lane and top SIGNOFF FAIL | lane-5, tile-5 | open |
 
 The lane was built with four multiply columns first. It synthesized to
 60,188 cells with abc mapping, more than twice the planned 27,000, so the
@@ -56,16 +61,17 @@ open item.
 
 Closed: the specification, interface and design review (R1 to R12, A1 to A4,
 S1 to S3); the RTL of both levels and its freeze; the testbench, coverage and
-mutants in CI; the lane from synthesis to GDS with its views, written one
-corner a session from the routed parasitics; 25 of the lane's 27 sign-off
-checks.
+mutants in CI; both levels from synthesis to GDS, the lane's views written one
+corner a session from its routed parasitics; full sign-off runs of both
+levels; flat timing at the slow and fast corners in functional mode, with the
+6-cycle bank access met.
 
-Open: the lane's IR drop (the M5 strap pitch), the RTL comparison of the lane
-(registers that hold a constant), the lane's final utilization, the
-throughput goal, the top's routing and sign-off on the routed lane, flat
-timing with the 600 ps insertion cap and the 6-cycle bank access, the top's
-IR drop and the IR split. The own checks that read the top's final database
-(`make own-checks`) have not passed yet.
+Open, each in `signoff/pending` with its figure: the lane's IR drop (the M5
+strap pitch), the lane's RTL comparison (registers that hold a constant), the
+lane's final utilization, the throughput goal, the top's slack, slew, scan
+input buffer and IR drop (the bump sources are not yet in the configuration),
+the levels check, the top's DRC result, flat hold across the lane boundaries
+and the 600 ps insertion cap, the shift-mode flat runs, and the IR split.
 
 ## Layout of the repository
 
