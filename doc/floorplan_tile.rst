@@ -364,42 +364,51 @@ registers then arrived at 632 ps on average, above the 600 ps cap.
 The trunk and the chains use ``BUFx16f_ASAP7_75t_SL`` every 100 um at most
 (``TILE_CTS_BUFFER``, ``TILE_CTS_BUFFER_SPACING``), the last one 2 um from the
 pin that it drives. At 40 um the buffers' own delay made the lane pins 380 ps
-late. The hub then adds buffers ahead of whichever branch is furthest behind,
-until the three arrive together at the slow corner: the mean of the top's
-registers, the lanes' flops (clock pin plus the lane's ``max_clock_tree_path``)
-and the banks' clock pins plus ``TILE_CTS_BANK_ADVANCE`` (40 ps). The banks are
-clocked that much ahead of their input registers, so those registers meet the
-SRAM's 50 ps hold with fewer buffers, and the read cycle gains the same 40 ps.
-The CTS log reports the balance for every lane at both corners
+late. The hub then adds buffers ahead of the branches that are early, so that
+three figures meet the latest of them at the slow corner:
+
+* the mean clock arrival of the top's registers,
+* the mean of the lanes' flops, which is the lane clock pin plus the lane's
+  ``max_clock_tree_path``,
+* the mean of the bank clock pins plus ``TILE_CTS_BANK_ADVANCE`` (40 ps), taken
+  at the corner where the banks stand least ahead of the registers.
+
+The banks are clocked ahead of their input registers, so those registers meet
+the SRAM's 50 ps hold with fewer buffers, and the read cycle gains the same
+time. The bank chains are mostly wire, which is as slow at the fast corner as
+at the slow one, so banks balanced at the slow corner alone came 23 ps after
+the registers at the fast corner and missed hold by 9.7 ps after extraction.
+The target is the latest branch before any buffer is added. A target that
+moved with each added buffer let the branches take turns and made all of them
+30 ps later. The CTS log reports the balance for every lane at both corners
 (``Tile clock: ...``), and the final report repeats it with extracted
 parasitics.
 
 Of the 600 ps cap, 250 ps is planned for the path from the tile pin to each
-lane's clock pin, 300 ps inside a lane and 50 ps as margin. Measured on lane
-views written from the lane's clock tree database (estimates until the lane is
-routed):
+lane's clock pin, 300 ps inside a lane and 50 ps as margin. The figures after
+repair at the clock tree stage, on the routed lane's views, are:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, after repair
+   * - figure (ps)
      - slow
      - fast
-   * - tile pin to each lane clock pin (ps)
-     - 253.4 to 254.3
-     - 180.2 to 181.0
-   * - lane insertion from its view (ps)
-     - 268.2
-     - 166.2
-   * - lanes' flops against the top registers' mean (ps)
-     - -3.2 to -2.3
-     - +26.4 to +27.3
-   * - top registers' mean arrival (ps)
-     - 524.7
-     - 320.0
+   * - tile pin to each lane clock pin
+     - 250.9 to 252.0
+     - 178.5 to 179.6
+   * - lane insertion from its view
+     - 260.6
+     - 165.2
+   * - lanes' flops against the top registers' mean
+     - -8.1 to -7.1
+     - +27.2 to +28.2
+   * - top registers' mean arrival
+     - 519.6
+     - 316.5
 
 The wires of the lane branches do not scale with the corner while the lane's
-own tree does, so at the fast corner the lanes' flops come about 27 ps after
+own tree does, so at the fast corner the lanes' flops come about 28 ps after
 the top's registers. That skew adds to hold on the paths into the lanes, which
 hold repair covers.
 

@@ -58,46 +58,58 @@ proc bank_clocks_mean {corner} {
   return [expr {$sum / [llength $::tile_bank_clocks]}]
 }
 
-# Arrival of a branch at the slow corner, the banks' moved by their advance
+# Arrival of a branch at the slow corner
+# The banks count by the corner where they stand least ahead of the
+# registers, moved by their advance. Their chains are mostly wire, which is
+# as slow at the fast corner as at the slow one, so a bank balanced at the
+# slow corner alone came 23 ps after the registers at the fast one and missed
+# the SRAM's hold on its inputs.
 proc branch_arrival {branch} {
+  set registers [mean_clock_arrival clk slow]
   switch $branch {
-    registers { return [mean_clock_arrival clk slow] }
+    registers { return $registers }
     lanes { return [lane_flops_mean slow] }
-    banks { return [expr {[bank_clocks_mean slow] + $::env(TILE_CTS_BANK_ADVANCE)}] }
+    banks {
+      set lead [expr {min($registers - [bank_clocks_mean slow], [mean_clock_arrival clk fast] - [bank_clocks_mean fast])}]
+      return [expr {$registers - $lead + $::env(TILE_CTS_BANK_ADVANCE)}]
+    }
   }
 }
 
 # Balance the three branches at the slow corner
 # The lanes' flops are to arrive with the top's registers, and the banks
-# TILE_CTS_BANK_ADVANCE ps ahead of them. A bank clocked early meets the
-# SRAM's 50 ps hold with fewer buffers on its inputs, and the read cycle gains
-# the same time. Buffers are added at the hub, ahead of whichever branch is
-# furthest behind the latest, until each is within half a buffer of it. The
-# first buffer is taken as 20 ps, and each later one as the last measured.
-set stage 20.0
-for {set pads 0} {$pads < 40} {incr pads} {
-  set arrivals {}
-  foreach branch {registers lanes banks} { dict set arrivals $branch [branch_arrival $branch] }
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set behind ""
-  set lag 0.0
-  dict for {branch arrival} $arrivals {
-    if {$latest - $arrival <= $lag} continue
-    set behind $branch
-    set lag [expr {$latest - $arrival}]
+# TILE_CTS_BANK_ADVANCE ps ahead of them at both corners. A bank clocked early
+# meets the SRAM's 50 ps hold with fewer buffers on its inputs, and the read
+# cycle gains the same time. The latest branch sets the target, and buffers
+# are added at the hub ahead of each other branch while it lags the target by
+# more than half a buffer. The target stays fixed, because branches that took
+# turns at being latest crept 30 ps later in all. Each branch's first buffer
+# is taken as 20 ps, and each later one as its last measured.
+set target 0.0
+foreach branch {registers lanes banks} { set target [expr {max($target, [branch_arrival $branch])}] }
+set pads 0
+foreach branch {registers lanes banks} {
+  set stage 20.0
+  while {$pads < 40} {
+    set arrival [branch_arrival $branch]
+    set lag [expr {$target - $arrival}]
+    if {$lag < $stage / 2} break
+    set buffer [insert_buffer -buffer_cell $::tile_clock_buffer -load_pins [get_pins [set ${branch}_loads]] \
+      -location $hub_xy -buffer_name clk_balance_buffer -net_name clk_balance]
+    set ${branch}_loads [list [get_full_name $buffer]/A]
+    estimate_parasitics -placement
+    set stage [expr {abs([branch_arrival $branch] - $arrival)}]
+    incr pads
+    puts [format "Tile clock: %s %.1f ps behind, one buffer ahead of them moves %.1f ps" $branch $lag $stage]
   }
-  if {$lag < $stage / 2} break
-  set buffer [insert_buffer -buffer_cell $::tile_clock_buffer -load_pins [get_pins [set ${behind}_loads]] \
-    -location $hub_xy -buffer_name clk_balance_buffer -net_name clk_balance]
-  set ${behind}_loads [list [get_full_name $buffer]/A]
-  estimate_parasitics -placement
-  set stage [expr {abs([branch_arrival $behind] - [dict get $arrivals $behind])}]
-  puts [format "Tile clock: %s %.1f ps behind, one buffer ahead of them moves %.1f ps" $behind $lag $stage]
 }
 puts [format "Tile clock: %d balance buffers at the hub" $pads]
 foreach bank_name $::tile_bank_clocks {
-  puts [format "Tile clock: %s/clk at %.1f ps" $bank_name [latest_arrival $bank_name/clk slow]]
+  puts [format "Tile clock: %s/clk at %.1f ps, %.1f ps at the fast corner" $bank_name \
+    [latest_arrival $bank_name/clk slow] [latest_arrival $bank_name/clk fast]]
 }
+puts [format "Tile clock: registers at %.1f and %.1f ps on average at the slow and fast corner" \
+  [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
 
 # Read the constraints again with the built tree
 # The port budgets count from the mean register clock arrival, which exists
