@@ -386,7 +386,11 @@ parasitics.
 
 Of the 600 ps cap, 250 ps is planned for the path from the tile pin to each
 lane's clock pin, 300 ps inside a lane and 50 ps as margin. The figures after
-repair at the clock tree stage, on the routed lane's views, are:
+repair at the clock tree stage, on the routed lane's views, come from the
+tree of commit 75adf83 (placement estimate, not yet routed). The routed top
+of commit bcd03c4, built before the banks were balanced at both corners, had
+its lane clock pins at 321 to 323 ps and its registers at 585.6 ps at SS
+(``runs/tile/routed.rst``). The figures are:
 
 .. list-table::
    :header-rows: 1
