@@ -214,7 +214,9 @@ cases. Each was worked through the design as built.
      - medium
      - None needed in the configuration. The sign-off command counts each
        hardened lane at the top with the power of the lane's own sign-off
-       run. ``scripts/ir_split.py`` fails unless the top's power report gives
-       each of the four lanes a power above zero.
+       run (29.03 mW each in the first full top run, whose worst drop lies
+       over ``u_lane1``). ``scripts/ir_split.py`` fails unless the top's
+       power check counts every one of the four lanes with that run's
+       power.
      - the ``ir`` check of ``signoff/eat_tile.toml`` and
        ``scripts/ir_split.py``
