@@ -81,4 +81,21 @@ suggest at the fast corner. The shift-mode flat runs were not made.
 Sign-off
 --------
 
-See the table of runs for the verdict and ``signoff/pending`` for each miss.
+``signoff run signoff/eat_tile.toml -j 8 --record`` ended with SIGNOFF FAIL,
+24 checks passed (routing, DRC, LVS, equivalence, the RTL comparison,
+gate-level simulation, bench, coverage, mutants at 29 of 30 and 20 of 20,
+crossings, clocks, constraints and power among them)::
+
+   FAIL  slack        setup/func/SS: -0.01353 ns, scan_in[2] to u_lane0/scan_in[2]; 1 of 17264 endpoints miss
+                      hold/func/FF: -0.004509 ns, u_crossbar/g_return[1].u_return/rsp_data[157]$_DFF_P_/QN to u_egress/landing_data[148]$_DFFE_PP_/SI; 10 of 17258 endpoints miss
+   FAIL  electrical   slew/func/SS: 71 pins over; worst place15600/Y 0.4168 ns (at most 0.32)
+                      port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[28]
+   FAIL  ir           drop/VDD: 6.8617 % (at most 2.5), 48 mV at u_lane1 (269.514, 400.593)
+   FAIL  levels       eat_lane: build/signoff/eat_lane/report.json says FAIL
+   OPEN  goals        bench_cycles_per_edge: 4.0701 (at most 2.25)
+
+The IR run fed the grid at its 86 M8 pin shapes, because the bump sources in
+``signoff/eat_tile.power.toml`` are not included in the configuration yet, so
+the figure is not yet the one that the floorplan's bumps give. Each lane
+counted with the 29.03 mW of its own run. Every miss stands in
+``signoff/pending``.

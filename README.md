@@ -39,7 +39,7 @@ frozen at commit 4a5f88b.
 | top aspect | at most 1.4 | 1.310 (356.5 x 466.8 um) | tile-5, bcd03c4 | met |
 | channels between lanes | at most 12 um | 10.0 um | tile-5, bcd03c4 | met |
 | top setup and hold, both modes, SS/TT/FF | not negative | setup -13.5 ps (one scan input), hold -4.5 ps (FF) | tile-5, bcd03c4 | open |
-| top routing, LVS | no violation | sign-off routing and LVS pass | tile-5, bcd03c4 | met |
+| top routing, DRC, LVS | no violation | sign-off routing, DRC and LVS pass | tile-5, bcd03c4 | met |
 | scan chains | at most 2,000 flops | lane 6 of 1,436; top 4 of at most 1,678 and 1 of 92 | lane-5; tile-4 | met |
 | scan shift through every chain | pattern arrives | lane 8 passed on the routed lane | `make scan-lane`, 75cec8d | met |
 | no unknown control output after reset | none | 13 passed | four-state run, 4a5f88b | met |
@@ -70,7 +70,7 @@ Open, each in `signoff/pending` with its figure: the lane's IR drop (the M5
 strap pitch), the lane's RTL comparison (registers that hold a constant), the
 lane's final utilization, the throughput goal, the top's slack, slew, scan
 input buffer and IR drop (the bump sources are not yet in the configuration),
-the levels check, the top's DRC result, flat hold across the lane boundaries
+the levels check, flat hold across the lane boundaries
 and the 600 ps insertion cap, the shift-mode flat runs, and the IR split.
 
 ## Layout of the repository
