@@ -1,6 +1,6 @@
 # Tile clock procedures
 
-# Read the sign-off helper that gives the mean register clock arrival
+# Read the sign-off SDC procedures that give the mean register clock arrival
 # The port budgets in the SDC count from the same mean.
 source /opt/signoff/sdc.tcl
 
