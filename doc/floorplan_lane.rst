@@ -198,10 +198,16 @@ Power grid
 ----------
 
 ``flow/scripts/lane_pdn.tcl`` builds M1 and M2 rails on every row, M5 straps
-(0.12 um, VDD and VSS every 5.4 um) and M6 straps (0.288 um, every 5.4 um),
+(0.12 um, VDD and VSS every 2.7 um) and M6 straps (0.288 um, every 5.4 um),
 and connects the macros' M4 supply pins to the M5 straps in a macro grid. The
 M6 straps are the lane's supply pins, and the top straps its M7 to them with
 ``-cut_pitch`` on the M6 to M7 vias. The lane carries no supply above M6.
+
+The M5 pitch is set by the lane's share of the static drop (0.5%). At a
+5.4 um pitch the worst drop was 0.778% on VSS, at leaf clock buffers midway
+between two straps, where the current runs up to 2.7 um along the 18 nm M1
+and M2 rails (lane sign-off, commit 75cec8d). Halving the pitch quarters
+that part of the drop.
 
 No M5 or M6 strap enters the pin window, a strip 6 um deep under the east
 half of the north edge. The hook obstructs M5 and M6 there while pdngen runs,

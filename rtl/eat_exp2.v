@@ -90,19 +90,20 @@ eat_fp_compress #(
 );
 
 // Register the result
-reg [31:0] s3_e;
+// Every result is positive, so the sign is not registered.
+reg [30:0] s3_e;
 
 always @(posedge clk) begin
   if (s2_nan)
-    s3_e <= 32'h7FC00000;
+    s3_e <= 31'h7FC00000;
   else if (s2_infinite)
-    s3_e <= 32'h7F800000;
+    s3_e <= 31'h7F800000;
   else if (s2_zero)
-    s3_e <= 32'h00000000;
+    s3_e <= 31'h00000000;
   else
-    s3_e <= {1'b0, s2_exponent, mantissa[32:10]};
+    s3_e <= {s2_exponent, mantissa[32:10]};
 end
 
-assign e = s3_e;
+assign e = {1'b0, s3_e};
 
 endmodule

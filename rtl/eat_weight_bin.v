@@ -53,15 +53,17 @@ wire [31:0] bin_fraction = beyond_table ? 32'h3F800000
                          : {1'b0, fraction_exponent, fraction_normalized[30:8]};
 
 // Register the results
+// The fraction lies in [0, 1], so its sign and top exponent bit are always
+// zero and are not registered.
 reg [5:0]  s3_bin;
-reg [31:0] s3_fraction;
+reg [29:0] s3_fraction;
 
 always @(posedge clk) begin
   s3_bin <= beyond_table ? 6'd63 : s2_position[21:16];
-  s3_fraction <= bin_fraction;
+  s3_fraction <= bin_fraction[29:0];
 end
 
 assign bin = s3_bin;
-assign fraction = s3_fraction;
+assign fraction = {2'b00, s3_fraction};
 
 endmodule

@@ -98,17 +98,19 @@ end
 assign table_read = table_read_q;
 
 // Hold the row, fraction and weight for the whole edge slot
+// Only the bits that can be nonzero are held, since the fraction lies in
+// [0, 1] and the weight is positive.
 reg [255:0] row_q;
-reg [31:0]  fraction_q;
-reg [31:0]  e_q;
+reg [29:0]  fraction_q;
+reg [30:0]  e_q;
 
 always @(posedge clk) begin
   if (valid_pipe[5]) begin
     row_q <= table_row;
-    fraction_q <= fraction;
+    fraction_q <= fraction[29:0];
   end
   if (valid_pipe[11])
-    e_q <= e;
+    e_q <= e[30:0];
 end
 
 // Step through the filter groups, one group per cycle
@@ -151,7 +153,7 @@ generate
 
     eat_fp_mul_narrow u_slope (
       .clk     (clk),
-      .a       (fraction_q),
+      .a       ({2'b00, fraction_q}),
       .b       (slopes[16*g +: 16]),
       .product (slope_product)
     );
@@ -165,7 +167,7 @@ generate
 
     eat_fp_mul u_weight (
       .clk     (clk),
-      .a       (e_q),
+      .a       ({1'b0, e_q}),
       .b       (filter),
       .product (scales[32*g +: 32])
     );
@@ -196,9 +198,9 @@ wire                  group_last = group_index == LAST_INDEX;
 
 // Collect the groups and publish them together
 reg [GROUP_BITS*(SLOTS-1)-1:0] staging;
-reg [31:0]                     staged_e;
+reg [30:0]                     staged_e;
 reg [255:0]                    out_scale_q;
-reg [31:0]                     out_e_q;
+reg [30:0]                     out_e_q;
 reg                            out_valid_q;
 
 // Write each slot by a constant index. Yosys writes a variable part-select
@@ -225,7 +227,7 @@ always @(posedge clk) begin
 end
 
 assign out_valid = out_valid_q;
-assign out_e = out_e_q;
+assign out_e = {1'b0, out_e_q};
 assign out_scale = out_scale_q;
 
 endmodule
