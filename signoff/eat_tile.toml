@@ -1,5 +1,5 @@
 # Sprat-EAT tile top
-include = ["signoff/eat_tile.limits.toml", "signoff/eat_tile.ports.toml", "signoff/eat_tile.function.toml", "signoff/eat_tile.crossings.toml"]
+include = ["signoff/eat_tile.limits.toml", "signoff/eat_tile.ports.toml", "signoff/eat_tile.function.toml", "signoff/eat_tile.crossings.toml", "signoff/eat_tile.power.toml"]
 design = "designs/eat_tile.json"
 
 [files]

@@ -73,6 +73,7 @@ proc free_tracks {layer low high} {
 }
 
 # Place a pin list evenly over the free tracks of some layers on one edge
+# A name of - leaves its slot empty.
 proc spread {names edge low high layers} {
   set tracks {}
   foreach layer $layers { lappend tracks {*}[free_tracks $layer $low $high] }
@@ -82,6 +83,7 @@ proc spread {names edge low high layers} {
     utl::error FLW 954 "$count $edge pins need more than [llength $tracks] tracks"
   }
   for {set index 0} {$index < $count} {incr index} {
+    if {[lindex $names $index] eq "-"} continue
     lassign [lindex $tracks [expr {int(($index + 0.5) * [llength $tracks] / $count)}]] position layer
     set width [dict get $::tile_widths $layer]
     switch $edge {
@@ -109,9 +111,11 @@ spread $east east [expr {$stream_low + $margin}] [expr {$stream_high - $margin}]
 
 # South edge: clock, resets, APB and scan in the channel between the lower lanes
 # The lanes block M5 beside the channel, so every south pin lies inside it.
-set south_left [ports_matching {scan_out* scan_in* scan_en presetn pclk}]
+# Each clock pin keeps two empty slots on either side, because the router
+# gives the clock roots double spacing.
+set south_left [ports_matching {scan_out* scan_in* scan_en presetn}]
 set south_right [ports_matching {rst_n apb_sel apb_enable apb_write apb_addr* apb_wdata* apb_rdata* apb_ready apb_slverr}]
-set south [concat $south_left clk $south_right]
+set south [concat $south_left - - pclk - - - - clk - - $south_right]
 set channel_start [expr {$end_width + $lane_width}]
 spread $south south [expr {$channel_start + 0.5}] [expr {$channel_start + $channel - 0.5}] {M5 M7}
 
@@ -123,4 +127,4 @@ foreach term [$block getBTerms] {
   }
 }
 puts [format "Tile pins: %d west and %d east in the stream channel (%.3f to %.3f um), %d south" \
-  [llength $west] [llength $east] $stream_low $stream_high [llength $south]]
+  [llength $west] [llength $east] $stream_low $stream_high [llength [lsearch -all -inline -not -exact $south -]]]

@@ -97,7 +97,15 @@ dict for {clock domain} $domains {
   set per_chain [expr {int(ceil(double($count) / $chain_count))}]
   for {set part 0} {$part < $chain_count} {incr part} {
     set members [lrange $ordered [expr {$part * $per_chain}] [expr {($part + 1) * $per_chain - 1}]]
-    set previous [port_net "scan_in\[$chain\]"]
+
+    # Take the scan input through a buffer
+    # buffer_ports ran before the chains existed, so it left these ports bare.
+    set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    [$in_buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+    set previous [odb::dbNet_create $block "scan_in_net_$chain"]
+    [$in_buffer findITerm Y] connect $previous
+    $in_buffer setLocation {*}[[lindex $members 0] getLocation]
+    $in_buffer setPlacementStatus PLACED
     foreach inst $members {
       if {[[$inst findITerm SI] getNet] ne "NULL"} {
         utl::error FLW 975 "[$inst getName] is stitched already"
