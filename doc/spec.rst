@@ -570,3 +570,20 @@ RTL freeze
 The RTL is frozen at commit 4a5f88b, the source of both levels' first full
 sign-off runs. After it, an RTL change needs a reason from a report, a review
 or a failing test, and the change and its reason are recorded with it.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - dbc2ee2
+     - The sign of the weight (``eat_exp2``, ``eat_weight_unit``) and the sign
+       and top exponent bit of the bin fraction (``eat_weight_bin``) are wires
+       at zero instead of registers.
+     - The lane sign-off's RTL comparison (commit 75cec8d) found 9 differences
+       in cycle 0 of its random runs, in registers fed by those bits. They only
+       ever hold zero, so synthesis removes them, while the random runs start
+       the RTL's copies at random.
