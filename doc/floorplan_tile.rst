@@ -424,8 +424,13 @@ is 2.7 times M5's resistance.
 
 Repair after the tree runs in the same step, once the SDC has been read again
 with the built tree, because the port budgets count from the mean register
-clock arrival. ``HOLD_SLACK_MARGIN`` is 10 ps, which covers the few ps by which
-flat timing reads hold worse than the top alone.
+clock arrival. ``HOLD_SLACK_MARGIN`` is 25 ps, because flat timing of the top
+of commit bcd03c4 read hold across the lane boundaries up to 17.9 ps worse
+than the top on the lane views, and that top, repaired with 10 ps, missed
+hold at sign-off by 4.5 ps. ``SETUP_SLACK_MARGIN`` is 20 ps and
+``SLEW_MARGIN`` 30%, because extraction made a net that global-route repair
+had left at its limit 30% slower (0.417 ns against 0.32 ns) and one scan
+input 13.5 ps late.
 
 Lane reset registers
 --------------------
