@@ -99,3 +99,15 @@ The IR run fed the grid at its 86 M8 pin shapes, because the bump sources in
 the figure is not yet the one that the floorplan's bumps give. Each lane
 counted with the 29.03 mW of its own run. Every miss stands in
 ``signoff/pending``.
+
+IR drop from the bumps
+----------------------
+
+The same database was then run again with ``signoff/eat_tile.power.toml``
+included (``signoff run --only ir``, commit 81fe34e of the configuration).
+With the grid fed at the bump points on the M9 straps, the drop stays within
+the top's 2.5% share::
+
+   PASS  ir           drop/VDD: 1.806 % (at most 2.5), 12.6 mV at u_lane0 (86.616, 400.593)
+                      drop/VSS: 1.8196 % (at most 2.5), 12.7 mV at u_lane3 (269.514, 65.853)
+   note: static, with ideal supplies: VDD at the 396 points of power.sources; VSS at the 320 points of power.sources
