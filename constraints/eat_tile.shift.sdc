@@ -16,6 +16,16 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
 
+# A lane's timing view has one clock-to-output arc a pin, taken from the late
+# path, while flat timing of the routed lane found the earliest output 14 to
+# 19% sooner at SS and FF. The lane's early derate brings hold across the
+# boundary down to that. Flat timing links the lane's netlist, which has no
+# such cell, so the derate is set only where the view is read.
+set lane_views [get_lib_cells -quiet */eat_lane]
+if {[llength $lane_views]} {
+  set_timing_derate -early 0.80 -cell_delay $lane_views
+}
+
 # Scan shift
 # Every scan flop takes its scan input and every clock gate is held open.
 set_case_analysis 1 [get_ports scan_en]

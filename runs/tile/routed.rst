@@ -111,3 +111,48 @@ the top's 2.5% share::
    PASS  ir           drop/VDD: 1.806 % (at most 2.5), 12.6 mV at u_lane0 (86.616, 400.593)
                       drop/VSS: 1.8196 % (at most 2.5), 12.7 mV at u_lane3 (269.514, 65.853)
    note: static, with ideal supplies: VDD at the 396 points of power.sources; VSS at the 320 points of power.sources
+
+Hold across the lane boundary
+-----------------------------
+
+The hold misses that flat timing found across the lane boundary were met by
+the top on the lane views. The same two paths, timed both ways on the same
+databases (func mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - corner
+     - top on the views
+     - flat
+     - lane part, view arc / flat
+   * - ``u_lane1`` ``data_q[191]`` to ``u_egress/landing_data[447]``
+     - SS
+     - +28.3 ps
+     - -14.4 ps
+     - 377.2 / 317.9 ps
+   * - ``u_lane3`` ``response_data[5]`` to ``u_registers/rdata_q[101]``
+     - SS
+     - +22.1 ps
+     - -16.6 ps
+     - 391.8 / 323.6 ps
+   * - ``u_lane1`` ``data_q[191]`` to ``u_egress/landing_data[447]``
+     - FF
+     - +7.9 ps
+     - -13.7 ps
+     - 218.5 / 188.0 ps
+   * - ``u_lane3`` ``response_data[5]`` to ``u_registers/rdata_q[101]``
+     - FF
+     - +6.1 ps
+     - -16.6 ps
+     - 229.9 / 186.6 ps
+
+The view's arc is before the top's derate. A view written by
+``write_timing_model`` has one arc from ``clk`` to each output, the late one
+(``cell_fall`` of ``res_data[191]`` is 378 ps at the smallest load in the SS
+view), and the top times hold with it. Flat timing reaches the lane's output
+14 to 19% sooner. Both top SDCs now give the lane cell an early cell derate
+of 0.80, set only where the view is read. With it, the top on the views reads
+the FF paths above at -24.9 and -28.4 ps, 11 ps below flat, so the top's hold
+repair now sees these paths.
