@@ -424,10 +424,12 @@ is 2.7 times M5's resistance.
 
 Repair after the tree runs in the same step, once the SDC has been read again
 with the built tree, because the port budgets count from the mean register
-clock arrival. ``HOLD_SLACK_MARGIN`` is 25 ps, because flat timing of the top
-of commit bcd03c4 read hold across the lane boundaries up to 17.9 ps worse
-than the top on the lane views, and that top, repaired with 10 ps, missed
-hold at sign-off by 4.5 ps. ``SETUP_SLACK_MARGIN`` is 20 ps and
+clock arrival. ``HOLD_SLACK_MARGIN`` is 25 ps, because the top of commit
+bcd03c4, repaired with 10 ps, missed hold at sign-off by 4.5 ps. Paths from
+a lane into the top are timed with the lane view's late clock-to-output arc,
+which flat timing found 14 to 19% later than the lane's earliest output
+(``runs/tile/routed.rst``), so the SDC gives the lane cell an early derate of
+0.80. ``SETUP_SLACK_MARGIN`` is 20 ps and
 ``SLEW_MARGIN`` 30%, because extraction made a net that global-route repair
 had left at its limit 30% slower (0.417 ns against 0.32 ns) and one scan
 input 13.5 ps late.
