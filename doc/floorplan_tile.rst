@@ -424,8 +424,10 @@ is 2.7 times M5's resistance.
 
 Repair after the tree runs in the same step, once the SDC has been read again
 with the built tree, because the port budgets count from the mean register
-clock arrival. ``HOLD_SLACK_MARGIN`` is 25 ps, because the top of commit
-bcd03c4, repaired with 10 ps, missed hold at sign-off by 4.5 ps. Paths from
+clock arrival. ``HOLD_SLACK_MARGIN`` is 20 ps, because the top of commit
+bcd03c4, repaired with 10 ps, missed hold at sign-off by 4.5 ps. At 25 ps
+the repair reached its default limit of buffers (RSZ-0060 after 8,647), so
+it may add up to 40% of the instance count. Paths from
 a lane into the top are timed with the lane view's late clock-to-output arc,
 which flat timing found 14 to 19% later than the lane's earliest output
 (``runs/tile/routed.rst``), so the SDC gives the lane cell an early derate of

@@ -90,10 +90,10 @@ export PRE_RESIZE_TCL       = $(PROJECT_ROOT)/flow/scripts/tile_reset_place.tcl
 # on the register tree after it is built, 40 ps ahead of the registers.
 # Repair runs in POST_CTS_TCL once the SDC has been read again with the built
 # tree, so that the port budgets follow the mean register clock arrival. The
-# hold margin covers the up to 18 ps by which flat timing read hold across
-# the lane boundary worse than the top on the lane views, and the setup and
-# slew margins cover what extracted wires add to the global route's estimate
-# (a 0.417 ns slew against 0.32 on a net repaired at global route).
+# hold margin covers the 14.5 ps by which extracted wires made hold at the
+# top worse than the flow's repair had left it, and the setup and slew
+# margins cover what extraction adds to the global route's estimate (a
+# 0.417 ns slew against 0.32 on a net repaired at global route).
 export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L
 export TILE_CTS_BUFFER       = BUFx16f_ASAP7_75t_SL
 export TILE_CTS_BUFFER_SPACING = 100
@@ -102,7 +102,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/tile_cts_prepare.tcl
 export POST_CTS_TCL          = $(PROJECT_ROOT)/flow/scripts/tile_cts_repair.tcl
 export TILE_CTS_SDC          = $(PROJECT_ROOT)/constraints/eat_tile.func.sdc
-export HOLD_SLACK_MARGIN     = 25
+export HOLD_SLACK_MARGIN     = 20
 export SETUP_SLACK_MARGIN    = 20
 export SLEW_MARGIN           = 30
 

@@ -127,7 +127,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair setup and hold, then legalize
-repair_timing_helper
+# Nearly every shift path at the top needs a hold buffer, and with the hold
+# margin the repair needs more than its default of 20% of the instances.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
