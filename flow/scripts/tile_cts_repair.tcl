@@ -76,6 +76,86 @@ proc branch_arrival {branch} {
   }
 }
 
+# Bring the gated branches up to the register tree
+# The builder hangs the clock gates on a tree of their own. In a build of
+# commit 81fe34e their flops came 100 to 120 ps ahead of the ungated registers
+# at both corners, and hold repair on the shift paths between them ran out of
+# buffers at -38.6 ps. In other builds they came after them. Buffers go in
+# front of each gate's clock pin while its flops lead the ungated registers'
+# mean by more than half a buffer at the corner where they lead least.
+proc gated_flops {gate_name} {
+  set block [ord::get_db_block]
+  set pending [list [[[$block findInst $gate_name] findITerm GCLK] getNet]]
+  set pins {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[regexp {^(SDFH|DFF)} $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [$inst getName]/CLK
+      } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [latest_arrival $pin $corner]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set gates {}
+set gated_count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[latest_arrival [$inst getName]/CLK slow rise clk] eq ""} continue
+  set pins [gated_flops [$inst getName]]
+  if {![llength $pins]} continue
+  dict set gates [$inst getName] $pins
+  incr gated_count [llength $pins]
+}
+set register_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} { incr register_count }
+}
+set ungated [dict create]
+foreach corner {slow fast} {
+  set gated_sum 0.0
+  dict for {gate_name pins} $gates {
+    set gated_sum [expr {$gated_sum + [mean_arrival $pins $corner] * [llength $pins]}]
+  }
+  set all [mean_clock_arrival clk $corner]
+  dict set ungated $corner [expr {($all * $register_count - $gated_sum) / ($register_count - $gated_count)}]
+}
+puts [format "Tile clock: %d clock gates with %d flops, ungated registers at %.1f and %.1f ps" \
+  [dict size $gates] $gated_count [dict get $ungated slow] [dict get $ungated fast]]
+set gate_pads 0
+dict for {gate_name pins} $gates {
+  set stage 20.0
+  set gate_xy [pin_centre $gate_name CLK]
+  for {set count 0} {$count < 12} {incr count} {
+    set lead [expr {min([dict get $ungated slow] - [mean_arrival $pins slow], [dict get $ungated fast] - [mean_arrival $pins fast])}]
+    if {$lead < $stage / 2} break
+    set before [mean_arrival $pins slow]
+    insert_buffer -buffer_cell $::tile_clock_buffer -load_pins [get_pins $gate_name/CLK] \
+      -location $gate_xy -buffer_name clk_gate_buffer -net_name clk_gate
+    estimate_parasitics -placement
+    set stage [expr {abs([mean_arrival $pins slow] - $before)}]
+    incr gate_pads
+  }
+  puts [format "Tile clock: %s, %d flops at %.1f and %.1f ps after %d buffers" $gate_name [llength $pins] \
+    [mean_arrival $pins slow] [mean_arrival $pins fast] $count]
+}
+puts [format "Tile clock: %d buffers ahead of the clock gates" $gate_pads]
+
 # Balance the three branches at the slow corner
 # The lanes' flops are to arrive with the top's registers, and the banks
 # TILE_CTS_BANK_ADVANCE ps ahead of them at both corners. A bank clocked early
