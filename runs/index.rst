@@ -69,6 +69,16 @@ figures of the last full sign-off runs, written by ``signoff run --record``.
      - 0
      - 9,822
      - ``runs/lane/routed.rst``
+   * - lane-6
+     - ``eat_lane`` dbc2ee2, constant sign bits as wires, M5 straps every 2.7 um
+     - GDS and full sign-off (FAIL on ir)
+     - +30
+     - 0
+     - +8
+     - 0
+     - 0
+     - 9,857
+     - ``runs/lane/constant_bits_and_straps.rst``
    * - tile-1
      - ``eat_tile``, stand-in lane view
      - global route, stopped
