@@ -206,8 +206,11 @@ M6 straps are the lane's supply pins, and the top straps its M7 to them with
 The M5 pitch is set by the lane's share of the static drop (0.5%). At a
 5.4 um pitch the worst drop was 0.778% on VSS, at leaf clock buffers midway
 between two straps, where the current runs up to 2.7 um along the 18 nm M1
-and M2 rails (lane sign-off, commit 75cec8d). Halving the pitch quarters
-that part of the drop.
+and M2 rails (lane sign-off, commit 75cec8d). Halving the pitch took it
+only to 0.710% (lane-6), because the worst drop sat on the first row above
+the radial table SRAM. The macro grid's halo, inside which pdngen places no
+core grid vias, was 2.0 um while the rows stop 1.0 um from a macro, so that
+row was fed only from beyond the SRAM's ends. The halo is now 0.5 um.
 
 No M5 or M6 strap enters the pin window, a strip 6 um deep under the east
 half of the north edge. The hook obstructs M5 and M6 there while pdngen runs,

@@ -46,6 +46,8 @@ add_pdn_connect -grid {lane} -layers {M2 M5}
 add_pdn_connect -grid {lane} -layers {M5 M6}
 
 # Macro grids on the M4 supply pins
+# The halo stays inside the rows' 1.0 um keep-out, because pdngen leaves the
+# core grid's vias out of it and the first row above a macro then had none.
 define_pdn_grid -name {lane_macros} -voltage_domains {CORE} -macro \
-  -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
+  -orient {R0 R180 MX MY} -halo {0.5 0.5 0.5 0.5} -default
 add_pdn_connect -grid {lane_macros} -layers {M4 M5}
