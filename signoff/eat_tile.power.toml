@@ -2,722 +2,772 @@
 # Each 16 um bump is fed at four points on every M9 strap of its rail beneath it.
 [power]
 sources.VDD = [
-  ["M9", 26.400, 26.875],
-  ["M9", 26.400, 30.875],
-  ["M9", 26.400, 34.875],
-  ["M9", 26.400, 38.875],
-  ["M9", 26.400, 76.875],
-  ["M9", 26.400, 80.875],
-  ["M9", 26.400, 84.875],
-  ["M9", 26.400, 88.875],
-  ["M9", 26.400, 126.875],
-  ["M9", 26.400, 130.875],
-  ["M9", 26.400, 134.875],
-  ["M9", 26.400, 138.875],
-  ["M9", 26.400, 176.875],
-  ["M9", 26.400, 180.875],
-  ["M9", 26.400, 184.875],
-  ["M9", 26.400, 188.875],
-  ["M9", 26.400, 226.875],
-  ["M9", 26.400, 230.875],
-  ["M9", 26.400, 234.875],
-  ["M9", 26.400, 238.875],
-  ["M9", 26.400, 276.875],
-  ["M9", 26.400, 280.875],
-  ["M9", 26.400, 284.875],
-  ["M9", 26.400, 288.875],
-  ["M9", 26.400, 326.875],
-  ["M9", 26.400, 330.875],
-  ["M9", 26.400, 334.875],
-  ["M9", 26.400, 338.875],
-  ["M9", 26.400, 376.875],
-  ["M9", 26.400, 380.875],
-  ["M9", 26.400, 384.875],
-  ["M9", 26.400, 388.875],
-  ["M9", 26.400, 426.875],
-  ["M9", 26.400, 430.875],
-  ["M9", 26.400, 434.875],
-  ["M9", 26.400, 438.875],
-  ["M9", 80.400, 26.875],
-  ["M9", 80.400, 30.875],
-  ["M9", 80.400, 34.875],
-  ["M9", 80.400, 38.875],
-  ["M9", 69.600, 26.875],
-  ["M9", 69.600, 30.875],
-  ["M9", 69.600, 34.875],
-  ["M9", 69.600, 38.875],
-  ["M9", 80.400, 76.875],
-  ["M9", 80.400, 80.875],
-  ["M9", 80.400, 84.875],
-  ["M9", 80.400, 88.875],
-  ["M9", 69.600, 76.875],
-  ["M9", 69.600, 80.875],
-  ["M9", 69.600, 84.875],
-  ["M9", 69.600, 88.875],
-  ["M9", 80.400, 126.875],
-  ["M9", 80.400, 130.875],
-  ["M9", 80.400, 134.875],
-  ["M9", 80.400, 138.875],
-  ["M9", 69.600, 126.875],
-  ["M9", 69.600, 130.875],
-  ["M9", 69.600, 134.875],
-  ["M9", 69.600, 138.875],
-  ["M9", 80.400, 176.875],
-  ["M9", 80.400, 180.875],
-  ["M9", 80.400, 184.875],
-  ["M9", 80.400, 188.875],
-  ["M9", 69.600, 176.875],
-  ["M9", 69.600, 180.875],
-  ["M9", 69.600, 184.875],
-  ["M9", 69.600, 188.875],
-  ["M9", 80.400, 226.875],
-  ["M9", 80.400, 230.875],
-  ["M9", 80.400, 234.875],
-  ["M9", 80.400, 238.875],
-  ["M9", 69.600, 226.875],
-  ["M9", 69.600, 230.875],
-  ["M9", 69.600, 234.875],
-  ["M9", 69.600, 238.875],
-  ["M9", 80.400, 276.875],
-  ["M9", 80.400, 280.875],
-  ["M9", 80.400, 284.875],
-  ["M9", 80.400, 288.875],
-  ["M9", 69.600, 276.875],
-  ["M9", 69.600, 280.875],
-  ["M9", 69.600, 284.875],
-  ["M9", 69.600, 288.875],
-  ["M9", 80.400, 326.875],
-  ["M9", 80.400, 330.875],
-  ["M9", 80.400, 334.875],
-  ["M9", 80.400, 338.875],
-  ["M9", 69.600, 326.875],
-  ["M9", 69.600, 330.875],
-  ["M9", 69.600, 334.875],
-  ["M9", 69.600, 338.875],
-  ["M9", 80.400, 376.875],
-  ["M9", 80.400, 380.875],
-  ["M9", 80.400, 384.875],
-  ["M9", 80.400, 388.875],
-  ["M9", 69.600, 376.875],
-  ["M9", 69.600, 380.875],
-  ["M9", 69.600, 384.875],
-  ["M9", 69.600, 388.875],
-  ["M9", 80.400, 426.875],
-  ["M9", 80.400, 430.875],
-  ["M9", 80.400, 434.875],
-  ["M9", 80.400, 438.875],
-  ["M9", 69.600, 426.875],
-  ["M9", 69.600, 430.875],
-  ["M9", 69.600, 434.875],
-  ["M9", 69.600, 438.875],
-  ["M9", 134.400, 26.875],
-  ["M9", 134.400, 30.875],
-  ["M9", 134.400, 34.875],
-  ["M9", 134.400, 38.875],
-  ["M9", 123.600, 26.875],
-  ["M9", 123.600, 30.875],
-  ["M9", 123.600, 34.875],
-  ["M9", 123.600, 38.875],
-  ["M9", 134.400, 76.875],
-  ["M9", 134.400, 80.875],
-  ["M9", 134.400, 84.875],
-  ["M9", 134.400, 88.875],
-  ["M9", 123.600, 76.875],
-  ["M9", 123.600, 80.875],
-  ["M9", 123.600, 84.875],
-  ["M9", 123.600, 88.875],
-  ["M9", 134.400, 126.875],
-  ["M9", 134.400, 130.875],
-  ["M9", 134.400, 134.875],
-  ["M9", 134.400, 138.875],
-  ["M9", 123.600, 126.875],
-  ["M9", 123.600, 130.875],
-  ["M9", 123.600, 134.875],
-  ["M9", 123.600, 138.875],
-  ["M9", 134.400, 176.875],
-  ["M9", 134.400, 180.875],
-  ["M9", 134.400, 184.875],
-  ["M9", 134.400, 188.875],
-  ["M9", 123.600, 176.875],
-  ["M9", 123.600, 180.875],
-  ["M9", 123.600, 184.875],
-  ["M9", 123.600, 188.875],
-  ["M9", 134.400, 226.875],
-  ["M9", 134.400, 230.875],
-  ["M9", 134.400, 234.875],
-  ["M9", 134.400, 238.875],
-  ["M9", 123.600, 226.875],
-  ["M9", 123.600, 230.875],
-  ["M9", 123.600, 234.875],
-  ["M9", 123.600, 238.875],
-  ["M9", 134.400, 276.875],
-  ["M9", 134.400, 280.875],
-  ["M9", 134.400, 284.875],
-  ["M9", 134.400, 288.875],
-  ["M9", 123.600, 276.875],
-  ["M9", 123.600, 280.875],
-  ["M9", 123.600, 284.875],
-  ["M9", 123.600, 288.875],
-  ["M9", 134.400, 326.875],
-  ["M9", 134.400, 330.875],
-  ["M9", 134.400, 334.875],
-  ["M9", 134.400, 338.875],
-  ["M9", 123.600, 326.875],
-  ["M9", 123.600, 330.875],
-  ["M9", 123.600, 334.875],
-  ["M9", 123.600, 338.875],
-  ["M9", 134.400, 376.875],
-  ["M9", 134.400, 380.875],
-  ["M9", 134.400, 384.875],
-  ["M9", 134.400, 388.875],
-  ["M9", 123.600, 376.875],
-  ["M9", 123.600, 380.875],
-  ["M9", 123.600, 384.875],
-  ["M9", 123.600, 388.875],
-  ["M9", 134.400, 426.875],
-  ["M9", 134.400, 430.875],
-  ["M9", 134.400, 434.875],
-  ["M9", 134.400, 438.875],
-  ["M9", 123.600, 426.875],
-  ["M9", 123.600, 430.875],
-  ["M9", 123.600, 434.875],
-  ["M9", 123.600, 438.875],
-  ["M9", 177.600, 26.875],
-  ["M9", 177.600, 30.875],
-  ["M9", 177.600, 34.875],
-  ["M9", 177.600, 38.875],
-  ["M9", 177.600, 76.875],
-  ["M9", 177.600, 80.875],
-  ["M9", 177.600, 84.875],
-  ["M9", 177.600, 88.875],
-  ["M9", 177.600, 126.875],
-  ["M9", 177.600, 130.875],
-  ["M9", 177.600, 134.875],
-  ["M9", 177.600, 138.875],
-  ["M9", 177.600, 176.875],
-  ["M9", 177.600, 180.875],
-  ["M9", 177.600, 184.875],
-  ["M9", 177.600, 188.875],
-  ["M9", 177.600, 226.875],
-  ["M9", 177.600, 230.875],
-  ["M9", 177.600, 234.875],
-  ["M9", 177.600, 238.875],
-  ["M9", 177.600, 276.875],
-  ["M9", 177.600, 280.875],
-  ["M9", 177.600, 284.875],
-  ["M9", 177.600, 288.875],
-  ["M9", 177.600, 326.875],
-  ["M9", 177.600, 330.875],
-  ["M9", 177.600, 334.875],
-  ["M9", 177.600, 338.875],
-  ["M9", 177.600, 376.875],
-  ["M9", 177.600, 380.875],
-  ["M9", 177.600, 384.875],
-  ["M9", 177.600, 388.875],
-  ["M9", 177.600, 426.875],
-  ["M9", 177.600, 430.875],
-  ["M9", 177.600, 434.875],
-  ["M9", 177.600, 438.875],
-  ["M9", 231.600, 26.875],
-  ["M9", 231.600, 30.875],
-  ["M9", 231.600, 34.875],
-  ["M9", 231.600, 38.875],
-  ["M9", 220.800, 26.875],
-  ["M9", 220.800, 30.875],
-  ["M9", 220.800, 34.875],
-  ["M9", 220.800, 38.875],
-  ["M9", 231.600, 76.875],
-  ["M9", 231.600, 80.875],
-  ["M9", 231.600, 84.875],
-  ["M9", 231.600, 88.875],
-  ["M9", 220.800, 76.875],
-  ["M9", 220.800, 80.875],
-  ["M9", 220.800, 84.875],
-  ["M9", 220.800, 88.875],
-  ["M9", 231.600, 126.875],
-  ["M9", 231.600, 130.875],
-  ["M9", 231.600, 134.875],
-  ["M9", 231.600, 138.875],
-  ["M9", 220.800, 126.875],
-  ["M9", 220.800, 130.875],
-  ["M9", 220.800, 134.875],
-  ["M9", 220.800, 138.875],
-  ["M9", 231.600, 176.875],
-  ["M9", 231.600, 180.875],
-  ["M9", 231.600, 184.875],
-  ["M9", 231.600, 188.875],
-  ["M9", 220.800, 176.875],
-  ["M9", 220.800, 180.875],
-  ["M9", 220.800, 184.875],
-  ["M9", 220.800, 188.875],
-  ["M9", 231.600, 226.875],
-  ["M9", 231.600, 230.875],
-  ["M9", 231.600, 234.875],
-  ["M9", 231.600, 238.875],
-  ["M9", 220.800, 226.875],
-  ["M9", 220.800, 230.875],
-  ["M9", 220.800, 234.875],
-  ["M9", 220.800, 238.875],
-  ["M9", 231.600, 276.875],
-  ["M9", 231.600, 280.875],
-  ["M9", 231.600, 284.875],
-  ["M9", 231.600, 288.875],
-  ["M9", 220.800, 276.875],
-  ["M9", 220.800, 280.875],
-  ["M9", 220.800, 284.875],
-  ["M9", 220.800, 288.875],
-  ["M9", 231.600, 326.875],
-  ["M9", 231.600, 330.875],
-  ["M9", 231.600, 334.875],
-  ["M9", 231.600, 338.875],
-  ["M9", 220.800, 326.875],
-  ["M9", 220.800, 330.875],
-  ["M9", 220.800, 334.875],
-  ["M9", 220.800, 338.875],
-  ["M9", 231.600, 376.875],
-  ["M9", 231.600, 380.875],
-  ["M9", 231.600, 384.875],
-  ["M9", 231.600, 388.875],
-  ["M9", 220.800, 376.875],
-  ["M9", 220.800, 380.875],
-  ["M9", 220.800, 384.875],
-  ["M9", 220.800, 388.875],
-  ["M9", 231.600, 426.875],
-  ["M9", 231.600, 430.875],
-  ["M9", 231.600, 434.875],
-  ["M9", 231.600, 438.875],
-  ["M9", 220.800, 426.875],
-  ["M9", 220.800, 430.875],
-  ["M9", 220.800, 434.875],
-  ["M9", 220.800, 438.875],
-  ["M9", 285.600, 26.875],
-  ["M9", 285.600, 30.875],
-  ["M9", 285.600, 34.875],
-  ["M9", 285.600, 38.875],
-  ["M9", 274.800, 26.875],
-  ["M9", 274.800, 30.875],
-  ["M9", 274.800, 34.875],
-  ["M9", 274.800, 38.875],
-  ["M9", 285.600, 76.875],
-  ["M9", 285.600, 80.875],
-  ["M9", 285.600, 84.875],
-  ["M9", 285.600, 88.875],
-  ["M9", 274.800, 76.875],
-  ["M9", 274.800, 80.875],
-  ["M9", 274.800, 84.875],
-  ["M9", 274.800, 88.875],
-  ["M9", 285.600, 126.875],
-  ["M9", 285.600, 130.875],
-  ["M9", 285.600, 134.875],
-  ["M9", 285.600, 138.875],
-  ["M9", 274.800, 126.875],
-  ["M9", 274.800, 130.875],
-  ["M9", 274.800, 134.875],
-  ["M9", 274.800, 138.875],
-  ["M9", 285.600, 176.875],
-  ["M9", 285.600, 180.875],
-  ["M9", 285.600, 184.875],
-  ["M9", 285.600, 188.875],
-  ["M9", 274.800, 176.875],
-  ["M9", 274.800, 180.875],
-  ["M9", 274.800, 184.875],
-  ["M9", 274.800, 188.875],
-  ["M9", 285.600, 226.875],
-  ["M9", 285.600, 230.875],
-  ["M9", 285.600, 234.875],
-  ["M9", 285.600, 238.875],
-  ["M9", 274.800, 226.875],
-  ["M9", 274.800, 230.875],
-  ["M9", 274.800, 234.875],
-  ["M9", 274.800, 238.875],
-  ["M9", 285.600, 276.875],
-  ["M9", 285.600, 280.875],
-  ["M9", 285.600, 284.875],
-  ["M9", 285.600, 288.875],
-  ["M9", 274.800, 276.875],
-  ["M9", 274.800, 280.875],
-  ["M9", 274.800, 284.875],
-  ["M9", 274.800, 288.875],
-  ["M9", 285.600, 326.875],
-  ["M9", 285.600, 330.875],
-  ["M9", 285.600, 334.875],
-  ["M9", 285.600, 338.875],
-  ["M9", 274.800, 326.875],
-  ["M9", 274.800, 330.875],
-  ["M9", 274.800, 334.875],
-  ["M9", 274.800, 338.875],
-  ["M9", 285.600, 376.875],
-  ["M9", 285.600, 380.875],
-  ["M9", 285.600, 384.875],
-  ["M9", 285.600, 388.875],
-  ["M9", 274.800, 376.875],
-  ["M9", 274.800, 380.875],
-  ["M9", 274.800, 384.875],
-  ["M9", 274.800, 388.875],
-  ["M9", 285.600, 426.875],
-  ["M9", 285.600, 430.875],
-  ["M9", 285.600, 434.875],
-  ["M9", 285.600, 438.875],
-  ["M9", 274.800, 426.875],
-  ["M9", 274.800, 430.875],
-  ["M9", 274.800, 434.875],
-  ["M9", 274.800, 438.875],
-  ["M9", 328.800, 26.875],
-  ["M9", 328.800, 30.875],
-  ["M9", 328.800, 34.875],
-  ["M9", 328.800, 38.875],
-  ["M9", 328.800, 76.875],
-  ["M9", 328.800, 80.875],
-  ["M9", 328.800, 84.875],
-  ["M9", 328.800, 88.875],
-  ["M9", 328.800, 126.875],
-  ["M9", 328.800, 130.875],
-  ["M9", 328.800, 134.875],
-  ["M9", 328.800, 138.875],
-  ["M9", 328.800, 176.875],
-  ["M9", 328.800, 180.875],
-  ["M9", 328.800, 184.875],
-  ["M9", 328.800, 188.875],
-  ["M9", 328.800, 226.875],
-  ["M9", 328.800, 230.875],
-  ["M9", 328.800, 234.875],
-  ["M9", 328.800, 238.875],
-  ["M9", 328.800, 276.875],
-  ["M9", 328.800, 280.875],
-  ["M9", 328.800, 284.875],
-  ["M9", 328.800, 288.875],
-  ["M9", 328.800, 326.875],
-  ["M9", 328.800, 330.875],
-  ["M9", 328.800, 334.875],
-  ["M9", 328.800, 338.875],
-  ["M9", 328.800, 376.875],
-  ["M9", 328.800, 380.875],
-  ["M9", 328.800, 384.875],
-  ["M9", 328.800, 388.875],
-  ["M9", 328.800, 426.875],
-  ["M9", 328.800, 430.875],
-  ["M9", 328.800, 434.875],
-  ["M9", 328.800, 438.875],
+  ["M9", 26.400, 27.415],
+  ["M9", 26.400, 31.415],
+  ["M9", 26.400, 35.415],
+  ["M9", 26.400, 39.415],
+  ["M9", 26.400, 77.415],
+  ["M9", 26.400, 81.415],
+  ["M9", 26.400, 85.415],
+  ["M9", 26.400, 89.415],
+  ["M9", 26.400, 127.415],
+  ["M9", 26.400, 131.415],
+  ["M9", 26.400, 135.415],
+  ["M9", 26.400, 139.415],
+  ["M9", 26.400, 177.415],
+  ["M9", 26.400, 181.415],
+  ["M9", 26.400, 185.415],
+  ["M9", 26.400, 189.415],
+  ["M9", 26.400, 227.415],
+  ["M9", 26.400, 231.415],
+  ["M9", 26.400, 235.415],
+  ["M9", 26.400, 239.415],
+  ["M9", 26.400, 277.415],
+  ["M9", 26.400, 281.415],
+  ["M9", 26.400, 285.415],
+  ["M9", 26.400, 289.415],
+  ["M9", 26.400, 327.415],
+  ["M9", 26.400, 331.415],
+  ["M9", 26.400, 335.415],
+  ["M9", 26.400, 339.415],
+  ["M9", 26.400, 377.415],
+  ["M9", 26.400, 381.415],
+  ["M9", 26.400, 385.415],
+  ["M9", 26.400, 389.415],
+  ["M9", 26.400, 427.415],
+  ["M9", 26.400, 431.415],
+  ["M9", 26.400, 435.415],
+  ["M9", 26.400, 439.415],
+  ["M9", 80.400, 27.415],
+  ["M9", 80.400, 31.415],
+  ["M9", 80.400, 35.415],
+  ["M9", 80.400, 39.415],
+  ["M9", 69.600, 27.415],
+  ["M9", 69.600, 31.415],
+  ["M9", 69.600, 35.415],
+  ["M9", 69.600, 39.415],
+  ["M9", 80.400, 77.415],
+  ["M9", 80.400, 81.415],
+  ["M9", 80.400, 85.415],
+  ["M9", 80.400, 89.415],
+  ["M9", 69.600, 77.415],
+  ["M9", 69.600, 81.415],
+  ["M9", 69.600, 85.415],
+  ["M9", 69.600, 89.415],
+  ["M9", 80.400, 127.415],
+  ["M9", 80.400, 131.415],
+  ["M9", 80.400, 135.415],
+  ["M9", 80.400, 139.415],
+  ["M9", 69.600, 127.415],
+  ["M9", 69.600, 131.415],
+  ["M9", 69.600, 135.415],
+  ["M9", 69.600, 139.415],
+  ["M9", 80.400, 177.415],
+  ["M9", 80.400, 181.415],
+  ["M9", 80.400, 185.415],
+  ["M9", 80.400, 189.415],
+  ["M9", 69.600, 177.415],
+  ["M9", 69.600, 181.415],
+  ["M9", 69.600, 185.415],
+  ["M9", 69.600, 189.415],
+  ["M9", 80.400, 227.415],
+  ["M9", 80.400, 231.415],
+  ["M9", 80.400, 235.415],
+  ["M9", 80.400, 239.415],
+  ["M9", 69.600, 227.415],
+  ["M9", 69.600, 231.415],
+  ["M9", 69.600, 235.415],
+  ["M9", 69.600, 239.415],
+  ["M9", 80.400, 277.415],
+  ["M9", 80.400, 281.415],
+  ["M9", 80.400, 285.415],
+  ["M9", 80.400, 289.415],
+  ["M9", 69.600, 277.415],
+  ["M9", 69.600, 281.415],
+  ["M9", 69.600, 285.415],
+  ["M9", 69.600, 289.415],
+  ["M9", 80.400, 327.415],
+  ["M9", 80.400, 331.415],
+  ["M9", 80.400, 335.415],
+  ["M9", 80.400, 339.415],
+  ["M9", 69.600, 327.415],
+  ["M9", 69.600, 331.415],
+  ["M9", 69.600, 335.415],
+  ["M9", 69.600, 339.415],
+  ["M9", 80.400, 377.415],
+  ["M9", 80.400, 381.415],
+  ["M9", 80.400, 385.415],
+  ["M9", 80.400, 389.415],
+  ["M9", 69.600, 377.415],
+  ["M9", 69.600, 381.415],
+  ["M9", 69.600, 385.415],
+  ["M9", 69.600, 389.415],
+  ["M9", 80.400, 427.415],
+  ["M9", 80.400, 431.415],
+  ["M9", 80.400, 435.415],
+  ["M9", 80.400, 439.415],
+  ["M9", 69.600, 427.415],
+  ["M9", 69.600, 431.415],
+  ["M9", 69.600, 435.415],
+  ["M9", 69.600, 439.415],
+  ["M9", 134.400, 27.415],
+  ["M9", 134.400, 31.415],
+  ["M9", 134.400, 35.415],
+  ["M9", 134.400, 39.415],
+  ["M9", 123.600, 27.415],
+  ["M9", 123.600, 31.415],
+  ["M9", 123.600, 35.415],
+  ["M9", 123.600, 39.415],
+  ["M9", 134.400, 77.415],
+  ["M9", 134.400, 81.415],
+  ["M9", 134.400, 85.415],
+  ["M9", 134.400, 89.415],
+  ["M9", 123.600, 77.415],
+  ["M9", 123.600, 81.415],
+  ["M9", 123.600, 85.415],
+  ["M9", 123.600, 89.415],
+  ["M9", 134.400, 127.415],
+  ["M9", 134.400, 131.415],
+  ["M9", 134.400, 135.415],
+  ["M9", 134.400, 139.415],
+  ["M9", 123.600, 127.415],
+  ["M9", 123.600, 131.415],
+  ["M9", 123.600, 135.415],
+  ["M9", 123.600, 139.415],
+  ["M9", 134.400, 177.415],
+  ["M9", 134.400, 181.415],
+  ["M9", 134.400, 185.415],
+  ["M9", 134.400, 189.415],
+  ["M9", 123.600, 177.415],
+  ["M9", 123.600, 181.415],
+  ["M9", 123.600, 185.415],
+  ["M9", 123.600, 189.415],
+  ["M9", 134.400, 227.415],
+  ["M9", 134.400, 231.415],
+  ["M9", 134.400, 235.415],
+  ["M9", 134.400, 239.415],
+  ["M9", 123.600, 227.415],
+  ["M9", 123.600, 231.415],
+  ["M9", 123.600, 235.415],
+  ["M9", 123.600, 239.415],
+  ["M9", 134.400, 277.415],
+  ["M9", 134.400, 281.415],
+  ["M9", 134.400, 285.415],
+  ["M9", 134.400, 289.415],
+  ["M9", 123.600, 277.415],
+  ["M9", 123.600, 281.415],
+  ["M9", 123.600, 285.415],
+  ["M9", 123.600, 289.415],
+  ["M9", 134.400, 327.415],
+  ["M9", 134.400, 331.415],
+  ["M9", 134.400, 335.415],
+  ["M9", 134.400, 339.415],
+  ["M9", 123.600, 327.415],
+  ["M9", 123.600, 331.415],
+  ["M9", 123.600, 335.415],
+  ["M9", 123.600, 339.415],
+  ["M9", 134.400, 377.415],
+  ["M9", 134.400, 381.415],
+  ["M9", 134.400, 385.415],
+  ["M9", 134.400, 389.415],
+  ["M9", 123.600, 377.415],
+  ["M9", 123.600, 381.415],
+  ["M9", 123.600, 385.415],
+  ["M9", 123.600, 389.415],
+  ["M9", 134.400, 427.415],
+  ["M9", 134.400, 431.415],
+  ["M9", 134.400, 435.415],
+  ["M9", 134.400, 439.415],
+  ["M9", 123.600, 427.415],
+  ["M9", 123.600, 431.415],
+  ["M9", 123.600, 435.415],
+  ["M9", 123.600, 439.415],
+  ["M9", 177.600, 27.415],
+  ["M9", 177.600, 31.415],
+  ["M9", 177.600, 35.415],
+  ["M9", 177.600, 39.415],
+  ["M9", 177.600, 77.415],
+  ["M9", 177.600, 81.415],
+  ["M9", 177.600, 85.415],
+  ["M9", 177.600, 89.415],
+  ["M9", 177.600, 127.415],
+  ["M9", 177.600, 131.415],
+  ["M9", 177.600, 135.415],
+  ["M9", 177.600, 139.415],
+  ["M9", 177.600, 177.415],
+  ["M9", 177.600, 181.415],
+  ["M9", 177.600, 185.415],
+  ["M9", 177.600, 189.415],
+  ["M9", 177.600, 227.415],
+  ["M9", 177.600, 231.415],
+  ["M9", 177.600, 235.415],
+  ["M9", 177.600, 239.415],
+  ["M9", 177.600, 277.415],
+  ["M9", 177.600, 281.415],
+  ["M9", 177.600, 285.415],
+  ["M9", 177.600, 289.415],
+  ["M9", 177.600, 327.415],
+  ["M9", 177.600, 331.415],
+  ["M9", 177.600, 335.415],
+  ["M9", 177.600, 339.415],
+  ["M9", 177.600, 377.415],
+  ["M9", 177.600, 381.415],
+  ["M9", 177.600, 385.415],
+  ["M9", 177.600, 389.415],
+  ["M9", 177.600, 427.415],
+  ["M9", 177.600, 431.415],
+  ["M9", 177.600, 435.415],
+  ["M9", 177.600, 439.415],
+  ["M9", 231.600, 27.415],
+  ["M9", 231.600, 31.415],
+  ["M9", 231.600, 35.415],
+  ["M9", 231.600, 39.415],
+  ["M9", 220.800, 27.415],
+  ["M9", 220.800, 31.415],
+  ["M9", 220.800, 35.415],
+  ["M9", 220.800, 39.415],
+  ["M9", 231.600, 77.415],
+  ["M9", 231.600, 81.415],
+  ["M9", 231.600, 85.415],
+  ["M9", 231.600, 89.415],
+  ["M9", 220.800, 77.415],
+  ["M9", 220.800, 81.415],
+  ["M9", 220.800, 85.415],
+  ["M9", 220.800, 89.415],
+  ["M9", 231.600, 127.415],
+  ["M9", 231.600, 131.415],
+  ["M9", 231.600, 135.415],
+  ["M9", 231.600, 139.415],
+  ["M9", 220.800, 127.415],
+  ["M9", 220.800, 131.415],
+  ["M9", 220.800, 135.415],
+  ["M9", 220.800, 139.415],
+  ["M9", 231.600, 177.415],
+  ["M9", 231.600, 181.415],
+  ["M9", 231.600, 185.415],
+  ["M9", 231.600, 189.415],
+  ["M9", 220.800, 177.415],
+  ["M9", 220.800, 181.415],
+  ["M9", 220.800, 185.415],
+  ["M9", 220.800, 189.415],
+  ["M9", 231.600, 227.415],
+  ["M9", 231.600, 231.415],
+  ["M9", 231.600, 235.415],
+  ["M9", 231.600, 239.415],
+  ["M9", 220.800, 227.415],
+  ["M9", 220.800, 231.415],
+  ["M9", 220.800, 235.415],
+  ["M9", 220.800, 239.415],
+  ["M9", 231.600, 277.415],
+  ["M9", 231.600, 281.415],
+  ["M9", 231.600, 285.415],
+  ["M9", 231.600, 289.415],
+  ["M9", 220.800, 277.415],
+  ["M9", 220.800, 281.415],
+  ["M9", 220.800, 285.415],
+  ["M9", 220.800, 289.415],
+  ["M9", 231.600, 327.415],
+  ["M9", 231.600, 331.415],
+  ["M9", 231.600, 335.415],
+  ["M9", 231.600, 339.415],
+  ["M9", 220.800, 327.415],
+  ["M9", 220.800, 331.415],
+  ["M9", 220.800, 335.415],
+  ["M9", 220.800, 339.415],
+  ["M9", 231.600, 377.415],
+  ["M9", 231.600, 381.415],
+  ["M9", 231.600, 385.415],
+  ["M9", 231.600, 389.415],
+  ["M9", 220.800, 377.415],
+  ["M9", 220.800, 381.415],
+  ["M9", 220.800, 385.415],
+  ["M9", 220.800, 389.415],
+  ["M9", 231.600, 427.415],
+  ["M9", 231.600, 431.415],
+  ["M9", 231.600, 435.415],
+  ["M9", 231.600, 439.415],
+  ["M9", 220.800, 427.415],
+  ["M9", 220.800, 431.415],
+  ["M9", 220.800, 435.415],
+  ["M9", 220.800, 439.415],
+  ["M9", 285.600, 27.415],
+  ["M9", 285.600, 31.415],
+  ["M9", 285.600, 35.415],
+  ["M9", 285.600, 39.415],
+  ["M9", 274.800, 27.415],
+  ["M9", 274.800, 31.415],
+  ["M9", 274.800, 35.415],
+  ["M9", 274.800, 39.415],
+  ["M9", 285.600, 77.415],
+  ["M9", 285.600, 81.415],
+  ["M9", 285.600, 85.415],
+  ["M9", 285.600, 89.415],
+  ["M9", 274.800, 77.415],
+  ["M9", 274.800, 81.415],
+  ["M9", 274.800, 85.415],
+  ["M9", 274.800, 89.415],
+  ["M9", 285.600, 127.415],
+  ["M9", 285.600, 131.415],
+  ["M9", 285.600, 135.415],
+  ["M9", 285.600, 139.415],
+  ["M9", 274.800, 127.415],
+  ["M9", 274.800, 131.415],
+  ["M9", 274.800, 135.415],
+  ["M9", 274.800, 139.415],
+  ["M9", 285.600, 177.415],
+  ["M9", 285.600, 181.415],
+  ["M9", 285.600, 185.415],
+  ["M9", 285.600, 189.415],
+  ["M9", 274.800, 177.415],
+  ["M9", 274.800, 181.415],
+  ["M9", 274.800, 185.415],
+  ["M9", 274.800, 189.415],
+  ["M9", 285.600, 227.415],
+  ["M9", 285.600, 231.415],
+  ["M9", 285.600, 235.415],
+  ["M9", 285.600, 239.415],
+  ["M9", 274.800, 227.415],
+  ["M9", 274.800, 231.415],
+  ["M9", 274.800, 235.415],
+  ["M9", 274.800, 239.415],
+  ["M9", 285.600, 277.415],
+  ["M9", 285.600, 281.415],
+  ["M9", 285.600, 285.415],
+  ["M9", 285.600, 289.415],
+  ["M9", 274.800, 277.415],
+  ["M9", 274.800, 281.415],
+  ["M9", 274.800, 285.415],
+  ["M9", 274.800, 289.415],
+  ["M9", 285.600, 327.415],
+  ["M9", 285.600, 331.415],
+  ["M9", 285.600, 335.415],
+  ["M9", 285.600, 339.415],
+  ["M9", 274.800, 327.415],
+  ["M9", 274.800, 331.415],
+  ["M9", 274.800, 335.415],
+  ["M9", 274.800, 339.415],
+  ["M9", 285.600, 377.415],
+  ["M9", 285.600, 381.415],
+  ["M9", 285.600, 385.415],
+  ["M9", 285.600, 389.415],
+  ["M9", 274.800, 377.415],
+  ["M9", 274.800, 381.415],
+  ["M9", 274.800, 385.415],
+  ["M9", 274.800, 389.415],
+  ["M9", 285.600, 427.415],
+  ["M9", 285.600, 431.415],
+  ["M9", 285.600, 435.415],
+  ["M9", 285.600, 439.415],
+  ["M9", 274.800, 427.415],
+  ["M9", 274.800, 431.415],
+  ["M9", 274.800, 435.415],
+  ["M9", 274.800, 439.415],
+  ["M9", 328.800, 27.415],
+  ["M9", 328.800, 31.415],
+  ["M9", 328.800, 35.415],
+  ["M9", 328.800, 39.415],
+  ["M9", 328.800, 77.415],
+  ["M9", 328.800, 81.415],
+  ["M9", 328.800, 85.415],
+  ["M9", 328.800, 89.415],
+  ["M9", 328.800, 127.415],
+  ["M9", 328.800, 131.415],
+  ["M9", 328.800, 135.415],
+  ["M9", 328.800, 139.415],
+  ["M9", 328.800, 177.415],
+  ["M9", 328.800, 181.415],
+  ["M9", 328.800, 185.415],
+  ["M9", 328.800, 189.415],
+  ["M9", 328.800, 227.415],
+  ["M9", 328.800, 231.415],
+  ["M9", 328.800, 235.415],
+  ["M9", 328.800, 239.415],
+  ["M9", 328.800, 277.415],
+  ["M9", 328.800, 281.415],
+  ["M9", 328.800, 285.415],
+  ["M9", 328.800, 289.415],
+  ["M9", 328.800, 327.415],
+  ["M9", 328.800, 331.415],
+  ["M9", 328.800, 335.415],
+  ["M9", 328.800, 339.415],
+  ["M9", 328.800, 377.415],
+  ["M9", 328.800, 381.415],
+  ["M9", 328.800, 385.415],
+  ["M9", 328.800, 389.415],
+  ["M9", 328.800, 427.415],
+  ["M9", 328.800, 431.415],
+  ["M9", 328.800, 435.415],
+  ["M9", 328.800, 439.415],
 ]
 sources.VSS = [
-  ["M9", 56.000, 51.875],
-  ["M9", 56.000, 55.875],
-  ["M9", 56.000, 59.875],
-  ["M9", 56.000, 63.875],
-  ["M9", 45.200, 51.875],
-  ["M9", 45.200, 55.875],
-  ["M9", 45.200, 59.875],
-  ["M9", 45.200, 63.875],
-  ["M9", 56.000, 101.875],
-  ["M9", 56.000, 105.875],
-  ["M9", 56.000, 109.875],
-  ["M9", 56.000, 113.875],
-  ["M9", 45.200, 101.875],
-  ["M9", 45.200, 105.875],
-  ["M9", 45.200, 109.875],
-  ["M9", 45.200, 113.875],
-  ["M9", 56.000, 151.875],
-  ["M9", 56.000, 155.875],
-  ["M9", 56.000, 159.875],
-  ["M9", 56.000, 163.875],
-  ["M9", 45.200, 151.875],
-  ["M9", 45.200, 155.875],
-  ["M9", 45.200, 159.875],
-  ["M9", 45.200, 163.875],
-  ["M9", 56.000, 201.875],
-  ["M9", 56.000, 205.875],
-  ["M9", 56.000, 209.875],
-  ["M9", 56.000, 213.875],
-  ["M9", 45.200, 201.875],
-  ["M9", 45.200, 205.875],
-  ["M9", 45.200, 209.875],
-  ["M9", 45.200, 213.875],
-  ["M9", 56.000, 251.875],
-  ["M9", 56.000, 255.875],
-  ["M9", 56.000, 259.875],
-  ["M9", 56.000, 263.875],
-  ["M9", 45.200, 251.875],
-  ["M9", 45.200, 255.875],
-  ["M9", 45.200, 259.875],
-  ["M9", 45.200, 263.875],
-  ["M9", 56.000, 301.875],
-  ["M9", 56.000, 305.875],
-  ["M9", 56.000, 309.875],
-  ["M9", 56.000, 313.875],
-  ["M9", 45.200, 301.875],
-  ["M9", 45.200, 305.875],
-  ["M9", 45.200, 309.875],
-  ["M9", 45.200, 313.875],
-  ["M9", 56.000, 351.875],
-  ["M9", 56.000, 355.875],
-  ["M9", 56.000, 359.875],
-  ["M9", 56.000, 363.875],
-  ["M9", 45.200, 351.875],
-  ["M9", 45.200, 355.875],
-  ["M9", 45.200, 359.875],
-  ["M9", 45.200, 363.875],
-  ["M9", 56.000, 401.875],
-  ["M9", 56.000, 405.875],
-  ["M9", 56.000, 409.875],
-  ["M9", 56.000, 413.875],
-  ["M9", 45.200, 401.875],
-  ["M9", 45.200, 405.875],
-  ["M9", 45.200, 409.875],
-  ["M9", 45.200, 413.875],
-  ["M9", 110.000, 51.875],
-  ["M9", 110.000, 55.875],
-  ["M9", 110.000, 59.875],
-  ["M9", 110.000, 63.875],
-  ["M9", 99.200, 51.875],
-  ["M9", 99.200, 55.875],
-  ["M9", 99.200, 59.875],
-  ["M9", 99.200, 63.875],
-  ["M9", 110.000, 101.875],
-  ["M9", 110.000, 105.875],
-  ["M9", 110.000, 109.875],
-  ["M9", 110.000, 113.875],
-  ["M9", 99.200, 101.875],
-  ["M9", 99.200, 105.875],
-  ["M9", 99.200, 109.875],
-  ["M9", 99.200, 113.875],
-  ["M9", 110.000, 151.875],
-  ["M9", 110.000, 155.875],
-  ["M9", 110.000, 159.875],
-  ["M9", 110.000, 163.875],
-  ["M9", 99.200, 151.875],
-  ["M9", 99.200, 155.875],
-  ["M9", 99.200, 159.875],
-  ["M9", 99.200, 163.875],
-  ["M9", 110.000, 201.875],
-  ["M9", 110.000, 205.875],
-  ["M9", 110.000, 209.875],
-  ["M9", 110.000, 213.875],
-  ["M9", 99.200, 201.875],
-  ["M9", 99.200, 205.875],
-  ["M9", 99.200, 209.875],
-  ["M9", 99.200, 213.875],
-  ["M9", 110.000, 251.875],
-  ["M9", 110.000, 255.875],
-  ["M9", 110.000, 259.875],
-  ["M9", 110.000, 263.875],
-  ["M9", 99.200, 251.875],
-  ["M9", 99.200, 255.875],
-  ["M9", 99.200, 259.875],
-  ["M9", 99.200, 263.875],
-  ["M9", 110.000, 301.875],
-  ["M9", 110.000, 305.875],
-  ["M9", 110.000, 309.875],
-  ["M9", 110.000, 313.875],
-  ["M9", 99.200, 301.875],
-  ["M9", 99.200, 305.875],
-  ["M9", 99.200, 309.875],
-  ["M9", 99.200, 313.875],
-  ["M9", 110.000, 351.875],
-  ["M9", 110.000, 355.875],
-  ["M9", 110.000, 359.875],
-  ["M9", 110.000, 363.875],
-  ["M9", 99.200, 351.875],
-  ["M9", 99.200, 355.875],
-  ["M9", 99.200, 359.875],
-  ["M9", 99.200, 363.875],
-  ["M9", 110.000, 401.875],
-  ["M9", 110.000, 405.875],
-  ["M9", 110.000, 409.875],
-  ["M9", 110.000, 413.875],
-  ["M9", 99.200, 401.875],
-  ["M9", 99.200, 405.875],
-  ["M9", 99.200, 409.875],
-  ["M9", 99.200, 413.875],
-  ["M9", 153.200, 51.875],
-  ["M9", 153.200, 55.875],
-  ["M9", 153.200, 59.875],
-  ["M9", 153.200, 63.875],
-  ["M9", 153.200, 101.875],
-  ["M9", 153.200, 105.875],
-  ["M9", 153.200, 109.875],
-  ["M9", 153.200, 113.875],
-  ["M9", 153.200, 151.875],
-  ["M9", 153.200, 155.875],
-  ["M9", 153.200, 159.875],
-  ["M9", 153.200, 163.875],
-  ["M9", 153.200, 201.875],
-  ["M9", 153.200, 205.875],
-  ["M9", 153.200, 209.875],
-  ["M9", 153.200, 213.875],
-  ["M9", 153.200, 251.875],
-  ["M9", 153.200, 255.875],
-  ["M9", 153.200, 259.875],
-  ["M9", 153.200, 263.875],
-  ["M9", 153.200, 301.875],
-  ["M9", 153.200, 305.875],
-  ["M9", 153.200, 309.875],
-  ["M9", 153.200, 313.875],
-  ["M9", 153.200, 351.875],
-  ["M9", 153.200, 355.875],
-  ["M9", 153.200, 359.875],
-  ["M9", 153.200, 363.875],
-  ["M9", 153.200, 401.875],
-  ["M9", 153.200, 405.875],
-  ["M9", 153.200, 409.875],
-  ["M9", 153.200, 413.875],
-  ["M9", 207.200, 51.875],
-  ["M9", 207.200, 55.875],
-  ["M9", 207.200, 59.875],
-  ["M9", 207.200, 63.875],
-  ["M9", 196.400, 51.875],
-  ["M9", 196.400, 55.875],
-  ["M9", 196.400, 59.875],
-  ["M9", 196.400, 63.875],
-  ["M9", 207.200, 101.875],
-  ["M9", 207.200, 105.875],
-  ["M9", 207.200, 109.875],
-  ["M9", 207.200, 113.875],
-  ["M9", 196.400, 101.875],
-  ["M9", 196.400, 105.875],
-  ["M9", 196.400, 109.875],
-  ["M9", 196.400, 113.875],
-  ["M9", 207.200, 151.875],
-  ["M9", 207.200, 155.875],
-  ["M9", 207.200, 159.875],
-  ["M9", 207.200, 163.875],
-  ["M9", 196.400, 151.875],
-  ["M9", 196.400, 155.875],
-  ["M9", 196.400, 159.875],
-  ["M9", 196.400, 163.875],
-  ["M9", 207.200, 201.875],
-  ["M9", 207.200, 205.875],
-  ["M9", 207.200, 209.875],
-  ["M9", 207.200, 213.875],
-  ["M9", 196.400, 201.875],
-  ["M9", 196.400, 205.875],
-  ["M9", 196.400, 209.875],
-  ["M9", 196.400, 213.875],
-  ["M9", 207.200, 251.875],
-  ["M9", 207.200, 255.875],
-  ["M9", 207.200, 259.875],
-  ["M9", 207.200, 263.875],
-  ["M9", 196.400, 251.875],
-  ["M9", 196.400, 255.875],
-  ["M9", 196.400, 259.875],
-  ["M9", 196.400, 263.875],
-  ["M9", 207.200, 301.875],
-  ["M9", 207.200, 305.875],
-  ["M9", 207.200, 309.875],
-  ["M9", 207.200, 313.875],
-  ["M9", 196.400, 301.875],
-  ["M9", 196.400, 305.875],
-  ["M9", 196.400, 309.875],
-  ["M9", 196.400, 313.875],
-  ["M9", 207.200, 351.875],
-  ["M9", 207.200, 355.875],
-  ["M9", 207.200, 359.875],
-  ["M9", 207.200, 363.875],
-  ["M9", 196.400, 351.875],
-  ["M9", 196.400, 355.875],
-  ["M9", 196.400, 359.875],
-  ["M9", 196.400, 363.875],
-  ["M9", 207.200, 401.875],
-  ["M9", 207.200, 405.875],
-  ["M9", 207.200, 409.875],
-  ["M9", 207.200, 413.875],
-  ["M9", 196.400, 401.875],
-  ["M9", 196.400, 405.875],
-  ["M9", 196.400, 409.875],
-  ["M9", 196.400, 413.875],
-  ["M9", 261.200, 51.875],
-  ["M9", 261.200, 55.875],
-  ["M9", 261.200, 59.875],
-  ["M9", 261.200, 63.875],
-  ["M9", 250.400, 51.875],
-  ["M9", 250.400, 55.875],
-  ["M9", 250.400, 59.875],
-  ["M9", 250.400, 63.875],
-  ["M9", 261.200, 101.875],
-  ["M9", 261.200, 105.875],
-  ["M9", 261.200, 109.875],
-  ["M9", 261.200, 113.875],
-  ["M9", 250.400, 101.875],
-  ["M9", 250.400, 105.875],
-  ["M9", 250.400, 109.875],
-  ["M9", 250.400, 113.875],
-  ["M9", 261.200, 151.875],
-  ["M9", 261.200, 155.875],
-  ["M9", 261.200, 159.875],
-  ["M9", 261.200, 163.875],
-  ["M9", 250.400, 151.875],
-  ["M9", 250.400, 155.875],
-  ["M9", 250.400, 159.875],
-  ["M9", 250.400, 163.875],
-  ["M9", 261.200, 201.875],
-  ["M9", 261.200, 205.875],
-  ["M9", 261.200, 209.875],
-  ["M9", 261.200, 213.875],
-  ["M9", 250.400, 201.875],
-  ["M9", 250.400, 205.875],
-  ["M9", 250.400, 209.875],
-  ["M9", 250.400, 213.875],
-  ["M9", 261.200, 251.875],
-  ["M9", 261.200, 255.875],
-  ["M9", 261.200, 259.875],
-  ["M9", 261.200, 263.875],
-  ["M9", 250.400, 251.875],
-  ["M9", 250.400, 255.875],
-  ["M9", 250.400, 259.875],
-  ["M9", 250.400, 263.875],
-  ["M9", 261.200, 301.875],
-  ["M9", 261.200, 305.875],
-  ["M9", 261.200, 309.875],
-  ["M9", 261.200, 313.875],
-  ["M9", 250.400, 301.875],
-  ["M9", 250.400, 305.875],
-  ["M9", 250.400, 309.875],
-  ["M9", 250.400, 313.875],
-  ["M9", 261.200, 351.875],
-  ["M9", 261.200, 355.875],
-  ["M9", 261.200, 359.875],
-  ["M9", 261.200, 363.875],
-  ["M9", 250.400, 351.875],
-  ["M9", 250.400, 355.875],
-  ["M9", 250.400, 359.875],
-  ["M9", 250.400, 363.875],
-  ["M9", 261.200, 401.875],
-  ["M9", 261.200, 405.875],
-  ["M9", 261.200, 409.875],
-  ["M9", 261.200, 413.875],
-  ["M9", 250.400, 401.875],
-  ["M9", 250.400, 405.875],
-  ["M9", 250.400, 409.875],
-  ["M9", 250.400, 413.875],
-  ["M9", 304.400, 51.875],
-  ["M9", 304.400, 55.875],
-  ["M9", 304.400, 59.875],
-  ["M9", 304.400, 63.875],
-  ["M9", 304.400, 101.875],
-  ["M9", 304.400, 105.875],
-  ["M9", 304.400, 109.875],
-  ["M9", 304.400, 113.875],
-  ["M9", 304.400, 151.875],
-  ["M9", 304.400, 155.875],
-  ["M9", 304.400, 159.875],
-  ["M9", 304.400, 163.875],
-  ["M9", 304.400, 201.875],
-  ["M9", 304.400, 205.875],
-  ["M9", 304.400, 209.875],
-  ["M9", 304.400, 213.875],
-  ["M9", 304.400, 251.875],
-  ["M9", 304.400, 255.875],
-  ["M9", 304.400, 259.875],
-  ["M9", 304.400, 263.875],
-  ["M9", 304.400, 301.875],
-  ["M9", 304.400, 305.875],
-  ["M9", 304.400, 309.875],
-  ["M9", 304.400, 313.875],
-  ["M9", 304.400, 351.875],
-  ["M9", 304.400, 355.875],
-  ["M9", 304.400, 359.875],
-  ["M9", 304.400, 363.875],
-  ["M9", 304.400, 401.875],
-  ["M9", 304.400, 405.875],
-  ["M9", 304.400, 409.875],
-  ["M9", 304.400, 413.875],
+  ["M9", 56.000, 2.415],
+  ["M9", 56.000, 6.415],
+  ["M9", 56.000, 10.415],
+  ["M9", 56.000, 14.415],
+  ["M9", 45.200, 2.415],
+  ["M9", 45.200, 6.415],
+  ["M9", 45.200, 10.415],
+  ["M9", 45.200, 14.415],
+  ["M9", 56.000, 52.415],
+  ["M9", 56.000, 56.415],
+  ["M9", 56.000, 60.415],
+  ["M9", 56.000, 64.415],
+  ["M9", 45.200, 52.415],
+  ["M9", 45.200, 56.415],
+  ["M9", 45.200, 60.415],
+  ["M9", 45.200, 64.415],
+  ["M9", 56.000, 102.415],
+  ["M9", 56.000, 106.415],
+  ["M9", 56.000, 110.415],
+  ["M9", 56.000, 114.415],
+  ["M9", 45.200, 102.415],
+  ["M9", 45.200, 106.415],
+  ["M9", 45.200, 110.415],
+  ["M9", 45.200, 114.415],
+  ["M9", 56.000, 152.415],
+  ["M9", 56.000, 156.415],
+  ["M9", 56.000, 160.415],
+  ["M9", 56.000, 164.415],
+  ["M9", 45.200, 152.415],
+  ["M9", 45.200, 156.415],
+  ["M9", 45.200, 160.415],
+  ["M9", 45.200, 164.415],
+  ["M9", 56.000, 202.415],
+  ["M9", 56.000, 206.415],
+  ["M9", 56.000, 210.415],
+  ["M9", 56.000, 214.415],
+  ["M9", 45.200, 202.415],
+  ["M9", 45.200, 206.415],
+  ["M9", 45.200, 210.415],
+  ["M9", 45.200, 214.415],
+  ["M9", 56.000, 252.415],
+  ["M9", 56.000, 256.415],
+  ["M9", 56.000, 260.415],
+  ["M9", 56.000, 264.415],
+  ["M9", 45.200, 252.415],
+  ["M9", 45.200, 256.415],
+  ["M9", 45.200, 260.415],
+  ["M9", 45.200, 264.415],
+  ["M9", 56.000, 302.415],
+  ["M9", 56.000, 306.415],
+  ["M9", 56.000, 310.415],
+  ["M9", 56.000, 314.415],
+  ["M9", 45.200, 302.415],
+  ["M9", 45.200, 306.415],
+  ["M9", 45.200, 310.415],
+  ["M9", 45.200, 314.415],
+  ["M9", 56.000, 352.415],
+  ["M9", 56.000, 356.415],
+  ["M9", 56.000, 360.415],
+  ["M9", 56.000, 364.415],
+  ["M9", 45.200, 352.415],
+  ["M9", 45.200, 356.415],
+  ["M9", 45.200, 360.415],
+  ["M9", 45.200, 364.415],
+  ["M9", 56.000, 402.415],
+  ["M9", 56.000, 406.415],
+  ["M9", 56.000, 410.415],
+  ["M9", 56.000, 414.415],
+  ["M9", 45.200, 402.415],
+  ["M9", 45.200, 406.415],
+  ["M9", 45.200, 410.415],
+  ["M9", 45.200, 414.415],
+  ["M9", 56.000, 452.415],
+  ["M9", 45.200, 452.415],
+  ["M9", 110.000, 2.415],
+  ["M9", 110.000, 6.415],
+  ["M9", 110.000, 10.415],
+  ["M9", 110.000, 14.415],
+  ["M9", 99.200, 2.415],
+  ["M9", 99.200, 6.415],
+  ["M9", 99.200, 10.415],
+  ["M9", 99.200, 14.415],
+  ["M9", 110.000, 52.415],
+  ["M9", 110.000, 56.415],
+  ["M9", 110.000, 60.415],
+  ["M9", 110.000, 64.415],
+  ["M9", 99.200, 52.415],
+  ["M9", 99.200, 56.415],
+  ["M9", 99.200, 60.415],
+  ["M9", 99.200, 64.415],
+  ["M9", 110.000, 102.415],
+  ["M9", 110.000, 106.415],
+  ["M9", 110.000, 110.415],
+  ["M9", 110.000, 114.415],
+  ["M9", 99.200, 102.415],
+  ["M9", 99.200, 106.415],
+  ["M9", 99.200, 110.415],
+  ["M9", 99.200, 114.415],
+  ["M9", 110.000, 152.415],
+  ["M9", 110.000, 156.415],
+  ["M9", 110.000, 160.415],
+  ["M9", 110.000, 164.415],
+  ["M9", 99.200, 152.415],
+  ["M9", 99.200, 156.415],
+  ["M9", 99.200, 160.415],
+  ["M9", 99.200, 164.415],
+  ["M9", 110.000, 202.415],
+  ["M9", 110.000, 206.415],
+  ["M9", 110.000, 210.415],
+  ["M9", 110.000, 214.415],
+  ["M9", 99.200, 202.415],
+  ["M9", 99.200, 206.415],
+  ["M9", 99.200, 210.415],
+  ["M9", 99.200, 214.415],
+  ["M9", 110.000, 252.415],
+  ["M9", 110.000, 256.415],
+  ["M9", 110.000, 260.415],
+  ["M9", 110.000, 264.415],
+  ["M9", 99.200, 252.415],
+  ["M9", 99.200, 256.415],
+  ["M9", 99.200, 260.415],
+  ["M9", 99.200, 264.415],
+  ["M9", 110.000, 302.415],
+  ["M9", 110.000, 306.415],
+  ["M9", 110.000, 310.415],
+  ["M9", 110.000, 314.415],
+  ["M9", 99.200, 302.415],
+  ["M9", 99.200, 306.415],
+  ["M9", 99.200, 310.415],
+  ["M9", 99.200, 314.415],
+  ["M9", 110.000, 352.415],
+  ["M9", 110.000, 356.415],
+  ["M9", 110.000, 360.415],
+  ["M9", 110.000, 364.415],
+  ["M9", 99.200, 352.415],
+  ["M9", 99.200, 356.415],
+  ["M9", 99.200, 360.415],
+  ["M9", 99.200, 364.415],
+  ["M9", 110.000, 402.415],
+  ["M9", 110.000, 406.415],
+  ["M9", 110.000, 410.415],
+  ["M9", 110.000, 414.415],
+  ["M9", 99.200, 402.415],
+  ["M9", 99.200, 406.415],
+  ["M9", 99.200, 410.415],
+  ["M9", 99.200, 414.415],
+  ["M9", 110.000, 452.415],
+  ["M9", 99.200, 452.415],
+  ["M9", 153.200, 2.415],
+  ["M9", 153.200, 6.415],
+  ["M9", 153.200, 10.415],
+  ["M9", 153.200, 14.415],
+  ["M9", 153.200, 52.415],
+  ["M9", 153.200, 56.415],
+  ["M9", 153.200, 60.415],
+  ["M9", 153.200, 64.415],
+  ["M9", 153.200, 102.415],
+  ["M9", 153.200, 106.415],
+  ["M9", 153.200, 110.415],
+  ["M9", 153.200, 114.415],
+  ["M9", 153.200, 152.415],
+  ["M9", 153.200, 156.415],
+  ["M9", 153.200, 160.415],
+  ["M9", 153.200, 164.415],
+  ["M9", 153.200, 202.415],
+  ["M9", 153.200, 206.415],
+  ["M9", 153.200, 210.415],
+  ["M9", 153.200, 214.415],
+  ["M9", 153.200, 252.415],
+  ["M9", 153.200, 256.415],
+  ["M9", 153.200, 260.415],
+  ["M9", 153.200, 264.415],
+  ["M9", 153.200, 302.415],
+  ["M9", 153.200, 306.415],
+  ["M9", 153.200, 310.415],
+  ["M9", 153.200, 314.415],
+  ["M9", 153.200, 352.415],
+  ["M9", 153.200, 356.415],
+  ["M9", 153.200, 360.415],
+  ["M9", 153.200, 364.415],
+  ["M9", 153.200, 402.415],
+  ["M9", 153.200, 406.415],
+  ["M9", 153.200, 410.415],
+  ["M9", 153.200, 414.415],
+  ["M9", 153.200, 452.415],
+  ["M9", 207.200, 2.415],
+  ["M9", 207.200, 6.415],
+  ["M9", 207.200, 10.415],
+  ["M9", 207.200, 14.415],
+  ["M9", 196.400, 2.415],
+  ["M9", 196.400, 6.415],
+  ["M9", 196.400, 10.415],
+  ["M9", 196.400, 14.415],
+  ["M9", 207.200, 52.415],
+  ["M9", 207.200, 56.415],
+  ["M9", 207.200, 60.415],
+  ["M9", 207.200, 64.415],
+  ["M9", 196.400, 52.415],
+  ["M9", 196.400, 56.415],
+  ["M9", 196.400, 60.415],
+  ["M9", 196.400, 64.415],
+  ["M9", 207.200, 102.415],
+  ["M9", 207.200, 106.415],
+  ["M9", 207.200, 110.415],
+  ["M9", 207.200, 114.415],
+  ["M9", 196.400, 102.415],
+  ["M9", 196.400, 106.415],
+  ["M9", 196.400, 110.415],
+  ["M9", 196.400, 114.415],
+  ["M9", 207.200, 152.415],
+  ["M9", 207.200, 156.415],
+  ["M9", 207.200, 160.415],
+  ["M9", 207.200, 164.415],
+  ["M9", 196.400, 152.415],
+  ["M9", 196.400, 156.415],
+  ["M9", 196.400, 160.415],
+  ["M9", 196.400, 164.415],
+  ["M9", 207.200, 202.415],
+  ["M9", 207.200, 206.415],
+  ["M9", 207.200, 210.415],
+  ["M9", 207.200, 214.415],
+  ["M9", 196.400, 202.415],
+  ["M9", 196.400, 206.415],
+  ["M9", 196.400, 210.415],
+  ["M9", 196.400, 214.415],
+  ["M9", 207.200, 252.415],
+  ["M9", 207.200, 256.415],
+  ["M9", 207.200, 260.415],
+  ["M9", 207.200, 264.415],
+  ["M9", 196.400, 252.415],
+  ["M9", 196.400, 256.415],
+  ["M9", 196.400, 260.415],
+  ["M9", 196.400, 264.415],
+  ["M9", 207.200, 302.415],
+  ["M9", 207.200, 306.415],
+  ["M9", 207.200, 310.415],
+  ["M9", 207.200, 314.415],
+  ["M9", 196.400, 302.415],
+  ["M9", 196.400, 306.415],
+  ["M9", 196.400, 310.415],
+  ["M9", 196.400, 314.415],
+  ["M9", 207.200, 352.415],
+  ["M9", 207.200, 356.415],
+  ["M9", 207.200, 360.415],
+  ["M9", 207.200, 364.415],
+  ["M9", 196.400, 352.415],
+  ["M9", 196.400, 356.415],
+  ["M9", 196.400, 360.415],
+  ["M9", 196.400, 364.415],
+  ["M9", 207.200, 402.415],
+  ["M9", 207.200, 406.415],
+  ["M9", 207.200, 410.415],
+  ["M9", 207.200, 414.415],
+  ["M9", 196.400, 402.415],
+  ["M9", 196.400, 406.415],
+  ["M9", 196.400, 410.415],
+  ["M9", 196.400, 414.415],
+  ["M9", 207.200, 452.415],
+  ["M9", 196.400, 452.415],
+  ["M9", 261.200, 2.415],
+  ["M9", 261.200, 6.415],
+  ["M9", 261.200, 10.415],
+  ["M9", 261.200, 14.415],
+  ["M9", 250.400, 2.415],
+  ["M9", 250.400, 6.415],
+  ["M9", 250.400, 10.415],
+  ["M9", 250.400, 14.415],
+  ["M9", 261.200, 52.415],
+  ["M9", 261.200, 56.415],
+  ["M9", 261.200, 60.415],
+  ["M9", 261.200, 64.415],
+  ["M9", 250.400, 52.415],
+  ["M9", 250.400, 56.415],
+  ["M9", 250.400, 60.415],
+  ["M9", 250.400, 64.415],
+  ["M9", 261.200, 102.415],
+  ["M9", 261.200, 106.415],
+  ["M9", 261.200, 110.415],
+  ["M9", 261.200, 114.415],
+  ["M9", 250.400, 102.415],
+  ["M9", 250.400, 106.415],
+  ["M9", 250.400, 110.415],
+  ["M9", 250.400, 114.415],
+  ["M9", 261.200, 152.415],
+  ["M9", 261.200, 156.415],
+  ["M9", 261.200, 160.415],
+  ["M9", 261.200, 164.415],
+  ["M9", 250.400, 152.415],
+  ["M9", 250.400, 156.415],
+  ["M9", 250.400, 160.415],
+  ["M9", 250.400, 164.415],
+  ["M9", 261.200, 202.415],
+  ["M9", 261.200, 206.415],
+  ["M9", 261.200, 210.415],
+  ["M9", 261.200, 214.415],
+  ["M9", 250.400, 202.415],
+  ["M9", 250.400, 206.415],
+  ["M9", 250.400, 210.415],
+  ["M9", 250.400, 214.415],
+  ["M9", 261.200, 252.415],
+  ["M9", 261.200, 256.415],
+  ["M9", 261.200, 260.415],
+  ["M9", 261.200, 264.415],
+  ["M9", 250.400, 252.415],
+  ["M9", 250.400, 256.415],
+  ["M9", 250.400, 260.415],
+  ["M9", 250.400, 264.415],
+  ["M9", 261.200, 302.415],
+  ["M9", 261.200, 306.415],
+  ["M9", 261.200, 310.415],
+  ["M9", 261.200, 314.415],
+  ["M9", 250.400, 302.415],
+  ["M9", 250.400, 306.415],
+  ["M9", 250.400, 310.415],
+  ["M9", 250.400, 314.415],
+  ["M9", 261.200, 352.415],
+  ["M9", 261.200, 356.415],
+  ["M9", 261.200, 360.415],
+  ["M9", 261.200, 364.415],
+  ["M9", 250.400, 352.415],
+  ["M9", 250.400, 356.415],
+  ["M9", 250.400, 360.415],
+  ["M9", 250.400, 364.415],
+  ["M9", 261.200, 402.415],
+  ["M9", 261.200, 406.415],
+  ["M9", 261.200, 410.415],
+  ["M9", 261.200, 414.415],
+  ["M9", 250.400, 402.415],
+  ["M9", 250.400, 406.415],
+  ["M9", 250.400, 410.415],
+  ["M9", 250.400, 414.415],
+  ["M9", 261.200, 452.415],
+  ["M9", 250.400, 452.415],
+  ["M9", 304.400, 2.415],
+  ["M9", 304.400, 6.415],
+  ["M9", 304.400, 10.415],
+  ["M9", 304.400, 14.415],
+  ["M9", 304.400, 52.415],
+  ["M9", 304.400, 56.415],
+  ["M9", 304.400, 60.415],
+  ["M9", 304.400, 64.415],
+  ["M9", 304.400, 102.415],
+  ["M9", 304.400, 106.415],
+  ["M9", 304.400, 110.415],
+  ["M9", 304.400, 114.415],
+  ["M9", 304.400, 152.415],
+  ["M9", 304.400, 156.415],
+  ["M9", 304.400, 160.415],
+  ["M9", 304.400, 164.415],
+  ["M9", 304.400, 202.415],
+  ["M9", 304.400, 206.415],
+  ["M9", 304.400, 210.415],
+  ["M9", 304.400, 214.415],
+  ["M9", 304.400, 252.415],
+  ["M9", 304.400, 256.415],
+  ["M9", 304.400, 260.415],
+  ["M9", 304.400, 264.415],
+  ["M9", 304.400, 302.415],
+  ["M9", 304.400, 306.415],
+  ["M9", 304.400, 310.415],
+  ["M9", 304.400, 314.415],
+  ["M9", 304.400, 352.415],
+  ["M9", 304.400, 356.415],
+  ["M9", 304.400, 360.415],
+  ["M9", 304.400, 364.415],
+  ["M9", 304.400, 402.415],
+  ["M9", 304.400, 406.415],
+  ["M9", 304.400, 410.415],
+  ["M9", 304.400, 414.415],
+  ["M9", 304.400, 452.415],
 ]
