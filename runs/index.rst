@@ -129,3 +129,23 @@ figures of the last full sign-off runs, written by ``signoff run --record``.
      - 1 router marker in the flow (clk and pclk pins); sign-off routing passed
      - 121,314 design area
      - ``runs/tile/routed.rst``
+   * - tile-6
+     - ``eat_tile`` fa2b128 on lane-6's views (lane dbc2ee2)
+     - GDS and full sign-off (FAIL: 3 slew pins, levels)
+     - +24.2 sign-off
+     - 0
+     - +3.8 sign-off
+     - 0
+     - 0 router markers
+     - 6,181 cell area (sign-off figure)
+     - ``runs/tile/tile6.rst``
+   * - lane-7
+     - ``eat_lane`` 224ad81, macro grid halo 0.5 um
+     - detailed route, stopped with an error (not examined)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - this table

@@ -11,44 +11,49 @@ controls the tile.
 ![routed top](runs/tile/tile_routed.png)
 
 The design is **not signed off**. Both levels are routed, filled and written
-to GDS, and both have had a full sign-off run. The lane passes 25 of its 27
-checks (IR drop and the RTL comparison's random runs fail), and the top,
-built on the routed lane's views, fails slack by 13.5 ps, slew, IR drop and
-the levels check. Flat timing across both levels shows the 6-cycle bank
-access met for every lane and bank pair, and the clock insertion 5.2 ps over
-its 600 ps cap. Every figure below names the run that made it and the commit
-of its sources; `runs/index.rst` lists the runs and their records. The RTL is
-frozen at commit 4a5f88b.
+to GDS and have had a full sign-off run. The lane (lane-6, commit dbc2ee2)
+passes 25 of its 27 checks and misses only its 0.5% share of the IR drop
+(0.710%). The top (tile-6, commit fa2b128 on lane-6's views) passes slack,
+IR drop, DRC, LVS and the rest, and misses the slew limit on 3 pins by up to
+16.5 ps and the levels check, which waits for the lane. Flat timing across
+both levels passes in functional mode at SS and FF and in shift mode at FF,
+with the 6-cycle bank access met for every lane and bank pair and the clock
+insertion at most 521.6 ps against its 600 ps cap. Every figure below names
+the run that made it and the commit of its sources; `runs/index.rst` lists
+the runs and their records. The RTL is frozen at commit 4a5f88b, with one
+later change recorded in `doc/spec.rst`.
 
 ## Targets and results
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| testbench | every run BENCH PASS | 12 of 12 runs pass | lane sign-off bench, 75cec8d | met |
+| testbench | every run BENCH PASS | 16 of 16 items pass (top), 15 of 15 (lane) | tile-6, lane-6 | met |
 | coverage | 90% of lines and branches | 99.87% lines, 99.61% branches (tile); 100% and 100% (lane) | tile function checks, 21ffbfc; lane sign-off, 75cec8d | met |
-| mutants, tile draw | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (the survivor needs an infinite reciprocal, which no kept destination gives: `doc/spec.rst`, Normalization and result) | tile function checks, 21ffbfc | met |
-| mutants, lane draw | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | lane sign-off, 75cec8d | met |
+| mutants, tile draw | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (the survivor needs an infinite reciprocal, which no kept destination gives: `doc/spec.rst`, Normalization and result) | tile-6 | met |
+| mutants, lane draw | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | lane-6, dbc2ee2 | met |
 | throughput, 32 edges per destination | at most 2.25 cycles per edge | 4.07 at two columns (2.10 at four) | `test=workload`, 75cec8d (1a95d87 for four) | open, see below |
 | lane cells | about 27,000, ceiling 81,000 at sign-off | 64,858 synthesized, 75,250 placed | lane sign-off, 75cec8d | met (`COLUMNS` = 2) |
-| lane setup and hold, both modes, SS/TT/FF | not negative | setup +42.5 ps, hold +6.8 ps | lane-5, 75cec8d | met |
-| lane routing and DRC | no violation | 0 router markers, 0 DRC, LVS clean | lane-5, 75cec8d | met |
-| lane static IR drop | 0.5% | 0.778% (VSS), 0.659% (VDD) | lane-5, 75cec8d | open |
-| lane clock insertion | at most 300 ps | 252 ps mean arrival, 208 to 287 ps in the routed SS view | lane-5, 75cec8d | met |
-| lane outline | 54% utilization, aspect at most 1.3 | sized from 54%, 57.6% routed, aspect 1.291 | `make check-floorplan-final`, 75cec8d | utilization open |
-| lane power on the workload | | 29.0 mW (15.2 mW in the SRAMs) | lane-5, 75cec8d | |
-| top aspect | at most 1.4 | 1.310 (356.5 x 466.8 um) | tile-5, bcd03c4 | met |
-| channels between lanes | at most 12 um | 10.0 um | tile-5, bcd03c4 | met |
-| top setup and hold, both modes, SS/TT/FF | not negative | setup -13.5 ps (one scan input), hold -4.5 ps (FF) | tile-5, bcd03c4 | open |
-| top routing, DRC, LVS | no violation | sign-off routing, DRC and LVS pass | tile-5, bcd03c4 | met |
+| lane setup and hold, both modes, SS/TT/FF | not negative | setup +29.8 ps, hold +7.7 ps | lane-6, dbc2ee2 | met |
+| lane routing and DRC | no violation | 0 router markers, 0 DRC, LVS clean | lane-6, dbc2ee2 | met |
+| lane static IR drop | 0.5% | 0.710% (VSS), 0.531% (VDD), a hotspot above one SRAM | lane-6, dbc2ee2 | open |
+| lane clock insertion | at most 300 ps | 252.8 ps in the routed SS view | lane-6, dbc2ee2 | met |
+| lane outline | 54% utilization, aspect at most 1.3 | sized from 54%, 57.7% routed, aspect 1.291 | `scripts/check_floorplan.py`, lane-6 | utilization open |
+| lane power on the workload | | 29.0 mW | lane-6, dbc2ee2 | |
+| top aspect | at most 1.4 | 1.309 (356.6 x 466.8 um) | tile-6, fa2b128 | met |
+| channels between lanes | at most 12 um | 10.0 um (floorplan log) | tile-6, fa2b128 | met |
+| top setup and hold, both modes, SS/TT/FF | not negative | setup +24.2 ps, hold +3.8 ps | tile-6, fa2b128 | met |
+| top slew | at most 0.32 ns | 3 pins over at SS, worst 0.3365 ns | tile-6, fa2b128 | open |
+| top routing, DRC, LVS | no violation | 0 router markers, sign-off routing, DRC and LVS pass | tile-6, fa2b128 | met |
 | scan chains | at most 2,000 flops | lane 6 of 1,436; top 4 of at most 1,678 and 1 of 92 | lane-5; tile-4 | met |
 | scan shift through every chain | pattern arrives | lane 8 passed on the routed lane | `make scan-lane`, 75cec8d | met |
 | no unknown control output after reset | none | 13 passed | four-state run, 4a5f88b | met |
 | SLVT share | at most 28% of cells | 3.1% of the tile (lane 0%, top 27.6%) | `make slvt-share`, 8605180 | met |
-| clock insertion, tile pin to every flop and SRAM | at most 600 ps | 476.1 to 605.2 ps flat at SS | flat timing, bcd03c4 and 75cec8d | open (5.2 ps over) |
-| bank access latency in flat timing | 6 cycles | every stage of all 32 lane and bank pairs within one cycle (worst +501 ps) | flat timing, bcd03c4 and 75cec8d | met |
-| flat setup and hold | not negative | inside lanes +42.5 / +29.1 ps; whole tile -38.7 / -28.4 ps | flat timing, bcd03c4 and 75cec8d | open |
-| static IR drop, top | 2.5% | 6.86% (grid fed at its M8 pins) | tile-5, bcd03c4 | open |
-| sign-off at both levels | SIGNOFF PASS | lane and top SIGNOFF FAIL | lane-5, tile-5 | open |
+| clock insertion, tile pin to every flop and SRAM | at most 600 ps | at most 521.6 ps flat at SS | flat timing, tile-6 and lane-6 | met |
+| bank access latency in flat timing | 6 cycles | every stage of all 32 lane and bank pairs within one cycle (worst stage slack +511.1 ps at SS) | flat timing, tile-6 and lane-6 | met |
+| flat setup and hold | not negative | whole tile setup +29.8 ps (SS), hold +3.8 ps (FF); across lane boundaries hold at least +25.5 ps | flat timing func SS and FF, shift FF, tile-6 and lane-6 | met in the runs made |
+| static IR drop, top | 2.5% | 1.81% (fed at the bumps) | tile-6, fa2b128 | met |
+| static IR drop, sum of levels | 3% | 2.52% | lane-6 and tile-6 | met (lane share open) |
+| sign-off at both levels | SIGNOFF PASS | lane and top SIGNOFF FAIL | lane-6, tile-6 | open |
 
 The lane was built with four multiply columns first. It synthesized to
 60,188 cells with abc mapping, more than twice the planned 27,000, so the
@@ -63,15 +68,16 @@ Closed: the specification, interface and design review (R1 to R12, A1 to A4,
 S1 to S3); the RTL of both levels and its freeze; the testbench, coverage and
 mutants in CI; both levels from synthesis to GDS, the lane's views written one
 corner a session from its routed parasitics; full sign-off runs of both
-levels; flat timing at the slow and fast corners in functional mode, with the
-6-cycle bank access met.
+levels; the RTL comparison at the lane; the top's slack and IR drop; flat
+timing in functional mode at SS and FF and in shift mode at FF, with the
+6-cycle bank access and the 600 ps insertion cap met.
 
-Open, each in `signoff/pending` with its figure: the lane's IR drop (the M5
-strap pitch), the lane's RTL comparison (registers that hold a constant), the
-lane's final utilization, the throughput goal, the top's slack, slew, scan
-input buffer and IR drop (the bump sources are not yet in the configuration),
-the levels check, flat hold across the lane boundaries
-and the 600 ps insertion cap, the shift-mode flat runs, and the IR split.
+Open, each in `signoff/pending` with its figure: the lane's IR drop (the
+macro grid halo, changed in commit 224ad81 and not yet routed: that lane run
+stopped in detailed routing), the lane's final utilization, the throughput
+goal, 3 slew pins at the top, the levels check, and the lane's share in the
+IR split. The own checks were not run together as `make own-checks` on
+tile-6.
 
 ## Layout of the repository
 
