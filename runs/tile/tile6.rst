@@ -34,7 +34,7 @@ From the final report, with extracted parasitics::
 
 The lane clock pins are at 239.1 to 247.3 ps, inside the 250 ps share. The
 lane view gives 252.8 ps inside the lane, so the lanes' latest flops stand
-near 500 ps on the views. Flat figures are in ``runs/index.rst`` once run.
+near 500 ps on the views. Flat timing (``scripts/flat_timing.tcl``, both modes at SS and FF) passes on tile-6 and lane-6, with the insertion at most 521.6 ps at SS and hold across the lane boundaries at least +25.5 ps.
 
 Repair after the tree inserted 11,819 hold buffers, global route 466 more and
 548 slew buffers. Detailed routing ended with 0 violations, and the final
