@@ -4,6 +4,9 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
+# The flows repeat exactly only at a fixed thread count; the recorded runs
+# used eight.
+NUM_CORES ?= 8
 
 .PHONY: help test ci cases tables model-test units bench function lane-function \
 	tile-function early lane-early tile-early lock signoff

@@ -76,10 +76,11 @@ export PLACE_DENSITY        = 0.50
 export TNS_END_PERCENT      = 100
 
 
-# Lane reset registers
+# Lane reset registers and input buffers
 # Each lane's last reset stage is moved beside the lane's rst_n pin and locked
-# after global placement, before repair sees its wire.
-export PRE_RESIZE_TCL       = $(PROJECT_ROOT)/flow/scripts/tile_reset_place.tcl
+# after global placement, and each input's buffer onto its port, before repair
+# sees their wires.
+export PRE_RESIZE_TCL       = $(PROJECT_ROOT)/flow/scripts/tile_pre_resize.tcl
 
 # Clock tree
 # The clock runs from the south pin to a hub in the middle of the column.
@@ -105,6 +106,13 @@ export TILE_CTS_SDC          = $(PROJECT_ROOT)/constraints/eat_tile.func.sdc
 export HOLD_SLACK_MARGIN     = 20
 export SETUP_SLACK_MARGIN    = 20
 export SLEW_MARGIN           = 30
+
+# Post-route ECO
+# In the detailed route step, pins that the extracted top still finds over
+# their slew or capacitance limit are repaired at this margin, and the router
+# routes the touched nets again.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/tile_route_eco.tcl
+export TILE_ROUTE_ECO_MARGIN = 10
 
 # Final report and GDS
 # The lane's own GDS is merged in. The fakerams ship no GDS, so their cells
