@@ -60,8 +60,7 @@ $(eval $(call content_stamp,$(TILE_STAMPS)/floorplan,$(TILE_SCRIPTS)/tile_die.tc
   $(TILE_SCRIPTS)/tile_pins.tcl $(TILE_SCRIPTS)/tile_macros.tcl $(TILE_SCRIPTS)/common_tracks.tcl \
   $(TILE_SCRIPTS)/common_scan_replace.tcl $(TILE_SCRIPTS)/tile_pdn.tcl,$(TILE_EARLY_SETTINGS)))
 $(eval $(call content_stamp,$(TILE_STAMPS)/place,$(TILE_SCRIPTS)/tile_scan_stitch.tcl,$(TILE_EARLY_SETTINGS)))
-$(eval $(call content_stamp,$(TILE_STAMPS)/resize,$(TILE_SCRIPTS)/tile_pre_resize.tcl $(TILE_SCRIPTS)/tile_reset_place.tcl \
-  $(TILE_SCRIPTS)/tile_port_buffers.tcl,$(call tile_settings,$(TILE_RESIZE_PATTERN))))
+$(eval $(call content_stamp,$(TILE_STAMPS)/resize,$(TILE_SCRIPTS)/tile_reset_place.tcl,$(call tile_settings,$(TILE_RESIZE_PATTERN))))
 $(eval $(call content_stamp,$(TILE_STAMPS)/cts,$(TILE_SCRIPTS)/tile_cts_prepare.tcl $(TILE_SCRIPTS)/tile_cts_repair.tcl \
   $(TILE_SCRIPTS)/tile_clock_common.tcl $(PROJECT_ROOT)/constraints/eat_tile.func.sdc,$(call tile_settings,$(TILE_CTS_PATTERN))))
 $(eval $(call content_stamp,$(TILE_STAMPS)/grt,$(PROJECT_ROOT)/flow/common.mk,$(call tile_settings,$(TILE_GRT_PATTERN))))

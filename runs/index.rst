@@ -140,12 +140,12 @@ figures of the last full sign-off runs, written by ``signoff run --record``.
      - 6,181 cell area (sign-off figure)
      - ``runs/tile/tile6.rst``
    * - lane-7
-     - ``eat_lane`` 224ad81, macro grid halo 0.5 um
-     - detailed route, stopped with an error (not examined)
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
-     - this table
+     - ``eat_lane`` 224ad81, macro grid halo 0.5 um (a first build beside another lane flow was killed in detailed route, peak 20.8 GB)
+     - GDS and full sign-off (FAIL: hold at FF)
+     - +34.5 sign-off
+     - 0
+     - -2.2 sign-off (2 SRAM inputs, FF)
+     - 0
+     - 0
+     - 9,836
+     - ``runs/lane/halo_and_hold.rst``

@@ -76,11 +76,10 @@ export PLACE_DENSITY        = 0.50
 export TNS_END_PERCENT      = 100
 
 
-# Lane reset registers and input buffers
+# Lane reset registers
 # Each lane's last reset stage is moved beside the lane's rst_n pin and locked
-# after global placement, and each input's buffer onto its port, before repair
-# sees their wires.
-export PRE_RESIZE_TCL       = $(PROJECT_ROOT)/flow/scripts/tile_pre_resize.tcl
+# after global placement, before repair sees its wire.
+export PRE_RESIZE_TCL       = $(PROJECT_ROOT)/flow/scripts/tile_reset_place.tcl
 
 # Clock tree
 # The clock runs from the south pin to a hub in the middle of the column.

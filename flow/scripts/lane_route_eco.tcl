@@ -12,6 +12,10 @@
 # sign-off (2.95 ps in the flow's own final report).
 
 set block [ord::get_db_block]
+# The route step erases the placement padding setting, whose default is 0;
+# every setting is read here, before the ECO changes anything.
+set eco_padding 0
+if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} { set eco_padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) }
 set eco_report $::env(REPORTS_DIR)/5_2_route_eco.rpt
 set eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 set hold_margin $::env(LANE_ROUTE_ECO_HOLD_MARGIN)
@@ -74,8 +78,7 @@ if {!$electrical && !$hold_short} {
       lappend locked $inst
     }
   }
-  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set_placement_padding -global -left $eco_padding -right $eco_padding
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement

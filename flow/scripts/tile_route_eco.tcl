@@ -10,6 +10,10 @@
 # that the global route's estimate had not shown (worst input402/A 0.3365 ns).
 
 set block [ord::get_db_block]
+# The route step erases the placement padding setting, whose default is 0;
+# every setting is read here, before the ECO changes anything.
+set eco_padding 0
+if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} { set eco_padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) }
 set eco_report $::env(REPORTS_DIR)/5_2_route_eco.rpt
 set eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 
@@ -40,6 +44,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_US
 tile_eco_extract $eco_spef
 tile_eco_summary "routed, before the ECO" $eco_report
 
+set margin $::env(TILE_ROUTE_ECO_MARGIN)
 if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
   set file [open $eco_report a]
   puts $file "nothing to repair"
@@ -56,7 +61,6 @@ if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_coun
   # New nets have no parasitics until they are routed (EST-0027), so the
   # result is judged on a second extraction at the end.
   global_route -start_incremental
-  set margin $::env(TILE_ROUTE_ECO_MARGIN)
   repair_design -slew_margin $margin -cap_margin $margin -verbose
 
   # Legalize the new and changed cells only
@@ -70,8 +74,7 @@ if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_coun
       lappend locked $inst
     }
   }
-  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set_placement_padding -global -left $eco_padding -right $eco_padding
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement
