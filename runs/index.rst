@@ -149,3 +149,51 @@ figures of the last full sign-off runs, written by ``signoff run --record``.
      - 0
      - 9,836
      - ``runs/lane/halo_and_hold.rst``
+   * - tile-7
+     - ``eat_tile`` e608006 on lane-7's views, input buffers on their ports
+     - detailed route; the route step's ECO failed, no GDS
+     - +4.6 (flow's extraction)
+     - -
+     - +3.6 (flow's extraction)
+     - 0
+     - -
+     - -
+     - ``runs/tile/tile7.rst``
+
+Own checks on the latest databases
+----------------------------------
+
+Run one by one on 2026-12-23 on the databases that the build folder then
+held: the top of tile-6 (its final database) and the lane of lane-7. Each
+command is the make target of ``flow/checks.mk`` unless named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - databases
+     - result
+   * - ``make xcheck`` (four-state simulation of the RTL)
+     - RTL at 941e470
+     - 13 passed, 0 failed
+   * - ``make scan-tile`` (a pattern through every chain of the final netlists)
+     - tile-6 with lane-7 inside
+     - 32 passed, 0 failed (29 chains)
+   * - ``make check-channels``
+     - tile-6
+     - PASS: channels 9.990 um (limit 12), aspect 1.309 (limit 1.4)
+   * - ``make slvt-share``
+     - tile-6 with lane-7
+     - PASS: 2.5% SLVT of 348,297 cells (lane 0.0%)
+   * - ``scripts/check_floorplan.py`` on the lane's final database
+     - lane-7
+     - FAIL: utilization 57.6% against 54% within 3 points; outline aspect 1.291, six chains of at most 1,436 flops pass
+   * - ``scripts/check_floorplan_tile.py`` on the top's final database
+     - tile-6
+     - PASS, 0 failed. Its wire-layer step first stopped with an AttributeError
+       (the Python database has no ``dbWireShapeItr``) and now walks each wire
+       with ``dbWireDecoder``; on a copy of the database with one signal wire
+       added on M8 it reports ``FAIL no signal wire above M7 (1 found)``.
+
+Flat timing (``make flat-timing``) was last run on tile-6 with lane-6
+(``runs/tile/tile6.rst``); it has not been run on lane-7 or later.

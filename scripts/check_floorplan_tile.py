@@ -210,16 +210,23 @@ class TileChecker:
                     if box.getTechLayer().getRoutingLevel() > limit:
                         high_pins += 1
         self.report(high_pins == 0, f"no signal pin above M7 ({high_pins} found)")
+        # Walk each routed net's wire; the layer read at each path start,
+        # point and rectangle is the layer that the wire runs on there.
         high_wires = 0
-        shape = odb.dbShape()
+        on_layer = (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                    odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.POINT, odb.dbWireDecoder.RECT)
         for net in self.block.getNets():
             if net.getSigType() in SUPPLY or net.getWire() is None:
                 continue
-            shapes = odb.dbWireShapeItr()
-            shapes.begin(net.getWire())
-            while shapes.next(shape):
-                if not shape.isVia() and shape.getTechLayer().getRoutingLevel() > limit:
+            decoder = odb.dbWireDecoder()
+            decoder.begin(net.getWire())
+            while True:
+                opcode = decoder.next()
+                if opcode == odb.dbWireDecoder.END_DECODE:
+                    break
+                if opcode in on_layer and decoder.getLayer().getRoutingLevel() > limit:
                     high_wires += 1
+                    break
         self.report(high_wires == 0, f"no signal wire above M7 ({high_wires} found)")
         supply_layers = set()
         for net in self.block.getNets():
