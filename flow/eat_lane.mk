@@ -27,10 +27,8 @@ lane-final: $(LANE_DB)/6_final.odb
 # Clock tree, routing and view settings count only for their own stages, so
 # that adding one does not place the lane again.
 LANE_LATE_PATTERN = ^(export +)?(CTS_|SKIP_CTS|HOLD_SLACK|PRE_CTS|POST_CTS|LANE_CTS|PRE_GLOBAL_ROUTE|POST_GLOBAL_ROUTE|GLOBAL_ROUTE|ROUTING_LAYER_ADJUSTMENT|SKIP_INCREMENTAL|DETAILED_ROUTE|LANE_VIEW)
-LANE_ROUTE_PATTERN = ^(export +)?(POST_DETAIL_ROUTE|LANE_ROUTE)
-LANE_ROUTE_SETTINGS = $(shell grep -E '$(LANE_ROUTE_PATTERN)' $(LANE_CONFIG) | sha256sum | cut -c1-64)
 LANE_SYNTH_SETTINGS = $(shell grep -E '^(export +)?(PLATFORM|DESIGN|LANE_RTL|VERILOG|LANE_MACROS|ADDITIONAL|CORNER|ASAP7|ADDER|SYNTH|ABC)' $(LANE_CONFIG) | sha256sum | cut -c1-64)
-LANE_EARLY_SETTINGS = $(shell grep -E '^(export +)?[A-Z]' $(LANE_CONFIG) | grep -vE '$(LANE_LATE_PATTERN)|$(LANE_ROUTE_PATTERN)' | sha256sum | cut -c1-64)
+LANE_EARLY_SETTINGS = $(shell grep -E '^(export +)?[A-Z]' $(LANE_CONFIG) | grep -vE '$(LANE_LATE_PATTERN)' | sha256sum | cut -c1-64)
 LANE_LATE_SETTINGS = $(shell grep -E '$(LANE_LATE_PATTERN)' $(LANE_CONFIG) | sha256sum | cut -c1-64)
 $(eval $(call content_stamp,$(LANE_STAMPS)/synth,$(LANE_RTL) \
   $(PROJECT_ROOT)/constraints/eat_lane.func.sdc $(PROJECT_ROOT)/flow/common.mk,$(ASAP7_DONT_USE) $(LANE_SYNTH_SETTINGS)))
@@ -40,7 +38,6 @@ $(eval $(call content_stamp,$(LANE_STAMPS)/floorplan,$(LANE_SCRIPTS)/lane_floorp
 $(eval $(call content_stamp,$(LANE_STAMPS)/place,$(LANE_SCRIPTS)/common_scan_stitch.tcl,$(LANE_EARLY_SETTINGS)))
 $(eval $(call content_stamp,$(LANE_STAMPS)/cts,$(LANE_SCRIPTS)/lane_cts_prepare.tcl $(LANE_SCRIPTS)/lane_cts_repair.tcl \
   $(PROJECT_ROOT)/constraints/eat_lane.func.sdc,$(LANE_LATE_SETTINGS)))
-$(eval $(call content_stamp,$(LANE_STAMPS)/route,$(LANE_SCRIPTS)/lane_route_eco.tcl,$(LANE_ROUTE_SETTINGS)))
 
 # Synthesis
 $(LANE_DB)/1_synth.odb: $(LANE_STAMPS)/synth
@@ -80,8 +77,8 @@ $(LANE_DB)/5_1_grt.odb: $(LANE_DB)/4_cts.odb
 	$(call orfs,eat_lane,clean_route do-5_1_grt,$(LANE_ORFS_VARS))
 	cp $(LANE_RESULTS)/5_1_grt.odb $@
 
-# Detailed route with the post-route ECO, and fill
-$(LANE_DB)/5_route.odb: $(LANE_DB)/5_1_grt.odb $(LANE_STAMPS)/route
+# Detailed route and fill
+$(LANE_DB)/5_route.odb: $(LANE_DB)/5_1_grt.odb
 	@echo "Lane: detailed route"
 	$(call orfs,eat_lane,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(LANE_ORFS_VARS))
 	cp $(LANE_RESULTS)/5_route.odb $@

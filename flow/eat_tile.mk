@@ -64,7 +64,7 @@ $(eval $(call content_stamp,$(TILE_STAMPS)/resize,$(TILE_SCRIPTS)/tile_reset_pla
 $(eval $(call content_stamp,$(TILE_STAMPS)/cts,$(TILE_SCRIPTS)/tile_cts_prepare.tcl $(TILE_SCRIPTS)/tile_cts_repair.tcl \
   $(TILE_SCRIPTS)/tile_clock_common.tcl $(PROJECT_ROOT)/constraints/eat_tile.func.sdc,$(call tile_settings,$(TILE_CTS_PATTERN))))
 $(eval $(call content_stamp,$(TILE_STAMPS)/grt,$(PROJECT_ROOT)/flow/common.mk,$(call tile_settings,$(TILE_GRT_PATTERN))))
-$(eval $(call content_stamp,$(TILE_STAMPS)/route,$(PROJECT_ROOT)/flow/common.mk $(TILE_SCRIPTS)/tile_route_eco.tcl,$(call tile_settings,$(TILE_ROUTE_PATTERN))))
+$(eval $(call content_stamp,$(TILE_STAMPS)/route,$(PROJECT_ROOT)/flow/common.mk,$(call tile_settings,$(TILE_ROUTE_PATTERN))))
 $(eval $(call content_stamp,$(TILE_STAMPS)/final,$(TILE_SCRIPTS)/tile_final_rc.tcl $(TILE_SCRIPTS)/tile_final_report.tcl \
   $(TILE_SCRIPTS)/tile_clock_common.tcl $(TILE_LANE_GDS),$(call tile_settings,$(TILE_FINAL_PATTERN))))
 

@@ -4,7 +4,9 @@ Runs
 Each row is one run of the flow or of the sign-off command that decided
 something. Figures are at the SS corner with scan flops, clock gates, derates
 and uncertainty in. A dash means the stage was not reached. ``runs/signoff.csv`` holds the main
-figures of the last full sign-off runs, written by ``signoff run --record``.
+figures of the last full sign-off runs of the current flow, written by
+``signoff run --record`` (lane-7 and tile-6; lane-8's figures, of a flow
+since reverted, are in its record).
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +150,16 @@ figures of the last full sign-off runs, written by ``signoff run --record``.
      - 0
      - 0
      - 9,836
+     - ``runs/lane/halo_and_hold.rst``
+   * - lane-8
+     - ``eat_lane`` 941e470, lane-7 with a post-route hold ECO in the route step
+     - GDS and full sign-off (FAIL: routing, DRC, LVS); the hook was taken out
+     - +34.2 sign-off
+     - 0
+     - +7.7 sign-off
+     - 0
+     - 29,193 router markers, 16,772 DRC markers
+     - 9,837
      - ``runs/lane/halo_and_hold.rst``
    * - tile-7
      - ``eat_tile`` e608006 on lane-7's views, input buffers on their ports

@@ -83,10 +83,3 @@ export PRE_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/lane_cts_prepare.tcl
 export POST_CTS_TCL          = $(PROJECT_ROOT)/flow/scripts/lane_cts_repair.tcl
 export LANE_CTS_SDC          = $(PROJECT_ROOT)/constraints/eat_lane.func.sdc
 export HOLD_SLACK_MARGIN     = 15
-
-# Post-route ECO
-# In the detailed route step, pins that the extracted lane finds over their
-# slew or capacitance limit, and hold paths under this margin (ps), are
-# repaired, and the router routes the touched nets again.
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/lane_route_eco.tcl
-export LANE_ROUTE_ECO_HOLD_MARGIN = 8

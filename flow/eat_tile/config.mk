@@ -106,13 +106,6 @@ export HOLD_SLACK_MARGIN     = 20
 export SETUP_SLACK_MARGIN    = 20
 export SLEW_MARGIN           = 30
 
-# Post-route ECO
-# In the detailed route step, pins that the extracted top still finds over
-# their slew or capacitance limit are repaired at this margin, and the router
-# routes the touched nets again.
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/tile_route_eco.tcl
-export TILE_ROUTE_ECO_MARGIN = 10
-
 # Final report and GDS
 # The lane's own GDS is merged in. The fakerams ship no GDS, so their cells
 # stay empty in the top's and the lane's layout.

@@ -15,9 +15,9 @@ Changes against tile-6
   slew pin, input402/A (0.3365 ns at SS), sat 138 um from its port at the end
   of a wire that the port's driving cell drove. The script moved 419
   buffers, 252 of them from more than 30 um away.
-* A post-route ECO in the route step (``tile_route_eco.tcl``): extract,
-  repair slew and capacitance at a 10% margin, route the touched nets again
-  in the same session.
+* A post-route ECO in the route step (``tile_route_eco.tcl``, since
+  removed): extract, repair slew and capacitance at a 10% margin, route the
+  touched nets again in the same session.
 
 What the run showed
 -------------------
@@ -60,6 +60,11 @@ the step failed without writing a routed database. Both route-step ECOs
 now read every setting before they change anything, and the padding
 defaults to 0. The lane's ECO was then run up to the router on lane-7's
 routed database, with the router left out (``runs/lane/halo_and_hold.rst``).
+
+The fixed ECO then ran in the lane (lane-8, ``runs/lane/halo_and_hold.rst``),
+where the router's second call in the route step left 29,193 router markers
+on nets the ECO had not touched. The hook is taken out at both levels, so
+the top's flow is tile-6's again.
 
 Open from this run: the top has not been rebuilt with the fixed ECO, the
 lane clock pins' share at the top, and the 6 slew pins; tile-6 stays the
