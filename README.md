@@ -11,49 +11,53 @@ controls the tile.
 ![routed top](runs/tile/tile_routed.png)
 
 The design is **not signed off**. Both levels are routed, filled and written
-to GDS and have had a full sign-off run. The lane (lane-6, commit dbc2ee2)
-passes 25 of its 27 checks and misses only its 0.5% share of the IR drop
-(0.710%). The top (tile-6, commit fa2b128 on lane-6's views) passes slack,
+to GDS and have had full sign-off runs. The lane (lane-7, commit 224ad81)
+passed 25 of its 27 checks, and the static drop (0.153% against its 0.5%
+share) failed only on its pending row, since removed; it misses hold at FF by 2.2 ps on two SRAM write-data
+inputs. The top (tile-6, commit fa2b128 on lane-6's views) passes slack,
 IR drop, DRC, LVS and the rest, and misses the slew limit on 3 pins by up to
 16.5 ps and the levels check, which waits for the lane. Flat timing across
-both levels passes in both modes at SS and FF,
+both levels passes in both modes at SS and FF on tile-6 and lane-6,
 with the 6-cycle bank access met for every lane and bank pair and the clock
-insertion at most 521.6 ps against its 600 ps cap. Every figure below names
-the run that made it and the commit of its sources; `runs/index.rst` lists
-the runs and their records. The RTL is frozen at commit 4a5f88b, with one
-later change recorded in `doc/spec.rst`.
+insertion at most 521.6 ps against its 600 ps cap; it has not been run on
+lane-7. A post-route ECO tried in both levels' route steps is taken out
+again (`runs/lane/halo_and_hold.rst`, `runs/tile/tile7.rst`). Every figure
+below names the run that made it and the commit of its sources;
+`runs/index.rst` lists the runs and their records. The RTL is frozen at
+commit 4a5f88b, with one later change recorded in `doc/spec.rst`. The
+table was last brought up to date on the tree of commit 3a162dd.
 
 ## Targets and results
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| testbench | every run BENCH PASS | 16 of 16 items pass (top), 15 of 15 (lane) | tile-6, lane-6 | met |
+| testbench | every run BENCH PASS | 16 of 16 items pass (top), 15 of 15 (lane) | tile-6, lane-7 | met |
 | coverage | 90% of lines and branches | 99.87% lines, 99.61% branches (tile); 100% and 100% (lane) | tile function checks, 21ffbfc; lane sign-off, 75cec8d | met |
 | mutants, tile draw | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (the survivor needs an infinite reciprocal, which no kept destination gives: `doc/spec.rst`, Normalization and result) | tile-6 | met |
-| mutants, lane draw | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | lane-6, dbc2ee2 | met |
+| mutants, lane draw | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | lane-7, 224ad81 | met |
 | throughput, 32 edges per destination | at most 2.25 cycles per edge | 4.07 at two columns (2.10 at four) | `test=workload`, 75cec8d (1a95d87 for four) | open, see below |
 | lane cells | about 27,000, ceiling 81,000 at sign-off | 64,858 synthesized, 75,250 placed | lane sign-off, 75cec8d | met (`COLUMNS` = 2) |
-| lane setup and hold, both modes, SS/TT/FF | not negative | setup +29.8 ps, hold +7.7 ps | lane-6, dbc2ee2 | met |
-| lane routing and DRC | no violation | 0 router markers, 0 DRC, LVS clean | lane-6, dbc2ee2 | met |
-| lane static IR drop | 0.5% | 0.710% (VSS), 0.531% (VDD), a hotspot above one SRAM | lane-6, dbc2ee2 | open |
+| lane setup and hold, both modes, SS/TT/FF | not negative | setup +34.5 ps; hold -2.2 ps at FF on 2 of 17,635 endpoints (SRAM write data) | lane-7, 224ad81 | hold open |
+| lane routing and DRC | no violation | 0 router markers, 0 DRC, LVS clean | lane-7, 224ad81 | met |
+| lane static IR drop | 0.5% | 0.149% (VSS), 0.153% (VDD), after the macro grid halo went inside the row keep-out (0.710% in lane-6) | lane-7, 224ad81 | met |
 | lane clock insertion | at most 300 ps | 252.8 ps in the routed SS view | lane-6, dbc2ee2 | met |
-| lane outline | 54% utilization, aspect at most 1.3 | sized from 54%, 57.7% routed, aspect 1.291 | `scripts/check_floorplan.py`, lane-6 | utilization open |
-| lane power on the workload | | 29.0 mW | lane-6, dbc2ee2 | |
+| lane outline | 54% utilization, aspect at most 1.3 | sized from 54%, 57.6% routed, aspect 1.291 | `scripts/check_floorplan.py`, lane-7 | utilization open |
+| lane power on the workload | | 29.0 mW | lane-7, 224ad81 | |
 | top aspect | at most 1.4 | 1.309 (356.6 x 466.8 um) | tile-6, fa2b128 | met |
-| channels between lanes | at most 12 um | 10.0 um (floorplan log) | tile-6, fa2b128 | met |
+| channels between lanes | at most 12 um | 9.990 um | `make check-channels` on tile-6 | met |
 | top setup and hold, both modes, SS/TT/FF | not negative | setup +24.2 ps, hold +3.8 ps | tile-6, fa2b128 | met |
 | top slew | at most 0.32 ns | 3 pins over at SS, worst 0.3365 ns | tile-6, fa2b128 | open |
 | top routing, DRC, LVS | no violation | 0 router markers, sign-off routing, DRC and LVS pass | tile-6, fa2b128 | met |
 | scan chains | at most 2,000 flops | lane 6 of 1,436; top 4 of at most 1,678 and 1 of 92 | lane-5; tile-4 | met |
-| scan shift through every chain | pattern arrives | lane 8 passed on the routed lane | `make scan-lane`, 75cec8d | met |
-| no unknown control output after reset | none | 13 passed | four-state run, 4a5f88b | met |
-| SLVT share | at most 28% of cells | 3.1% of the tile (lane 0%, top 27.6%) | `make slvt-share`, 8605180 | met |
+| scan shift through every chain | pattern arrives | lane 8 passed on the routed lane; tile 32 passed (29 chains) | `make scan-lane`, 75cec8d; `make scan-tile` on tile-6 with lane-7 | met |
+| no unknown control output after reset | none | 13 passed | `make xcheck`, 941e470 | met |
+| SLVT share | at most 28% of cells | 2.5% of the tile's 348,297 cells (lane 0%) | `make slvt-share` on tile-6 with lane-7 | met |
 | clock insertion, tile pin to every flop and SRAM | at most 600 ps | at most 521.6 ps flat at SS | flat timing, tile-6 and lane-6 | met |
 | bank access latency in flat timing | 6 cycles | every stage of all 32 lane and bank pairs within one cycle (worst stage slack +511.1 ps at SS) | flat timing, tile-6 and lane-6 | met |
 | flat setup and hold | not negative | whole tile setup +29.8 ps (SS), hold +3.8 ps (FF); across lane boundaries hold at least +25.5 ps | flat timing, both modes at SS and FF, tile-6 and lane-6 | met |
 | static IR drop, top | 2.5% | 1.81% (fed at the bumps) | tile-6, fa2b128 | met |
-| static IR drop, sum of levels | 3% | 2.52% | lane-6 and tile-6 | met (lane share open) |
-| sign-off at both levels | SIGNOFF PASS | lane and top SIGNOFF FAIL | lane-6, tile-6 | open |
+| static IR drop, sum of levels | 3% | 1.96% (lane-7 0.153% and tile-6 1.81%, read from the reports) | lane-7 and tile-6 | met; `scripts/ir_split.py` not run on a consistent pair |
+| sign-off at both levels | SIGNOFF PASS | lane and top SIGNOFF FAIL | lane-7, tile-6 | open |
 
 The lane was built with four multiply columns first. It synthesized to
 60,188 cells with abc mapping, more than twice the planned 27,000, so the
@@ -68,16 +72,21 @@ Closed: the specification, interface and design review (R1 to R12, A1 to A4,
 S1 to S3); the RTL of both levels and its freeze; the testbench, coverage and
 mutants in CI; both levels from synthesis to GDS, the lane's views written one
 corner a session from its routed parasitics; full sign-off runs of both
-levels; the RTL comparison at the lane; the top's slack and IR drop; flat
-timing in functional mode at SS and FF and in shift mode at FF, with the
-6-cycle bank access and the 600 ps insertion cap met.
+levels; the RTL comparison at the lane; the lane's IR drop (lane-7); the
+top's slack and IR drop; flat timing in both modes at SS and FF on tile-6
+and lane-6, with the 6-cycle bank access and the 600 ps insertion cap met.
 
-Open, each in `signoff/pending` with its figure: the lane's IR drop (the
-macro grid halo, changed in commit 224ad81 and not yet routed: that lane run
-stopped in detailed routing), the lane's final utilization, the throughput
-goal, 3 slew pins at the top, the levels check, and the lane's share in the
-IR split. The own checks were not run together as `make own-checks` on
-tile-6.
+Open, each in `signoff/pending` with its figure: the lane's hold at FF
+(2.2 ps on two SRAM inputs, lane-7), the lane's final utilization, the
+throughput goal, 3 slew pins at the top, the levels check, and the IR split
+script on a consistent pair of runs. The top has not been built on lane-7's
+views: a build with its input buffers moved onto their ports (tile-7) ended
+with 6 slew pins and was not finished, and its lane clock pins stood at up
+to 252.3 ps against the 250 ps share on estimated wires. A post-route ECO by
+a second router call in the route step met the lane's hold but broke its
+routing (lane-8, 29,193 router markers), so it was taken out; the lane's
+hold and the top's slew pins still need a repair that leaves the routing
+clean.
 
 ## Layout of the repository
 
@@ -116,5 +125,7 @@ global placement with its log checks and floorplan check, and the early
 sign-off of both levels. `make help` lists the other targets,
 `make own-checks` runs the project's own scripts, and `make signoff` builds
 both levels to GDS, runs the sign-off command on each and then the own
-scripts (several hours). `build/` holds every result
-and can be a link to a cache folder.
+scripts (several hours). The flows run on eight threads unless
+`NUM_CORES` says otherwise, the count at which the recorded runs were made
+and repeat exactly. `build/` holds every result and can be a link to a cache
+folder.
