@@ -207,5 +207,15 @@ command is the make target of ``flow/checks.mk`` unless named.
        with ``dbWireDecoder``; on a copy of the database with one signal wire
        added on M8 it reports ``FAIL no signal wire above M7 (1 found)``.
 
+``make ir-split`` on the sign-off reports of lane-7 and tile-6 passes: lane
+0.1533% (limit 0.5%), top 1.8064% (limit 2.5%), 1.9597% together (limit
+3%), each lane counted at 29.03 mW in the top's power. Tile-6 was built on
+lane-6's views, so the pair is not one build.
+
+The lane's sign-off was run again on lane-7 with the pending list of
+3a162dd (``signoff run signoff/eat_lane.toml -j 8``): SIGNOFF OPEN, 27
+passed, slack open on the same two hold endpoints (-2.185 ps), every figure
+as in the recorded run.
+
 Flat timing (``make flat-timing``) was last run on tile-6 with lane-6
 (``runs/tile/tile6.rst``); it has not been run on lane-7 or later.
