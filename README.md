@@ -73,7 +73,7 @@ S1 to S3); the RTL of both levels and its freeze; the testbench, coverage and
 mutants in CI; both levels from synthesis to GDS, the lane's views written one
 corner a session from its routed parasitics; full sign-off runs of both
 levels; the RTL comparison at the lane; the lane's IR drop (lane-7); the
-top's slack and IR drop; flat timing in both modes at SS and FF on tile-6
+top's slack and IR drop; the IR split across the levels; flat timing in both modes at SS and FF on tile-6
 and lane-6, with the 6-cycle bank access and the 600 ps insertion cap met.
 
 Open, each in `signoff/pending` with its figure: the lane's hold at FF
