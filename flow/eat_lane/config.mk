@@ -83,3 +83,6 @@ export PRE_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/lane_cts_prepare.tcl
 export POST_CTS_TCL          = $(PROJECT_ROOT)/flow/scripts/lane_cts_repair.tcl
 export LANE_CTS_SDC          = $(PROJECT_ROOT)/constraints/eat_lane.func.sdc
 export HOLD_SLACK_MARGIN     = 15
+# Extra hold uncertainty (ps) at the SRAM clock pins during the tree step's
+# repair; the stage SDC carries it to the repair at global route.
+export LANE_CTS_SRAM_HOLD_EXTRA = 20

@@ -104,7 +104,11 @@ export POST_CTS_TCL          = $(PROJECT_ROOT)/flow/scripts/tile_cts_repair.tcl
 export TILE_CTS_SDC          = $(PROJECT_ROOT)/constraints/eat_tile.func.sdc
 export HOLD_SLACK_MARGIN     = 20
 export SETUP_SLACK_MARGIN    = 20
-export SLEW_MARGIN           = 30
+# At a 30% slew margin the routed top kept 3 pins over 0.32 ns in tile-6
+# (input402/A at 0.3365 ns, 1.50 times the 0.224 ns that repair allowed) and
+# 6 in tile-7 (up to 1.62 times). 45% leaves 0.176 ns, which stays under
+# 0.32 ns at 1.62 times.
+export SLEW_MARGIN           = 45
 
 # Final report and GDS
 # The lane's own GDS is merged in. The fakerams ship no GDS, so their cells

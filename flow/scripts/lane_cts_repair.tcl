@@ -208,6 +208,17 @@ report_clock_min_period
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Give paths captured at the SRAM clock pins more hold uncertainty in the
+# flow's repair only. Routing took 15 ps of hold from the edge buffers' write
+# data in lane-7 (edge_wdata[13] to wd_in[13], -2.2 ps at sign-off), and the
+# SRAM pins sit at the ends of long input wires. The sign-off SDC keeps 10 ps.
+set sram_clock_pins {}
+foreach entry $::lane_sram_clocks {
+  lappend sram_clock_pins [get_pins "[lindex $entry 0]/clk"]
+}
+set_clock_uncertainty -hold [expr {10 + $::env(LANE_CTS_SRAM_HOLD_EXTRA)}] $sram_clock_pins
+puts "Lane clock: hold uncertainty [expr {10 + $::env(LANE_CTS_SRAM_HOLD_EXTRA)}] ps on [llength $sram_clock_pins] SRAM clock pins"
+
 # Repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement
