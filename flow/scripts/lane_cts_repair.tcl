@@ -188,9 +188,21 @@ foreach entry $::lane_sram_clocks {
   if {$best eq "NULL"} {
     utl::error FLW 953 "No ungated clock leaf for $inst_name"
   }
-  $iterm connect $best
-  puts [format "Lane clock: %s on leaf %s, %.1f um from its driver" $inst_name [$best getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  # The SRAM gets a leaf buffer of its own beside the chosen leaf's driver,
+  # fed from that leaf's parent, so that it arrives with the leaf's registers
+  # while its pin and wire load no register's clock. Hung on the leaf itself
+  # in lane-10, the score buffer's pin left a register on the same leaf at
+  # 63.0 ps of clock slew at TT (limit 60).
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  $iterm connect $parent
+  lassign [$leaf_driver getLocation] leaf_x leaf_y
+  set sram_buffer [insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] \
+    -load_pins [get_pins "$inst_name/clk"] \
+    -location [list [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]] \
+    -buffer_name clkbuf_sram -net_name clknet_sram]
+  puts [format "Lane clock: %s on %s beside leaf %s, fed from %s, %.1f um from its driver" $inst_name \
+    [get_full_name $sram_buffer] [$best getName] [$parent getName] [expr {double($best_distance) / $dbu}]]
 }
 
 # Read the constraints again with the built tree
