@@ -196,6 +196,9 @@ foreach entry $::lane_sram_clocks {
   set leaf_driver [[$best getFirstOutput] getInst]
   set parent [[$leaf_driver findITerm A] getNet]
   $iterm connect $parent
+  # insert_buffer stops on the connection made in the database alone
+  # (EST-0104) until the parasitics are estimated again.
+  estimate_parasitics -placement
   lassign [$leaf_driver getLocation] leaf_x leaf_y
   set sram_buffer [insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] \
     -load_pins [get_pins "$inst_name/clk"] \
