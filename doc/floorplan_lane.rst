@@ -34,7 +34,7 @@ root:
    * - ``make lane-place``
      - repair and detailed placement, ``3_place.odb``
    * - ``make lane-cts``
-     - clock tree, SRAM clock pins on the register leaves, timing repair,
+     - clock tree, SRAM clock pins on leaf buffers of the register tree, timing repair,
        ``4_cts.odb``
    * - ``make lane-grt``
      - global route with repair, ``5_1_grt.odb``
@@ -253,9 +253,20 @@ that the routed tree does not need.
 The same hook takes the four SRAM clock pins off ``clk`` before the tree is
 built, because the builder gives macros a tree of their own that is clocked
 well ahead of the flops around them. ``flow/scripts/lane_cts_repair.tcl``
-then connects each SRAM clock pin to the nearest leaf net of the register
-tree that reaches ``clk`` through buffers only, so the SRAMs share the
-latency of their neighbouring flops and never sit behind a clock gate.
+then finds for each SRAM clock pin the nearest leaf net of the register
+tree that reaches ``clk`` through buffers only, and drives the pin from a
+buffer of its own (the leaf's cell), placed beside that leaf's driver and fed
+from the leaf's parent net. The SRAMs so share the latency of their
+neighbouring flops and never sit behind a clock gate, and their pins and
+wires load no register's clock. (Hung on the leaf itself, in lane-10, the
+score buffer's pin left a register on its leaf at 63.0 ps of clock slew at
+TT against the sign-off limit of 60 ps.)
+
+Before its repair, the hook gives paths captured at the four SRAM clock pins
+30 ps of hold uncertainty (the SDC's 10 ps and ``LANE_CTS_SRAM_HOLD_EXTRA``)
+for the flow's repair only; the stage SDC carries it to the repair at global
+route, and the sign-off SDC keeps 10 ps. Routing took 15 ps of hold from the
+edge buffers' write data in lane-7, which then missed by 2.2 ps at FF.
 
 Timing repair after the tree is left to that hook (``SKIP_CTS_REPAIR_TIMING
 = 1``). It sets ``::clock_tree_built``, reads the functional SDC again so that

@@ -172,6 +172,17 @@ since reverted, are in its record).
      - -
      - ``runs/tile/tile7.rst``
 
+   * - lane-10
+     - ``eat_lane`` 96dfa26, 30 ps hold uncertainty at the SRAM clock pins in the tree step's repair, built from an empty folder
+     - GDS and full sign-off (FAIL: clock slew at TT on 1 pin; the slack row is no longer needed)
+     - +29.8 sign-off
+     - 0
+     - +7.3 sign-off
+     - 0
+     - 0
+     - 9,891
+     - ``runs/lane/lane10.rst``
+
 Own checks on the latest databases
 ----------------------------------
 

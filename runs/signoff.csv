@@ -2,18 +2,18 @@ name,figure,value
 eat_lane,bench_cycles_per_edge,4.0701
 eat_lane,bench_stream_end_ns,80088.1
 eat_lane,bench_stream_start_ns,59247
-eat_lane,cell_area_um2,9836.32
+eat_lane,cell_area_um2,9891.36
 eat_lane,core_area_um2,22968.8
 eat_lane,die_area_um2,23300
 eat_lane,excepted_endpoints,0
 eat_lane,exceptions,2
-eat_lane,hold_slack_ns,-0.002185
+eat_lane,hold_slack_ns,0.007326
 eat_lane,period_ns,1.25
-eat_lane,power_mw,29.0175
-eat_lane,setup_slack_ns,0.03451
+eat_lane,power_mw,29.0243
+eat_lane,setup_slack_ns,0.029844
 eat_lane,synth_cells,64883
 eat_lane,timed_endpoints,35914
-eat_lane,wire_length_um,325704
+eat_lane,wire_length_um,329509
 eat_tile,bench_cycles_per_edge,4.0701
 eat_tile,bench_stream_end_ns,80088.1
 eat_tile,bench_stream_start_ns,59247

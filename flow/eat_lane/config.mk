@@ -76,7 +76,7 @@ export TNS_END_PERCENT      = 100
 # Repair after the tree runs in POST_CTS_TCL, once the SDC has been read
 # again with the built tree, so that the port budgets follow the mean clock
 # arrival. The SRAM clock pins are taken off before the tree is built and
-# hung on its register leaves afterwards.
+# hung afterwards on leaf buffers of their own, fed beside register leaves.
 export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/lane_cts_prepare.tcl
