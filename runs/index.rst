@@ -5,8 +5,8 @@ Each row is one run of the flow or of the sign-off command that decided
 something. Figures are at the SS corner with scan flops, clock gates, derates
 and uncertainty in. A dash means the stage was not reached. ``runs/signoff.csv`` holds the main
 figures of the last full sign-off runs of the current flow, written by
-``signoff run --record`` (lane-7 and tile-6; lane-8's figures, of a flow
-since reverted, are in its record).
+``signoff run --record`` (lane-11 and tile-8; earlier runs' figures are
+in their records).
 
 .. list-table::
    :header-rows: 1
@@ -183,12 +183,32 @@ since reverted, are in its record).
      - 9,891
      - ``runs/lane/lane10.rst``
 
+   * - tile-8
+     - ``eat_tile`` 96dfa26 on lane-10's views, slew margin 45%, built from an empty folder
+     - GDS and full sign-off (OPEN once the electrical row left the pending list: levels, goals)
+     - +25.2 sign-off
+     - 0
+     - +4.6 sign-off
+     - 0
+     - 0 router markers, DRC pass
+     - 6,508 (sign-off figure)
+     - ``runs/tile/tile8.rst``
+   * - lane-11
+     - ``eat_lane`` 40708e3, each SRAM clock pin on a leaf buffer of its own
+     - GDS and full sign-off: SIGNOFF PASS, 27 passed
+     - +33.6 sign-off
+     - 0
+     - +7.2 sign-off
+     - 0
+     - 0
+     - 9,886
+     - ``runs/lane/lane11.rst``
+
 Own checks on the latest databases
 ----------------------------------
 
-Run one by one on 2026-12-23 on the databases that the build folder then
-held: the top of tile-6 (its final database) and the lane of lane-7. Each
-command is the make target of ``flow/checks.mk`` unless named.
+Run one by one on 2026-12-24 on the databases that the build folder then
+held. Each command is the make target of ``flow/checks.mk`` unless named.
 
 .. list-table::
    :header-rows: 1
@@ -197,36 +217,41 @@ command is the make target of ``flow/checks.mk`` unless named.
      - databases
      - result
    * - ``make xcheck`` (four-state simulation of the RTL)
-     - RTL at 941e470
+     - RTL at 96dfa26
      - 13 passed, 0 failed
+   * - ``make scan-lane``
+     - lane-10; lane-11
+     - 8 passed, 0 failed on each
    * - ``make scan-tile`` (a pattern through every chain of the final netlists)
-     - tile-6 with lane-7 inside
+     - tile-8 with lane-10 inside
      - 32 passed, 0 failed (29 chains)
    * - ``make check-channels``
-     - tile-6
+     - tile-8
      - PASS: channels 9.990 um (limit 12), aspect 1.309 (limit 1.4)
    * - ``make slvt-share``
-     - tile-6 with lane-7
-     - PASS: 2.5% SLVT of 348,297 cells (lane 0.0%)
+     - tile-8 with lane-10
+     - PASS: 2.6% SLVT of 353,546 cells (lane 0.0%)
    * - ``scripts/check_floorplan.py`` on the lane's final database
-     - lane-7
-     - FAIL: utilization 57.6% against 54% within 3 points; outline aspect 1.291, six chains of at most 1,436 flops pass
+     - lane-10; lane-11
+     - FAIL: utilization 57.9% (lane-10), 57.8% (lane-11) against 54% within 3 points; outline aspect 1.291, six chains of at most 1,436 flops pass
    * - ``scripts/check_floorplan_tile.py`` on the top's final database
-     - tile-6
-     - PASS, 0 failed. Its wire-layer step first stopped with an AttributeError
-       (the Python database has no ``dbWireShapeItr``) and now walks each wire
-       with ``dbWireDecoder``; on a copy of the database with one signal wire
-       added on M8 it reports ``FAIL no signal wire above M7 (1 found)``.
+     - tile-8
+     - PASS, 0 failed
+   * - ``make ir-split``
+     - sign-off reports of lane-10 and tile-8
+     - PASS: lane 0.1533% (limit 0.5%), top 1.8057% (limit 2.5%), 1.9590% together (limit 3%), each lane counted at 29.02 mW
+   * - ``make flat-timing`` (``NUM_CORES=4``)
+     - sign-off results of tile-8 and lane-10
+     - FAIL in the FF runs: func-slow and shift-slow PASS; func-fast and
+       shift-fast fail only whole-tile hold, -0.5 ps on fill_data[159] to
+       u_fill/u_input/skid_data[159] (the input's reference register is a lane
+       register in the flat netlist, about 6 ps earlier than the top's own
+       reference). Setup +11.8 ps (SS), hold inside the lanes at least
+       +8.1 ps (FF; lane-10 alone +7.3), hold across lane boundaries at
+       least +29.2 ps (FF), bank access
+       met in all six stages for all 32 pairs, insertion at most 528.1 ps
+       (cap 600), top part at most 227.2 ps (share 250) and lane part at most
+       259.6 ps (share 300) at SS.
 
-``make ir-split`` on the sign-off reports of lane-7 and tile-6 passes: lane
-0.1533% (limit 0.5%), top 1.8064% (limit 2.5%), 1.9597% together (limit
-3%), each lane counted at 29.03 mW in the top's power. Tile-6 was built on
-lane-6's views, so the pair is not one build.
-
-The lane's sign-off was run again on lane-7 with the pending list of
-3a162dd (``signoff run signoff/eat_lane.toml -j 8``): SIGNOFF OPEN, 27
-passed, slack open on the same two hold endpoints (-2.185 ps), every figure
-as in the recorded run.
-
-Flat timing (``make flat-timing``) was last run on tile-6 with lane-6
-(``runs/tile/tile6.rst``); it has not been run on lane-7 or later.
+The top's checks and flat timing ran on tile-8, which is built on lane-10;
+neither has been run on a top built on lane-11.
