@@ -432,9 +432,11 @@ a lane into the top are timed with the lane view's late clock-to-output arc,
 which flat timing found 14 to 19% later than the lane's earliest output
 (``runs/tile/routed.rst``), so the SDC gives the lane cell an early derate of
 0.80. ``SETUP_SLACK_MARGIN`` is 20 ps and
-``SLEW_MARGIN`` 30%, because extraction made a net that global-route repair
-had left at its limit 30% slower (0.417 ns against 0.32 ns) and one scan
-input 13.5 ps late.
+``SLEW_MARGIN`` 45%. Extraction made a net that global-route repair had
+left at its limit 30% slower (0.417 ns against 0.32 ns) and one scan input
+13.5 ps late; at 30%, tile-6 still kept 3 pins over the limit (1.50 times
+the repaired estimate) and tile-7 six (up to 1.62 times). At 45% tile-8 has
+none, its worst at 0.2688 ns (``runs/tile/tile8.rst``).
 
 Lane reset registers
 --------------------
