@@ -86,3 +86,7 @@ export HOLD_SLACK_MARGIN     = 15
 # Extra hold uncertainty (ps) at the SRAM clock pins during the tree step's
 # repair; the stage SDC carries it to the repair at global route.
 export LANE_CTS_SRAM_HOLD_EXTRA = 20
+# Delay cells that the tree step's hold repair may use (lane_cts_repair.tcl).
+# On lane-11's placement the tree step put 8,745 HB1xp67 (510 um2) where it
+# had put 9,800 BUFx2 (714 um2), with the same worst slack.
+export LANE_CTS_HOLD_CELLS = HB1xp67_ASAP7_75t_*

@@ -234,6 +234,19 @@ foreach entry $::lane_sram_clocks {
 set_clock_uncertainty -hold [expr {10 + $::env(LANE_CTS_SRAM_HOLD_EXTRA)}] $sram_clock_pins
 puts "Lane clock: hold uncertainty [expr {10 + $::env(LANE_CTS_SRAM_HOLD_EXTRA)}] ps on [llength $sram_clock_pins] SRAM clock pins"
 
+# Let hold repair use the delay cells named in LANE_CTS_HOLD_CELLS, which
+# the platform's list bars (*xp*). Nearly every scan shift path (QN to SI)
+# needs one cell of hold delay, and BUFx2 (5 sites) gave about 10,000 of them
+# in lane-11, 3.2% of the core. HB1xp67 has 4 sites and more delay.
+if {[info exists ::env(LANE_CTS_HOLD_CELLS)] && $::env(LANE_CTS_HOLD_CELLS) ne ""} {
+  set hold_cells [get_lib_cells -quiet $::env(LANE_CTS_HOLD_CELLS)]
+  if {![llength $hold_cells]} {
+    utl::error FLW 957 "No library cell matches LANE_CTS_HOLD_CELLS ($::env(LANE_CTS_HOLD_CELLS))"
+  }
+  unset_dont_use $hold_cells
+  puts "Lane clock: hold repair may use [llength $hold_cells] library cells of $::env(LANE_CTS_HOLD_CELLS)"
+}
+
 # Repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement
