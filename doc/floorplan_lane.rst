@@ -275,6 +275,16 @@ tree, frees ``scan_en`` as at the floorplan, repairs setup and hold with a
 hold margin of 15 ps, and legalizes. ``SDC_FILE`` is unset by the flow at this
 stage, so the path comes in as ``LANE_CTS_SDC``.
 
+That repair may use the delay cells named in ``LANE_CTS_HOLD_CELLS``
+(``HB1xp67``), which the platform's don't-use list (``*xp*``) bars
+everywhere else. Nearly every scan shift path, a flop's output straight into
+the next flop's scan input, needs one cell of hold delay at FF: with ``BUFx2``
+(5 sites) the tree step of lane-11 put in about 10,000 of them, 3.2% of the
+core. ``HB1xp67`` has 4 sites and more delay, and on the same placement the
+tree step put in 8,745 of them (510 um2) where it had put 9,800 ``BUFx2``
+(714 um2), with the same worst slack. The repair at global route keeps the
+platform's list.
+
 Timing views
 ------------
 
@@ -365,7 +375,7 @@ Settings by stage
    * - floorplan
      - ``LANE_UTILIZATION = 54``, ``LANE_MAX_ASPECT = 1.3``,
        ``LANE_REPAIR_GROWTH = 1.02``, ``LANE_PAIR_CHANNEL = 8.0``,
-       ``LANE_PIN_WINDOW_DEPTH = 6.0``, ``LANE_CORE_MARGIN = 0.54``
+       ``LANE_PIN_WINDOW_DEPTH = 0.4``, ``LANE_CORE_MARGIN = 0.54``
    * - routing
      - ``MIN_ROUTING_LAYER = M2``, ``MAX_ROUTING_LAYER = M6``
    * - placement
@@ -374,7 +384,8 @@ Settings by stage
    * - clock tree
      - ``CTS_BUF_LIST = BUFx12_ASAP7_75t_L``, ``SKIP_CTS_REPAIR_TIMING = 1``,
        ``PRE_CTS_TCL`` and ``POST_CTS_TCL`` as above, ``LANE_CTS_SDC``,
-       ``HOLD_SLACK_MARGIN = 15``
+       ``HOLD_SLACK_MARGIN = 15``, ``LANE_CTS_SRAM_HOLD_EXTRA = 20``,
+       ``LANE_CTS_HOLD_CELLS = HB1xp67_ASAP7_75t_*``
 
 SLVT is left out of synthesis, because the first real synthesis with
 ``LVT RVT SLVT`` mapped 36% of the cells to SLVT against a limit of 28%.

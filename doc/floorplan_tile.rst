@@ -266,6 +266,18 @@ to the band's M6 straps.
 The lower lanes block M5 beside the channel, so every south pin lies inside
 it.
 
+The channel's soft blockage keeps global placement out of it, so the south
+ports' buffers used to land at its band end, about 135 um from their pins,
+and the port's driving cell or a register in the band drove that run of M3
+alone. The routed top of tile-9 had two such pins over the 0.32 ns slew
+limit (``input399/A`` on ``scan_in[13]`` at 0.339 ns, ``output423/A`` on
+``apb_rdata[12]`` at 0.338 ns) where global route's estimate read 0.173 and
+0.170 ns. ``tile_port_buffers.tcl``, run from the resize hook after global
+placement, moves each south port's buffer onto its pin and puts ``BUFx4``
+repeaters up the channel at most ``TILE_PORT_REPEATER_SPAN`` (45 um) apart
+towards the nearest pin of the rest of the net. On tile-9's placement that
+moved 146 buffers and added 411 repeaters before repair.
+
 Power grid
 ----------
 

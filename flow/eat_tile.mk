@@ -44,7 +44,7 @@ tile-final: $(TILE_DB)/6_final.odb
 # Each stage counts only its own settings, so that a clock tree or routing
 # setting does not place the top again.
 TILE_STAGE_PATTERN = ^(export +)?
-TILE_RESIZE_PATTERN = $(TILE_STAGE_PATTERN)(PRE_RESIZE)
+TILE_RESIZE_PATTERN = $(TILE_STAGE_PATTERN)(PRE_RESIZE|TILE_PORT)
 TILE_CTS_PATTERN = $(TILE_STAGE_PATTERN)(CTS_|SKIP_CTS|HOLD_SLACK|SETUP_SLACK|PRE_CTS|POST_CTS|TILE_CTS)
 TILE_GRT_PATTERN = $(TILE_STAGE_PATTERN)(PRE_GLOBAL_ROUTE|POST_GLOBAL_ROUTE|GLOBAL_ROUTE|SKIP_INCREMENTAL|TILE_GRT)
 TILE_ROUTE_PATTERN = $(TILE_STAGE_PATTERN)(PRE_DETAIL_ROUTE|POST_DETAIL_ROUTE|DETAILED_ROUTE|SKIP_ANTENNA|MAX_REPAIR_ANTENNAS|FILL_CELLS|TILE_ROUTE)
@@ -60,7 +60,7 @@ $(eval $(call content_stamp,$(TILE_STAMPS)/floorplan,$(TILE_SCRIPTS)/tile_die.tc
   $(TILE_SCRIPTS)/tile_pins.tcl $(TILE_SCRIPTS)/tile_macros.tcl $(TILE_SCRIPTS)/common_tracks.tcl \
   $(TILE_SCRIPTS)/common_scan_replace.tcl $(TILE_SCRIPTS)/tile_pdn.tcl,$(TILE_EARLY_SETTINGS)))
 $(eval $(call content_stamp,$(TILE_STAMPS)/place,$(TILE_SCRIPTS)/tile_scan_stitch.tcl,$(TILE_EARLY_SETTINGS)))
-$(eval $(call content_stamp,$(TILE_STAMPS)/resize,$(TILE_SCRIPTS)/tile_reset_place.tcl,$(call tile_settings,$(TILE_RESIZE_PATTERN))))
+$(eval $(call content_stamp,$(TILE_STAMPS)/resize,$(TILE_SCRIPTS)/tile_reset_place.tcl $(TILE_SCRIPTS)/tile_port_buffers.tcl,$(call tile_settings,$(TILE_RESIZE_PATTERN))))
 $(eval $(call content_stamp,$(TILE_STAMPS)/cts,$(TILE_SCRIPTS)/tile_cts_prepare.tcl $(TILE_SCRIPTS)/tile_cts_repair.tcl \
   $(TILE_SCRIPTS)/tile_clock_common.tcl $(PROJECT_ROOT)/constraints/eat_tile.func.sdc,$(call tile_settings,$(TILE_CTS_PATTERN))))
 $(eval $(call content_stamp,$(TILE_STAMPS)/grt,$(PROJECT_ROOT)/flow/common.mk,$(call tile_settings,$(TILE_GRT_PATTERN))))

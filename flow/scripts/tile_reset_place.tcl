@@ -100,3 +100,6 @@ foreach lane [$block getInsts] {
 if {[dict size $placed] != 4} {
   utl::error FLW 998 "Placed [dict size $placed] lane reset registers, expected four"
 }
+
+# South port buffers onto their ports, with repeaters up the channel
+source [file join [file dirname [info script]] tile_port_buffers.tcl]
