@@ -274,9 +274,13 @@ limit (``input399/A`` on ``scan_in[13]`` at 0.339 ns, ``output423/A`` on
 ``apb_rdata[12]`` at 0.338 ns) where global route's estimate read 0.173 and
 0.170 ns. ``tile_port_buffers.tcl``, run from the resize hook after global
 placement, moves each south port's buffer onto its pin and puts ``BUFx4``
-repeaters up the channel at most ``TILE_PORT_REPEATER_SPAN`` (45 um) apart
-towards the nearest pin of the rest of the net. On tile-9's placement that
-moved 146 buffers and added 411 repeaters before repair.
+repeaters up the channel at most ``TILE_PORT_REPEATER_SPAN`` (45 um) apart,
+as far as the channel's end at the band or the nearest pin of the rest of
+the net. On tile-9's placement that moved 146 buffers and added 249
+repeaters before repair. Repeaters all the way to the upper lanes (411 on
+that placement, up to eight a net) took the scan ports' paths to -167.5 ps
+before the tree step's repair and -3.5 ps after it, so beyond the channel
+the nets are left to repair.
 
 Power grid
 ----------

@@ -9,11 +9,15 @@
 # at 0.339 ns, output423/A on apb_rdata[12] at 0.338 ns), where global
 # route's estimate had read 0.173 and 0.170 ns.
 #
-# Each south port's buffer is moved onto the port, and where the rest of its
-# net is still more than TILE_PORT_REPEATER_SPAN um away, repeaters go in at
-# equal steps on the way, so that no stretch of the channel is driven alone
-# over more than that span. Runs after global placement, before repair,
-# which then sizes them; detailed placement legalizes them in the channel.
+# Each south port's buffer is moved onto the port, and repeaters go in at
+# equal steps up the channel, at most TILE_PORT_REPEATER_SPAN um apart, as
+# far as the rest of the net or the channel's end at the band, whichever is
+# nearer. Beyond the channel the nets are left to repair as before: a first
+# try with repeaters all the way to the upper lanes (up to eight on a net)
+# took the scan ports' paths to -167.5 ps before the tree step's repair and
+# -3.5 ps after it, against +22.3 ps in tile-9. Runs after global placement,
+# before repair, which then sizes them; detailed placement legalizes them in
+# the channel.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -41,6 +45,17 @@ proc timing_pin {iterm} {
 proc term_centre {bterm} {
   set box [$bterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The channel ends where the lanes beside it end
+set channel_top [$die yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "eat_lane"} continue
+  set box [$inst getBBox]
+  if {[$box yMin] - [$die yMin] < 5 * $dbu} { set channel_top [expr {max($channel_top, [$box yMax])}] }
+}
+if {$channel_top - [$die yMin] < 50 * $dbu} {
+  utl::error FLW 943 "No lane stands on the south edge, so the channel has no end"
 }
 
 # South ports with a buffer of their own
@@ -108,18 +123,18 @@ foreach entry $ports {
     }
   }
   set longest [expr {max($longest, $nearest_distance)}]
-  set count [expr {int(ceil(double($nearest_distance) / $span)) - 1}]
-  if {$count < 1} continue
 
-  # Repeaters up the channel first, then across to the nearest pin
+  # Repeaters up the channel, as far as the nearer of its end and the pin
   lassign $nearest far_x far_y
-  set rise [expr {$far_y - $port_y}]
+  set length [expr {min($nearest_distance, $channel_top - $port_y)}]
+  set count [expr {int(ceil(double($length) / $span)) - 1}]
+  if {$count < 1} continue
+  set rise [expr {min($far_y, $channel_top) - $port_y}]
   set run [expr {$far_x - $port_x}]
-  set length [expr {abs($rise) + abs($run)}]
   set name [$bterm getName]
   set safe [string map {[ _ ] _} $name]
-  # Inputs: the buffer nearest the port drives the next one up. Outputs: the
-  # one nearest the far driver is inserted first.
+  # Inputs: the one farthest up, which drives the rest of the net, goes in
+  # first. Outputs: the one nearest the port, which drives its buffer.
   for {set step 1} {$step <= $count} {incr step} {
     if {$direction eq "INPUT"} {
       set fraction [expr {double($count + 1 - $step) / ($count + 1)}]
@@ -141,5 +156,5 @@ foreach entry $ports {
     incr inserted
   }
 }
-puts [format "Tile ports: %d south port buffers moved onto their ports, %d repeaters at most %.0f um apart, longest span %.1f um" \
-  $moved $inserted [expr {double($span) / $dbu}] [expr {double($longest) / $dbu}]]
+puts [format "Tile ports: %d south port buffers moved onto their ports, %d repeaters at most %.0f um apart up the channel to %.1f um, nearest pins up to %.1f um away" \
+  $moved $inserted [expr {double($span) / $dbu}] [expr {double($channel_top) / $dbu}] [expr {double($longest) / $dbu}]]
