@@ -42,11 +42,14 @@ flat-timing:
 	echo "flat timing: all runs passed"
 
 # Utilization, aspect, pins and chains of both final databases
+# Both levels are checked even when the first fails.
 check-floorplan-final:
+	@failed=0; \
 	openroad -python -exit -threads $(NUM_CORES) $(PROJECT_ROOT)/scripts/check_floorplan.py eat_lane \
-	  $(PROJECT_ROOT)/build/eat_lane/results/asap7/eat_lane/base/6_final.odb $(LANE_CONFIG)
+	  $(PROJECT_ROOT)/build/eat_lane/results/asap7/eat_lane/base/6_final.odb $(LANE_CONFIG) || failed=1; \
 	openroad -python -exit -threads $(NUM_CORES) $(PROJECT_ROOT)/scripts/check_floorplan_tile.py \
-	  $(PROJECT_ROOT)/build/eat_tile/results/asap7/eat_tile/base/6_final.odb $(TILE_CONFIG)
+	  $(PROJECT_ROOT)/build/eat_tile/results/asap7/eat_tile/base/6_final.odb $(TILE_CONFIG) || failed=1; \
+	exit $$failed
 
 # Run all of them and fail at the end if any failed
 OWN_CHECKS = xcheck scan-lane scan-tile slvt-share ir-split check-channels flat-timing check-floorplan-final

@@ -5,7 +5,7 @@ Each row is one run of the flow or of the sign-off command that decided
 something. Figures are at the SS corner with scan flops, clock gates, derates
 and uncertainty in. A dash means the stage was not reached. ``runs/signoff.csv`` holds the main
 figures of the last full sign-off runs of the current flow, written by
-``signoff run --record`` (lane-11 and tile-8; earlier runs' figures are
+``signoff run --record`` (lane-11 and tile-9; earlier runs' figures are
 in their records).
 
 .. list-table::
@@ -203,12 +203,37 @@ in their records).
      - 0
      - 9,886
      - ``runs/lane/lane11.rst``
+   * - tile-9
+     - ``eat_tile`` 7ea6d54 on lane-11's views
+     - GDS and full sign-off (FAIL: electrical, 2 pins over the slew limit; levels on its obsolete pending row; goals open)
+     - +33.3 sign-off
+     - 0
+     - +2.3 sign-off
+     - 0
+     - 0 router markers, DRC pass
+     - 6,465 (sign-off figure)
+     - ``runs/tile/tile9.rst``
+   * - lane-12
+     - ``eat_lane`` 0617e78, HB1xp67 delay cells for the tree step's hold repair
+     - GDS and full sign-off: SIGNOFF PASS, 27 passed; utilization 56.8%
+     - +34.9 sign-off
+     - 0
+     - +7.8 sign-off
+     - 0
+     - 0
+     - 9,654
+     - ``runs/lane/lane12.rst``
 
 Own checks on the latest databases
 ----------------------------------
 
-Run one by one on 2026-12-24 on the databases that the build folder then
-held. Each command is the make target of ``flow/checks.mk`` unless named.
+Run on 2026-12-24 with ``make own-checks NUM_CORES=4`` on tile-9 with
+lane-11 (the build folder of the main checkout), then ``make scan-lane`` and
+``make slvt-share`` again once the lane's folder held no later tree-step
+database than lane-11's final one (the first run had read a tree-step
+database left by an interrupted rebuild of the previous session, which
+``checks_database`` takes by date). Lane-12 was checked in its own build
+folder.
 
 .. list-table::
    :header-rows: 1
@@ -217,41 +242,40 @@ held. Each command is the make target of ``flow/checks.mk`` unless named.
      - databases
      - result
    * - ``make xcheck`` (four-state simulation of the RTL)
-     - RTL at 96dfa26
+     - RTL at 7ea6d54 (unchanged since 96dfa26)
      - 13 passed, 0 failed
    * - ``make scan-lane``
-     - lane-10; lane-11
-     - 8 passed, 0 failed on each
+     - lane-11's final database
+     - 8 passed, 0 failed
    * - ``make scan-tile`` (a pattern through every chain of the final netlists)
-     - tile-8 with lane-10 inside
+     - tile-9 with lane-11 inside
      - 32 passed, 0 failed (29 chains)
    * - ``make check-channels``
-     - tile-8
-     - PASS: channels 9.990 um (limit 12), aspect 1.309 (limit 1.4)
-   * - ``make slvt-share``
-     - tile-8 with lane-10
-     - PASS: 2.6% SLVT of 353,546 cells (lane 0.0%)
-   * - ``scripts/check_floorplan.py`` on the lane's final database
-     - lane-10; lane-11
-     - FAIL: utilization 57.9% (lane-10), 57.8% (lane-11) against 54% within 3 points; outline aspect 1.291, six chains of at most 1,436 flops pass
-   * - ``scripts/check_floorplan_tile.py`` on the top's final database
-     - tile-8
+     - tile-9
      - PASS, 0 failed
+   * - ``make slvt-share``
+     - tile-9 with lane-11
+     - PASS: 2.6% SLVT of 352,667 cells (top 19.2% of 48,179, lane 0.0%)
+   * - ``scripts/check_floorplan.py`` on the lane's final database
+     - lane-11; lane-12
+     - lane-11 FAIL: utilization 57.8% against 54% within 3 points; lane-12
+       PASS: utilization 56.8%, outline 172.206 x 133.380 um, aspect 1.291,
+       six chains of at most 1,436 flops
+   * - ``scripts/check_floorplan_tile.py`` on the top's final database
+     - tile-9
+     - PASS, 0 failed (run by hand: in ``make own-checks`` the target
+       stopped after the lane's failing check, which ``flow/checks.mk`` no
+       longer does)
    * - ``make ir-split``
-     - sign-off reports of lane-10 and tile-8
-     - PASS: lane 0.1533% (limit 0.5%), top 1.8057% (limit 2.5%), 1.9590% together (limit 3%), each lane counted at 29.02 mW
+     - sign-off reports of lane-11 and tile-9
+     - PASS: lane 0.1533% (limit 0.5%), top 1.8069% (limit 2.5%), 1.9601% together (limit 3%)
    * - ``make flat-timing`` (``NUM_CORES=4``)
-     - sign-off results of tile-8 and lane-10
-     - FAIL in the FF runs: func-slow and shift-slow PASS; func-fast and
-       shift-fast fail only whole-tile hold, -0.5 ps on fill_data[159] to
-       u_fill/u_input/skid_data[159] (the input's reference register is a lane
-       register in the flat netlist, about 6 ps earlier than the top's own
-       reference). Setup +11.8 ps (SS), hold inside the lanes at least
-       +8.1 ps (FF; lane-10 alone +7.3), hold across lane boundaries at
-       least +29.2 ps (FF), bank access
-       met in all six stages for all 32 pairs, insertion at most 528.1 ps
-       (cap 600), top part at most 227.2 ps (share 250) and lane part at most
-       259.6 ps (share 300) at SS.
-
-The top's checks and flat timing ran on tile-8, which is built on lane-10;
-neither has been run on a top built on lane-11.
+     - sign-off results of tile-9 and lane-11
+     - PASS in all four runs (func and shift, SS and FF). Whole tile setup
+       +33.6 ps (SS), hold +2.3 ps (FF, ``upd_data[192]`` in the egress);
+       inside the lanes setup +33.6 ps, hold at least +8.0 ps (FF); across
+       lane boundaries hold at least +23.5 ps (FF); bank access met in all
+       six stages for all 32 pairs at SS and FF; insertion at most 502.4 ps
+       (cap 600), top part at most 210.5 ps (share 250), lane part at most
+       244.6 ps (share 300) at SS. The whole-tile hold miss of tile-8 with
+       lane-10 (-0.5 ps on ``fill_data[159]``) is gone.

@@ -10,59 +10,57 @@ controls the tile.
 
 ![routed top](runs/tile/tile_routed.png)
 
-The lane is **signed off**: its full sign-off run on lane-11 (commit
-40708e3) says SIGNOFF PASS with 27 checks passed, the locked limits compared.
-The top is **not signed off**. Its latest full run, tile-8 (commit 96dfa26,
-built on lane-10's views), passes slack, slew, IR drop, DRC, LVS and the
-rest. It read SIGNOFF FAIL only on the pending row for slew, which its own
-result made obsolete and which is now removed; it is open on two items: levels, because the lane it is built on
-(lane-10, one clock pin at 63.0 ps of slew against 60) has no PASS of its
-own, and the throughput goal. The top has not yet been built on lane-11.
-Flat timing across both levels (tile-8 with lane-10) passes at SS in both
-modes and misses whole-tile hold at FF by 0.5 ps on one input path, where
-the flat netlist takes a lane register as the input's clock reference; the
-6-cycle bank access is met for every lane and bank pair, and the clock
-insertion is at most 528.1 ps against its 600 ps cap. Lane-10 and tile-8
-were built from an empty build folder, lane-11 from lane-10's placed
-database. Every figure below names the run
+The lane is **signed off**: its full sign-off run on lane-12 (commit
+0617e78) says SIGNOFF PASS with 27 checks passed, the locked limits
+compared, and its utilization check passes at 56.8%. The top is **not signed
+off**. Its latest full run, tile-9 (commit 7ea6d54, built on lane-11's views
+and GDS, lane-11 also SIGNOFF PASS), passes slack, IR drop, DRC, LVS, levels
+and the rest, and fails on two pins over the slew limit (0.339 and 0.338 ns
+against 0.32) on 135 um wires through the south channel; commit be640b8
+moves the south port buffers onto their pins with repeaters up the channel,
+and the top has not yet been signed off with it or on lane-12. The
+throughput goal stays open (two multiply columns). Flat timing across both
+levels (tile-9 with lane-11) passes in both modes at SS and FF, the 6-cycle
+bank access is met for every lane and bank pair, and the clock insertion is
+at most 502.4 ps against its 600 ps cap. Every figure below names the run
 that made it and the commit of its sources; `runs/index.rst` lists the runs
 and their records. The RTL is frozen at commit 4a5f88b, with one later change
 recorded in `doc/spec.rst`. The table was last brought up to date on the
-tree of commit 40708e3 (records added after it).
+tree of commit be640b8 (records added after it).
 
 ## Targets and results
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| testbench | every run BENCH PASS | 16 of 16 items pass (top), 15 of 15 (lane) | tile-8, lane-11 | met |
-| coverage | 90% of lines and branches | 99.87% lines, 99.61% branches (tile); 100% and 100% (lane) | tile-8, 96dfa26; lane-11, 40708e3 | met |
-| mutants, tile draw | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (the survivor needs an infinite reciprocal, which no kept destination gives: `doc/spec.rst`, Normalization and result) | tile-8, 96dfa26 | met |
-| mutants, lane draw | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | lane-11, 40708e3 | met |
+| testbench | every run BENCH PASS | 16 of 16 items pass (top), 15 of 15 (lane) | tile-9, lane-12 | met |
+| coverage | 90% of lines and branches | 99.87% lines, 99.61% branches (tile); 100% and 100% (lane) | tile-9, 7ea6d54; lane-12, 0617e78 | met |
+| mutants, tile draw | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (the survivor needs an infinite reciprocal, which no kept destination gives: `doc/spec.rst`, Normalization and result) | tile-9, 7ea6d54 | met |
+| mutants, lane draw | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | lane-12, 0617e78 | met |
 | throughput, 32 edges per destination | at most 2.25 cycles per edge | 4.07 at two columns (2.10 at four) | `test=workload`, 75cec8d (1a95d87 for four) | open, see below |
-| lane cells | about 27,000, ceiling 81,000 at sign-off | 64,883 synthesized | lane-11, 40708e3 | met (`COLUMNS` = 2) |
-| lane setup and hold, both modes, SS/TT/FF | not negative | setup +33.6 ps, hold +7.2 ps (lane-7: hold -2.2 ps at FF on two SRAM write-data inputs) | lane-11, 40708e3 | met |
-| lane clock-pin slew at TT | at most 60 ps | passes (lane-10: 63.0 ps on 1 of 8,611 pins) | lane-11, 40708e3 | met |
-| lane routing and DRC | no violation | 0 router markers, 0 DRC, LVS clean | lane-11, 40708e3 | met |
-| lane static IR drop | 0.5% | 0.153% (VSS), 0.153% (VDD) (0.710% in lane-6, before the macro grid halo went inside the row keep-out) | lane-11, 40708e3 | met |
-| lane clock insertion | at most 300 ps | at most 259.6 ps from the lane pin, flat at SS | flat timing, tile-8 and lane-10 | met |
-| lane outline | 54% utilization, aspect at most 1.3 | sized from 54%, 57.8% routed, aspect 1.291 | `scripts/check_floorplan.py`, lane-11 | utilization open |
-| lane power on the workload | | 29.0 mW | lane-11, 40708e3 | |
-| top aspect | at most 1.4 | 1.309 (356.6 x 466.8 um) | `make check-channels` on tile-8 | met |
-| channels between lanes | at most 12 um | 9.990 um | `make check-channels` on tile-8 | met |
-| top setup and hold, both modes, SS/TT/FF | not negative | setup +25.2 ps, hold +4.6 ps | tile-8, 96dfa26 | met |
-| top slew | at most 0.32 ns | worst 0.2688 ns at SS, 0 pins over (tile-6: 3 pins over, 0.3365 ns) | tile-8, 96dfa26 | met |
-| top routing, DRC, LVS | no violation | 0 router markers, sign-off routing, DRC and LVS pass | tile-8, 96dfa26 | met |
+| lane cells | about 27,000, ceiling 81,000 at sign-off | 64,883 synthesized | lane-12, 0617e78 | met (`COLUMNS` = 2) |
+| lane setup and hold, both modes, SS/TT/FF | not negative | setup +34.9 ps, hold +7.8 ps (lane-7: hold -2.2 ps at FF on two SRAM write-data inputs) | lane-12, 0617e78 | met |
+| lane clock-pin slew at TT | at most 60 ps | 23.7 ps (lane-10: 63.0 ps on 1 of 8,611 pins) | lane-12, 0617e78 | met |
+| lane routing and DRC | no violation | 0 router markers, 0 DRC, LVS clean | lane-12, 0617e78 | met |
+| lane static IR drop | 0.5% | 0.153% (VDD), 0.149% (VSS) (0.710% in lane-6, before the macro grid halo went inside the row keep-out) | lane-12, 0617e78 | met |
+| lane clock insertion | at most 300 ps | at most 244.6 ps from the lane pin, flat at SS | flat timing, tile-9 and lane-11 | met |
+| lane outline | 54% utilization, aspect at most 1.3 | sized from 54%, 56.8% routed (lane-11: 57.8%), aspect 1.291 | `scripts/check_floorplan.py`, lane-12 | met |
+| lane power on the workload | | 29.0 mW | lane-12, 0617e78 | |
+| top aspect | at most 1.4 | 1.309 (356.6 x 466.8 um) | `make check-channels` on tile-9 | met |
+| channels between lanes | at most 12 um | 9.990 um | `make check-channels` on tile-9 | met |
+| top setup and hold, both modes, SS/TT/FF | not negative | setup +33.3 ps, hold +2.3 ps | tile-9, 7ea6d54 | met |
+| top slew | at most 0.32 ns | 2 pins over at SS, worst input399/A 0.339 ns (tile-8: 0 pins over, 0.2688 ns) | tile-9, 7ea6d54 | open |
+| top routing, DRC, LVS | no violation | 0 router markers, sign-off routing, DRC and LVS pass | tile-9, 7ea6d54 | met |
 | scan chains | at most 2,000 flops | lane 6 of 1,436; top 4 of at most 1,678 and 1 of 92 | lane-5; tile-4 | met |
-| scan shift through every chain | pattern arrives | lane 8 passed on the routed lane; tile 32 passed (29 chains) | `make scan-lane` on lane-11; `make scan-tile` on tile-8 with lane-10 | met |
-| no unknown control output after reset | none | 13 passed | `make xcheck`, 96dfa26 | met |
-| SLVT share | at most 28% of cells | 2.6% of the tile's 353,546 cells (lane 0%) | `make slvt-share` on tile-8 with lane-10 | met |
-| clock insertion, tile pin to every flop and SRAM | at most 600 ps | at most 528.1 ps flat at SS | flat timing, tile-8 and lane-10 | met |
-| clock insertion split | 250 ps to the lane pins, 300 ps inside a lane | top part at most 227.2 ps, lane part at most 259.6 ps flat at SS | flat timing, tile-8 and lane-10 | met |
-| bank access latency in flat timing | 6 cycles | every stage of all 32 lane and bank pairs within one cycle at SS and FF | flat timing, tile-8 and lane-10 | met |
-| flat setup and hold | not negative | whole tile setup +11.8 ps (SS); hold -0.5 ps at FF on fill_data[159] (lane register as the input's reference); inside the lanes at least +8.1 ps, across lane boundaries at least +29.2 ps | flat timing, both modes at SS and FF, tile-8 and lane-10 | hold open |
-| static IR drop, top | 2.5% | 1.81% (fed at the bumps) | tile-8, 96dfa26 | met |
-| static IR drop, sum of levels | 3% | 1.96% (lane 0.153%, top 1.81%) | `make ir-split` on the lane-10 and tile-8 reports | met |
-| sign-off at both levels | SIGNOFF PASS | lane SIGNOFF PASS; top OPEN on levels and goals (tile-8 run read FAIL only on the electrical pending row it made obsolete) | lane-11, 40708e3; tile-8, 96dfa26 | top open |
+| scan shift through every chain | pattern arrives | lane 8 passed on the routed lane; tile 32 passed (29 chains) | `make scan-lane` on lane-11; `make scan-tile` on tile-9 with lane-11 | met |
+| no unknown control output after reset | none | 13 passed | `make xcheck`, 7ea6d54 | met |
+| SLVT share | at most 28% of cells | 2.6% of the tile's 352,667 cells (lane 0%) | `make slvt-share` on tile-9 with lane-11 | met |
+| clock insertion, tile pin to every flop and SRAM | at most 600 ps | at most 502.4 ps flat at SS | flat timing, tile-9 and lane-11 | met |
+| clock insertion split | 250 ps to the lane pins, 300 ps inside a lane | top part at most 210.5 ps, lane part at most 244.6 ps flat at SS | flat timing, tile-9 and lane-11 | met |
+| bank access latency in flat timing | 6 cycles | every stage of all 32 lane and bank pairs within one cycle at SS and FF | flat timing, tile-9 and lane-11 | met |
+| flat setup and hold | not negative | whole tile setup +33.6 ps (SS), hold +2.3 ps (FF); inside the lanes hold at least +8.0 ps, across lane boundaries at least +23.5 ps (tile-8 with lane-10: -0.5 ps whole-tile hold) | flat timing, both modes at SS and FF, tile-9 and lane-11 | met |
+| static IR drop, top | 2.5% | 1.81% (fed at the bumps) | tile-9, 7ea6d54 | met |
+| static IR drop, sum of levels | 3% | 1.96% (lane 0.153%, top 1.807%) | `make ir-split` on the lane-11 and tile-9 reports | met |
+| sign-off at both levels | SIGNOFF PASS | lane SIGNOFF PASS (lane-12; lane-11 too); top FAIL on electrical (2 slew pins), goals open, levels passes on its own | lane-12, 0617e78; tile-9, 7ea6d54 | top open |
 
 The lane was built with four multiply columns first. It synthesized to
 60,188 cells with abc mapping, more than twice the planned 27,000, so the
@@ -77,15 +75,17 @@ Closed: the specification, interface and design review (R1 to R12, A1 to A4,
 S1 to S3); the RTL of both levels and its freeze; the testbench, coverage and
 mutants in CI; both levels from synthesis to GDS, the lane's views written one
 corner a session from its routed parasitics; the lane's sign-off (SIGNOFF
-PASS, lane-11); full sign-off runs of the top, whose slack, slew, IR drop,
-DRC and LVS pass (tile-8); the IR split across the levels; the clock
-insertion cap and split, the 6-cycle bank access and setup in flat timing.
+PASS, lane-11 and lane-12) and its utilization (56.8%, lane-12); full
+sign-off runs of the top on a signed-off lane, whose slack, IR drop, DRC,
+LVS and levels pass (tile-9); the IR split across the levels; flat timing
+across both levels with the clock insertion cap and split and the 6-cycle
+bank access (tile-9 with lane-11).
 
-Open, each in `signoff/pending` with its figure: the top's levels check (the
-top is built on lane-10, not on the signed-off lane-11), the throughput goal,
-the lane's final utilization (57.8%), and whole-tile hold at FF in flat
-timing (0.5 ps on one input path). The next step is the top on lane-11's
-views, its sign-off and flat timing on that pair.
+Open, each in `signoff/pending` with its figure: the top's slew (two pins
+on the south channel in tile-9; the fix of be640b8 is not yet signed off)
+and the throughput goal. The next step is the top on lane-12's views with
+the south port buffers at their pins (tile-10), its sign-off and flat timing
+on that pair.
 
 ## Layout of the repository
 
