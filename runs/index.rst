@@ -5,7 +5,7 @@ Each row is one run of the flow or of the sign-off command that decided
 something. Figures are at the SS corner with scan flops, clock gates, derates
 and uncertainty in. A dash means the stage was not reached. ``runs/signoff.csv`` holds the main
 figures of the last full sign-off runs of the current flow, written by
-``signoff run --record`` (lane-11 and tile-9; earlier runs' figures are
+``signoff run --record`` (lane-12 and tile-10; earlier runs' figures are
 in their records).
 
 .. list-table::
@@ -223,9 +223,51 @@ in their records).
      - 0
      - 9,654
      - ``runs/lane/lane12.rst``
+   * - tile-10
+     - ``eat_tile`` be640b8 on lane-12's views, south port buffers at their pins
+     - GDS and full sign-off: electrical, slack, DRC, LVS and the rest pass; open on the throughput goal
+     - +11.7 sign-off
+     - 0
+     - +6.8 sign-off
+     - 0
+     - 0 router markers, DRC pass
+     - 6,408 (sign-off figure)
+     - ``runs/tile/tile10.rst``
 
-Own checks on the latest databases
+Own checks on tile-10 with lane-12
 ----------------------------------
+
+Run on 2026-12-24 in the checkout that built both, one make target each:
+``make scan-tile``, ``scan-lane``, ``slvt-share``, ``check-channels`` and
+``check-floorplan-final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - databases
+     - result
+   * - ``make scan-tile``
+     - tile-10 with lane-12 inside
+     - 32 passed, 0 failed (29 chains)
+   * - ``make scan-lane``
+     - lane-12's final database
+     - 8 passed, 0 failed
+   * - ``make slvt-share``
+     - tile-10 with lane-12
+     - PASS: 2.7% SLVT of 346,606 cells (top 19.7% of 47,270, lane 0.0%)
+   * - ``make check-channels``
+     - tile-10
+     - PASS: channels 9.990 um (limit 12), die 356.562 x 466.830 um, aspect 1.309 (limit 1.4)
+   * - ``make check-floorplan-final``
+     - lane-12 and tile-10
+     - PASS on both: lane utilization 56.8%, aspect 1.291; top 0 failed
+
+Flat timing and the IR split have not been run on this pair; their last
+runs, on tile-9 with lane-11, follow.
+
+Own checks on tile-9 with lane-11
+---------------------------------
 
 Run on 2026-12-24 with ``make own-checks NUM_CORES=4`` on tile-9 with
 lane-11 (the build folder of the main checkout), then ``make scan-lane`` and

@@ -13,26 +13,25 @@ controls the tile.
 The lane is **signed off**: its full sign-off run on lane-12 (commit
 0617e78) says SIGNOFF PASS with 27 checks passed, the locked limits
 compared, and its utilization check passes at 56.8%. The top is **not signed
-off**. Its latest full run, tile-9 (commit 7ea6d54, built on lane-11's views
-and GDS, lane-11 also SIGNOFF PASS), passes slack, IR drop, DRC, LVS, levels
-and the rest, and fails on two pins over the slew limit (0.339 and 0.338 ns
-against 0.32) on 135 um wires through the south channel; commit be640b8
-moves the south port buffers onto their pins with repeaters up the channel,
-and the top has not yet been signed off with it or on lane-12. The
-throughput goal stays open (two multiply columns). Flat timing across both
-levels (tile-9 with lane-11) passes in both modes at SS and FF, the 6-cycle
-bank access is met for every lane and bank pair, and the clock insertion is
-at most 502.4 ps against its 600 ps cap. Every figure below names the run
-that made it and the commit of its sources; `runs/index.rst` lists the runs
-and their records. The RTL is frozen at commit 4a5f88b, with one later change
-recorded in `doc/spec.rst`. The table was last brought up to date on the
-tree of commit be640b8 (records added after it).
+off**, and is open on the throughput goal alone: its latest full run, tile-10
+(commit be640b8, built on lane-12's views and GDS), passes every check
+that it runs, slack, slew, IR drop, DRC, LVS and levels among them, and the
+goal reads 4.07 cycles per edge against 2.25 because the lane is built with
+two multiply columns (design review A2). Flat timing across both levels was
+last run on tile-9 with lane-11 (commit 7ea6d54): it passes in both modes at
+SS and FF, the 6-cycle bank access is met for every lane and bank pair, and
+the clock insertion is at most 502.4 ps against its 600 ps cap; it has not
+been run on tile-10 with lane-12. Every figure below names the run that made
+it and the commit of its sources; `runs/index.rst` lists the runs and their
+records. The RTL is frozen at commit 4a5f88b, with one later change recorded
+in `doc/spec.rst`. The table was last brought up to date on the tree of
+commit 203cae8 (records added after it).
 
 ## Targets and results
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| testbench | every run BENCH PASS | 16 of 16 items pass (top), 15 of 15 (lane) | tile-9, lane-12 | met |
+| testbench | every run BENCH PASS | 16 of 16 items pass (top), 15 of 15 (lane) | tile-10, lane-12 | met |
 | coverage | 90% of lines and branches | 99.87% lines, 99.61% branches (tile); 100% and 100% (lane) | tile-9, 7ea6d54; lane-12, 0617e78 | met |
 | mutants, tile draw | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (the survivor needs an infinite reciprocal, which no kept destination gives: `doc/spec.rst`, Normalization and result) | tile-9, 7ea6d54 | met |
 | mutants, lane draw | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | lane-12, 0617e78 | met |
@@ -45,22 +44,22 @@ tree of commit be640b8 (records added after it).
 | lane clock insertion | at most 300 ps | at most 244.6 ps from the lane pin, flat at SS | flat timing, tile-9 and lane-11 | met |
 | lane outline | 54% utilization, aspect at most 1.3 | sized from 54%, 56.8% routed (lane-11: 57.8%), aspect 1.291 | `scripts/check_floorplan.py`, lane-12 | met |
 | lane power on the workload | | 29.0 mW | lane-12, 0617e78 | |
-| top aspect | at most 1.4 | 1.309 (356.6 x 466.8 um) | `make check-channels` on tile-9 | met |
-| channels between lanes | at most 12 um | 9.990 um | `make check-channels` on tile-9 | met |
-| top setup and hold, both modes, SS/TT/FF | not negative | setup +33.3 ps, hold +2.3 ps | tile-9, 7ea6d54 | met |
-| top slew | at most 0.32 ns | 2 pins over at SS, worst input399/A 0.339 ns (tile-8: 0 pins over, 0.2688 ns) | tile-9, 7ea6d54 | open |
-| top routing, DRC, LVS | no violation | 0 router markers, sign-off routing, DRC and LVS pass | tile-9, 7ea6d54 | met |
+| top aspect | at most 1.4 | 1.309 (356.6 x 466.8 um) | `make check-channels` on tile-10 | met |
+| channels between lanes | at most 12 um | 9.990 um | `make check-channels` on tile-10 | met |
+| top setup and hold, both modes, SS/TT/FF | not negative | setup +11.7 ps (an output), +36.3 ps on inputs, hold +6.8 ps (tile-9: +33.3 and +2.3) | tile-10, be640b8 | met |
+| top slew | at most 0.32 ns | worst 0.2665 ns at SS, 0 pins over (tile-9: 2 pins over, 0.339 ns, on the south channel) | tile-10, be640b8 | met |
+| top routing, DRC, LVS | no violation | 0 router markers, sign-off routing, DRC and LVS pass | tile-10, be640b8 | met |
 | scan chains | at most 2,000 flops | lane 6 of 1,436; top 4 of at most 1,678 and 1 of 92 | lane-5; tile-4 | met |
-| scan shift through every chain | pattern arrives | lane 8 passed on the routed lane; tile 32 passed (29 chains) | `make scan-lane` on lane-11; `make scan-tile` on tile-9 with lane-11 | met |
+| scan shift through every chain | pattern arrives | lane 8 passed on the routed lane; tile 32 passed (29 chains) | `make scan-lane` on lane-12; `make scan-tile` on tile-10 with lane-12 | met |
 | no unknown control output after reset | none | 13 passed | `make xcheck`, 7ea6d54 | met |
-| SLVT share | at most 28% of cells | 2.6% of the tile's 352,667 cells (lane 0%) | `make slvt-share` on tile-9 with lane-11 | met |
+| SLVT share | at most 28% of cells | 2.7% of the tile's 346,606 cells (lane 0%) | `make slvt-share` on tile-10 with lane-12 | met |
 | clock insertion, tile pin to every flop and SRAM | at most 600 ps | at most 502.4 ps flat at SS | flat timing, tile-9 and lane-11 | met |
 | clock insertion split | 250 ps to the lane pins, 300 ps inside a lane | top part at most 210.5 ps, lane part at most 244.6 ps flat at SS | flat timing, tile-9 and lane-11 | met |
 | bank access latency in flat timing | 6 cycles | every stage of all 32 lane and bank pairs within one cycle at SS and FF | flat timing, tile-9 and lane-11 | met |
 | flat setup and hold | not negative | whole tile setup +33.6 ps (SS), hold +2.3 ps (FF); inside the lanes hold at least +8.0 ps, across lane boundaries at least +23.5 ps (tile-8 with lane-10: -0.5 ps whole-tile hold) | flat timing, both modes at SS and FF, tile-9 and lane-11 | met |
-| static IR drop, top | 2.5% | 1.81% (fed at the bumps) | tile-9, 7ea6d54 | met |
+| static IR drop, top | 2.5% | 1.80% (fed at the bumps) | tile-10, be640b8 | met |
 | static IR drop, sum of levels | 3% | 1.96% (lane 0.153%, top 1.807%) | `make ir-split` on the lane-11 and tile-9 reports | met |
-| sign-off at both levels | SIGNOFF PASS | lane SIGNOFF PASS (lane-12; lane-11 too); top FAIL on electrical (2 slew pins), goals open, levels passes on its own | lane-12, 0617e78; tile-9, 7ea6d54 | top open |
+| sign-off at both levels | SIGNOFF PASS | lane SIGNOFF PASS (lane-12; lane-11 too); top passes every check it runs and is open on the throughput goal | lane-12, 0617e78; tile-10, be640b8 | top open |
 
 The lane was built with four multiply columns first. It synthesized to
 60,188 cells with abc mapping, more than twice the planned 27,000, so the
@@ -76,16 +75,15 @@ S1 to S3); the RTL of both levels and its freeze; the testbench, coverage and
 mutants in CI; both levels from synthesis to GDS, the lane's views written one
 corner a session from its routed parasitics; the lane's sign-off (SIGNOFF
 PASS, lane-11 and lane-12) and its utilization (56.8%, lane-12); full
-sign-off runs of the top on a signed-off lane, whose slack, IR drop, DRC,
-LVS and levels pass (tile-9); the IR split across the levels; flat timing
-across both levels with the clock insertion cap and split and the 6-cycle
-bank access (tile-9 with lane-11).
+sign-off runs of the top on a signed-off lane, every check passing but the
+goal (tile-10); the IR split across the levels; flat timing across both
+levels with the clock insertion cap and split and the 6-cycle bank access
+(tile-9 with lane-11).
 
-Open, each in `signoff/pending` with its figure: the top's slew (two pins
-on the south channel in tile-9; the fix of be640b8 is not yet signed off)
-and the throughput goal. The next step is the top on lane-12's views with
-the south port buffers at their pins (tile-10), its sign-off and flat timing
-on that pair.
+Open: the throughput goal, in `signoff/pending` with its figure (two
+columns, design review A2). Not yet run: flat timing and the IR split on
+tile-10 with lane-12, and `make signoff` in one go from a clean checkout
+(its steps were run one by one).
 
 ## Layout of the repository
 
