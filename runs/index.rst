@@ -225,7 +225,7 @@ in their records).
      - ``runs/lane/lane12.rst``
    * - tile-10
      - ``eat_tile`` be640b8 on lane-12's views, south port buffers at their pins
-     - GDS and full sign-off: electrical, slack, DRC, LVS and the rest pass; open on the throughput goal
+     - GDS and full sign-off: SIGNOFF OPEN, 28 passed, open on the throughput goal
      - +11.7 sign-off
      - 0
      - +6.8 sign-off
@@ -263,8 +263,14 @@ Run on 2026-12-24 in the checkout that built both, one make target each:
      - lane-12 and tile-10
      - PASS on both: lane utilization 56.8%, aspect 1.291; top 0 failed
 
-Flat timing and the IR split have not been run on this pair; their last
-runs, on tile-9 with lane-11, follow.
+``make flat-timing NUM_CORES=4`` on the sign-off results of tile-10 and
+lane-12 passes in all four runs: whole tile setup +0.7 ps (SS, to
+``scan_out[3]``), hold +6.8 ps (FF), hold inside the lanes at least +8.6 ps,
+bank access met for all 32 pairs, insertion at most 481.0 ps (cap 600), top
+part at most 213.3 ps (share 250), lane part at most 242.6 ps (share 300).
+``make ir-split``: PASS, 0.1533% + 1.8044% = 1.9577% (limit 3%).
+
+The runs on tile-9 with lane-11 follow.
 
 Own checks on tile-9 with lane-11
 ---------------------------------

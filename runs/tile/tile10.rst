@@ -62,6 +62,31 @@ to ``scan_out[3]`` at SS; +36.3 ps on inputs, ``scan_in[2]`` to
 clock slew at most 24.8 ps at TT, port skew at most 18.6 ps, 174.66 mW on
 the workload, cell area 6,408 um2.
 
-The south channel's two slew misses of tile-9 are gone, and the top now
-stands open on the throughput goal alone. The second run, with the pending
-list of 203cae8, is recorded below.
+The south channel's two slew misses of tile-9 are gone.
+
+The second run, in the same checkout at 203cae8 on the same results
+(``signoff run signoff/eat_tile.toml -j 10 --record``, DRC 1,955 s), is the
+top's record in ``runs/signoff.csv``::
+
+   PASS  drc          3 of 3 items passed
+   OPEN  goals        0 of 1 items passed
+   SIGNOFF OPEN eat_tile (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal the first run's. The top stands open on the throughput
+goal alone.
+
+Own checks on tile-10 with lane-12
+----------------------------------
+
+``make flat-timing NUM_CORES=4`` on the sign-off results of both: PASS in
+all four runs. Whole tile setup +0.7 ps at SS (``u_lane0/u_array/query[0]``
+to ``scan_out[3]``), hold +6.8 ps at FF; hold inside the lanes at least +8.6
+ps; bank access met in all six stages for all 32 pairs; clock insertion at
+most 481.0 ps (cap 600), top part at most 213.3 ps (share 250), lane part
+at most 242.6 ps (share 300) at SS. ``make ir-split``: PASS, lane 0.1533%,
+top 1.8044%, 1.9577% together. Scan shift, SLVT share, channels and both
+floorplan checks pass (``runs/index.rst``).
+
+The flat setup margin to ``scan_out[3]`` is 0.7 ps, where the top's own
+run, on the lane's timing view, reads +11.7 ps on the same output; the
+difference was not traced in this run.

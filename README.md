@@ -13,19 +13,18 @@ controls the tile.
 The lane is **signed off**: its full sign-off run on lane-12 (commit
 0617e78) says SIGNOFF PASS with 27 checks passed, the locked limits
 compared, and its utilization check passes at 56.8%. The top is **not signed
-off**, and is open on the throughput goal alone: its latest full run, tile-10
-(commit be640b8, built on lane-12's views and GDS), passes every check
-that it runs, slack, slew, IR drop, DRC, LVS and levels among them, and the
-goal reads 4.07 cycles per edge against 2.25 because the lane is built with
-two multiply columns (design review A2). Flat timing across both levels was
-last run on tile-9 with lane-11 (commit 7ea6d54): it passes in both modes at
-SS and FF, the 6-cycle bank access is met for every lane and bank pair, and
-the clock insertion is at most 502.4 ps against its 600 ps cap; it has not
-been run on tile-10 with lane-12. Every figure below names the run that made
+off**: its latest full run, tile-10 (commit be640b8, built on lane-12's
+views and GDS), says SIGNOFF OPEN with 28 checks passed and one open, the
+throughput goal, which reads 4.07 cycles per edge against 2.25 because the
+lane is built with two multiply columns (design review A2). Flat timing
+across both levels (tile-10 with lane-12) passes in both modes at SS and FF,
+with 0.7 ps of whole-tile setup margin to `scan_out[3]`; the 6-cycle bank
+access is met for every lane and bank pair, and the clock insertion is at
+most 481.0 ps against its 600 ps cap. Every figure below names the run that made
 it and the commit of its sources; `runs/index.rst` lists the runs and their
 records. The RTL is frozen at commit 4a5f88b, with one later change recorded
 in `doc/spec.rst`. The table was last brought up to date on the tree of
-commit 203cae8 (records added after it).
+commit 656ef94 (records added after it).
 
 ## Targets and results
 
@@ -41,7 +40,7 @@ commit 203cae8 (records added after it).
 | lane clock-pin slew at TT | at most 60 ps | 23.7 ps (lane-10: 63.0 ps on 1 of 8,611 pins) | lane-12, 0617e78 | met |
 | lane routing and DRC | no violation | 0 router markers, 0 DRC, LVS clean | lane-12, 0617e78 | met |
 | lane static IR drop | 0.5% | 0.153% (VDD), 0.149% (VSS) (0.710% in lane-6, before the macro grid halo went inside the row keep-out) | lane-12, 0617e78 | met |
-| lane clock insertion | at most 300 ps | at most 244.6 ps from the lane pin, flat at SS | flat timing, tile-9 and lane-11 | met |
+| lane clock insertion | at most 300 ps | at most 242.6 ps from the lane pin, flat at SS | flat timing, tile-10 and lane-12 | met |
 | lane outline | 54% utilization, aspect at most 1.3 | sized from 54%, 56.8% routed (lane-11: 57.8%), aspect 1.291 | `scripts/check_floorplan.py`, lane-12 | met |
 | lane power on the workload | | 29.0 mW | lane-12, 0617e78 | |
 | top aspect | at most 1.4 | 1.309 (356.6 x 466.8 um) | `make check-channels` on tile-10 | met |
@@ -53,13 +52,13 @@ commit 203cae8 (records added after it).
 | scan shift through every chain | pattern arrives | lane 8 passed on the routed lane; tile 32 passed (29 chains) | `make scan-lane` on lane-12; `make scan-tile` on tile-10 with lane-12 | met |
 | no unknown control output after reset | none | 13 passed | `make xcheck`, 7ea6d54 | met |
 | SLVT share | at most 28% of cells | 2.7% of the tile's 346,606 cells (lane 0%) | `make slvt-share` on tile-10 with lane-12 | met |
-| clock insertion, tile pin to every flop and SRAM | at most 600 ps | at most 502.4 ps flat at SS | flat timing, tile-9 and lane-11 | met |
-| clock insertion split | 250 ps to the lane pins, 300 ps inside a lane | top part at most 210.5 ps, lane part at most 244.6 ps flat at SS | flat timing, tile-9 and lane-11 | met |
-| bank access latency in flat timing | 6 cycles | every stage of all 32 lane and bank pairs within one cycle at SS and FF | flat timing, tile-9 and lane-11 | met |
-| flat setup and hold | not negative | whole tile setup +33.6 ps (SS), hold +2.3 ps (FF); inside the lanes hold at least +8.0 ps, across lane boundaries at least +23.5 ps (tile-8 with lane-10: -0.5 ps whole-tile hold) | flat timing, both modes at SS and FF, tile-9 and lane-11 | met |
+| clock insertion, tile pin to every flop and SRAM | at most 600 ps | at most 481.0 ps flat at SS | flat timing, tile-10 and lane-12 | met |
+| clock insertion split | 250 ps to the lane pins, 300 ps inside a lane | top part at most 213.3 ps, lane part at most 242.6 ps flat at SS | flat timing, tile-10 and lane-12 | met |
+| bank access latency in flat timing | 6 cycles | every stage of all 32 lane and bank pairs within one cycle at SS and FF | flat timing, tile-10 and lane-12 | met |
+| flat setup and hold | not negative | whole tile setup +0.7 ps (SS, to scan_out[3]), hold +6.8 ps (FF); inside the lanes hold at least +8.6 ps (tile-8 with lane-10: -0.5 ps whole-tile hold) | flat timing, both modes at SS and FF, tile-10 and lane-12 | met |
 | static IR drop, top | 2.5% | 1.80% (fed at the bumps) | tile-10, be640b8 | met |
-| static IR drop, sum of levels | 3% | 1.96% (lane 0.153%, top 1.807%) | `make ir-split` on the lane-11 and tile-9 reports | met |
-| sign-off at both levels | SIGNOFF PASS | lane SIGNOFF PASS (lane-12; lane-11 too); top passes every check it runs and is open on the throughput goal | lane-12, 0617e78; tile-10, be640b8 | top open |
+| static IR drop, sum of levels | 3% | 1.96% (lane 0.153%, top 1.804%) | `make ir-split` on the lane-12 and tile-10 reports | met |
+| sign-off at both levels | SIGNOFF PASS | lane SIGNOFF PASS (lane-12; lane-11 too); top SIGNOFF OPEN, 28 passed, open on the throughput goal | lane-12, 0617e78; tile-10, be640b8 | top open |
 
 The lane was built with four multiply columns first. It synthesized to
 60,188 cells with abc mapping, more than twice the planned 27,000, so the
@@ -78,12 +77,12 @@ PASS, lane-11 and lane-12) and its utilization (56.8%, lane-12); full
 sign-off runs of the top on a signed-off lane, every check passing but the
 goal (tile-10); the IR split across the levels; flat timing across both
 levels with the clock insertion cap and split and the 6-cycle bank access
-(tile-9 with lane-11).
+(tile-10 with lane-12, and tile-9 with lane-11).
 
 Open: the throughput goal, in `signoff/pending` with its figure (two
-columns, design review A2). Not yet run: flat timing and the IR split on
-tile-10 with lane-12, and `make signoff` in one go from a clean checkout
-(its steps were run one by one).
+columns, design review A2). Not yet run: `make signoff` in one go from a
+clean checkout (its steps were run one by one, tile-10 and lane-12 in a
+second checkout).
 
 ## Layout of the repository
 
