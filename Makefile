@@ -18,6 +18,7 @@ help:
 	@echo "make lane-place  the lane through detailed placement"
 	@echo "make tile-grt    the top through global route"
 	@echo "make signoff     every level from a clean checkout through sign-off"
+	@echo "make handoff     the hand-off views of both routed levels (doc/integration.rst)"
 
 include $(wildcard flow/*.mk)
 
@@ -66,15 +67,20 @@ ci: test
 # Every level from the checkout through sign-off and the own checks
 # A sign-off run or check that fails does not stop the ones after it, and the
 # target fails at the end unless both levels say SIGNOFF PASS. The top is built
-# on the routed lane's views.
+# on the routed lane's views, while the lane's sign-off runs beside it (four
+# threads beside the flow's eight); the top's sign-off then has the machine.
 SIGNOFF_LOGS = $(PROJECT_ROOT)/build/signoff_logs
+SIGNOFF_TILE_CORES ?= 12
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory lane-final
 	$(MAKE) --no-print-directory lane-views
-	-$(SIGNOFF) run signoff/eat_lane.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(SIGNOFF_LOGS)/eat_lane.log
-	$(MAKE) --no-print-directory tile-final TILE_LANE_VIEWS=$(PROJECT_ROOT)/build/eat_lane/views
-	-$(SIGNOFF) run signoff/eat_tile.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(SIGNOFF_LOGS)/eat_tile.log
+	@{ $(SIGNOFF) run signoff/eat_lane.toml -j $(SIGNOFF_CORES) >$(SIGNOFF_LOGS)/eat_lane.log 2>&1 & } ; \
+	lane=$$!; \
+	$(MAKE) --no-print-directory tile-final TILE_LANE_VIEWS=$(PROJECT_ROOT)/build/eat_lane/views; \
+	tile=$$?; wait $$lane; cat $(SIGNOFF_LOGS)/eat_lane.log; \
+	if [ $$tile -ne 0 ]; then echo "make signoff: the top's flow failed"; exit 1; fi
+	-$(SIGNOFF) run signoff/eat_tile.toml -j $(SIGNOFF_TILE_CORES) 2>&1 | tee $(SIGNOFF_LOGS)/eat_tile.log
 	-$(MAKE) --no-print-directory own-checks 2>&1 | tee $(SIGNOFF_LOGS)/own_checks.log
 	@failed=""; \
 	for level in eat_lane eat_tile; do \

@@ -2,12 +2,13 @@
 
 .PHONY: xcheck scan-lane scan-tile slvt-share ir-split check-channels flat-timing check-floorplan-final own-checks
 
-# Newest database of a level that has passed scan stitching
-# These targets read what the flow has built and never start it, so a level
-# that has not been built makes its check fail.
-checks_database = $(or $(firstword $(shell ls -t \
+# Latest stage of a level that has passed scan stitching, in flow order
+# (routed first), whatever the files' dates. These targets read what the flow
+# has built and never start it, so a level that has not been built makes its
+# check fail.
+checks_database = $(or $(firstword $(wildcard \
   $(foreach stage,6_final 5_route 4_cts,$(PROJECT_ROOT)/build/$(1)/results/asap7/$(1)/base/$(stage).odb) \
-  $(PROJECT_ROOT)/build/$(1)/db/3_place.odb $(PROJECT_ROOT)/build/$(1)/db/3_3_place_gp.odb 2>/dev/null)), \
+  $(PROJECT_ROOT)/build/$(1)/db/3_place.odb $(PROJECT_ROOT)/build/$(1)/db/3_3_place_gp.odb)), \
   $(PROJECT_ROOT)/build/$(1)/db/3_place.odb)
 
 xcheck:
