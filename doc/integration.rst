@@ -1,0 +1,220 @@
+Integration notes
+=================
+
+This note is for the chip that places ``eat_tile``. It lists the hand-off
+files, what each rests on, and what the chip must provide at the tile's
+edge. The ports and their behavior are in ``doc/interface.rst``; the
+floorplan, grid and clock tree are in ``doc/floorplan_tile.rst`` and
+``doc/floorplan_lane.rst``.
+
+State
+-----
+
+The lane is signed off (SIGNOFF PASS, lane-12). The top is not: its latest
+full sign-off run (tile-10) passes every check it runs and stays open on the
+throughput goal alone, which the two-column lane cannot meet (design review
+A2, ``signoff/pending``). The hand-off is written from the best routed
+databases, tile-10 and lane-12, which ``make signoff`` from a clean checkout
+reproduced (clean-1, ``runs/make_signoff.rst``). Figures below come from
+``make handoff`` on those databases at commit 88671a3.
+
+Hand-off files
+--------------
+
+``make handoff`` writes ``build/handoff/eat_lane`` and
+``build/handoff/eat_tile`` from the routed databases that the flow has built
+(``make signoff`` builds them), with ``build/handoff/MANIFEST`` listing every
+file's SHA-256, the commit and the source databases. It never starts the
+flow, so it fails when a level has not been routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - from
+     - notes
+   * - ``eat_tile.gds``, ``eat_lane.gds``
+     - the flow's final GDS (``6_final.gds``)
+     - the tile's GDS holds the four lanes' layout. The SRAM macros are the
+       kit's ``fakeram`` abstracts, which ship no layout: their cells are
+       empty in the GDS.
+   * - ``eat_tile.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the routed top
+     - 356.562 x 466.830 um, signal pins on M4 to M7. ``VDD`` and ``VSS``
+       have their 33 M9 straps each as pin shapes, besides the grid's strap
+       ends at the die edge; every layer from M1 to M9 is blocked
+   * - ``eat_lane.lef``
+     - the abstract that the top was built on (``make lane-views``)
+     - 173.286 x 134.460 um, pins on M3 and M5 in the east half of the north
+       edge, supply on M6
+   * - ``eat_tile_{slow,typical,fast}.lib``
+     - ``write_timing_model`` on both levels' routed netlists and parasitics
+       linked flat, one corner a session
+     - clock ports undriven, source latency 0; the functional mode
+   * - ``eat_lane_{slow,typical,fast}.lib``
+     - the lane's views that the top was built on, one corner a session
+     - as above, from the lane's routed database
+   * - ``eat_tile.v``, ``eat_lane.v``
+     - the flow's final netlists
+     - ``eat_tile.v`` instantiates ``eat_lane`` four times; read both for a
+       flat netlist
+   * - ``eat_tile.spef``, ``eat_lane.spef``
+     - the flow's extraction of the routed databases (OpenRCX with the
+       platform's rules)
+     - one RC corner. Read ``eat_lane.spef`` into each of ``u_lane0`` to
+       ``u_lane3`` with ``read_spef -path``.
+   * - ``eat_tile.{func,shift}.sdc``, ``eat_lane.{func,shift}.sdc``
+     - ``write_sdc`` after reading each mode's SDC on the routed database with
+       its parasitics at the slow corner
+     - the port budgets' reference pins are resolved, so the files read
+       without the sign-off command's procedures
+   * - ``eat_tile.pins.csv``, ``eat_lane.pins.csv``
+     - the routed database
+     - port, direction, layer, pin centre in um and die edge, in name order
+
+The SRAMs ship one typical Liberty view each. Slow and fast timing of every
+path through a bank or a lane SRAM, in the SDCs, the models and the sign-off
+figures, rests on that typical view with a 10% derate, and is an estimate.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+     - pins
+   * - west
+     - ``fill_*``, ``edge_*``
+     - M4, M6
+     - 337, in the stream channel between the west bank rows
+   * - east
+     - ``upd_*``
+     - M4, M6
+     - 268, in the stream channel between the east bank rows
+   * - south
+     - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``apb_*``, ``scan_*``
+     - M5, M7
+     - 148, inside the 9.990 um channel between ``u_lane2`` and ``u_lane3``
+
+The pin order is that of ``eat_tile.pins.csv``; ``flow/scripts/tile_pins.tcl``
+spreads each edge's pins evenly over the free tracks of its layers. The
+abstract blocks M1 to M9 over the whole tile, so no signal of the chip
+crosses it.
+
+Power
+-----
+
+The tile takes ``VDD`` and ``VSS`` on its M9 straps (1.6 um wide, 10.8 um
+pitch, whole die, 33 a rail), which the abstract gives as pin shapes. The
+session that writes the abstract adds them to its own copy of the database;
+the routed database and the GDS are not changed. Its static IR analysis is fed at 16 um bumps, one
+every 50 um in x and y on each rail, the ``VSS`` array offset by 25 um from the
+``VDD`` array (``doc/floorplan_tile.rst``, Bump sources). The drop limit is
+shared between the levels: 0.5% in the lane and 2.5% in the top, 3% in all.
+Tile-10 with lane-12 read 0.153% and 1.804%, 1.958% together, fed at those
+bumps. A chip grid that feeds the tile more sparsely than that adds its own
+drop on top.
+
+Clocks
+------
+
+``clk`` is the core clock at 800 MHz (1,250 ps) and ``pclk`` the APB clock
+at 100 MHz (10,000 ps). They are asynchronous: every crossing between them
+goes through the tile's synchronizers, and the SDC bounds the paths between
+them by ``set_max_delay -ignore_clock_latency 1250``. Both enter on the south
+edge and need no phase relation to any other clock of the chip.
+
+The tile's model carries its clock tree paths, from the clock port with no
+driving cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` earliest (ps)
+     - ``clk`` latest (ps)
+     - ``pclk`` earliest (ps)
+     - ``pclk`` latest (ps)
+   * - slow
+     - 277.7
+     - 462.5
+     - 83.7
+     - 92.1
+   * - typical
+     - 225.5
+     - 359.4
+     - 67.9
+     - 74.9
+   * - fast
+     - 199.5
+     - 302.3
+     - 58.0
+     - 64.2
+
+(Rising edges; the falling ones are 5 to 11% longer.) With the SDC's driving
+cell, flat timing of tile-10 with lane-12 at SS puts the earliest ``clk`` pin
+at a bank (309.5 ps, ``u_bank0/u_sram/clk``) and the latest at a top register
+(481.0 ps), within the cap of 600 ps from the tile pin to every flop and
+SRAM clock pin (``runs/tile/tile10.rst``).
+
+Port budgets
+------------
+
+Each port's budget is measured from the clock arrival at the register nearest
+the mean arrival of its clock (the SDC's ``-reference_pin``), so the chip sees
+budgets that follow the built tree. In the functional mode the budgets are
+those below; in the shift mode every ``scan_*`` port has 2,000 ps. The SDCs
+drive every input from a ``BUFx4_ASAP7_75t_R`` and load every output with
+10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside the tile (ps)
+   * - ``edge_valid``, ``edge_data``, ``edge_first``, ``edge_last`` in;
+       ``edge_ready`` out
+     - ``clk``
+     - 625
+   * - ``fill_*`` in; ``fill_ready`` out
+     - ``clk``
+     - 500
+   * - ``upd_valid``, ``upd_index``, ``upd_data`` out; ``upd_ready`` in
+     - ``clk``
+     - 560
+   * - ``scan_in[27:0]``, ``scan_out[27:0]``
+     - ``clk``
+     - 625
+   * - ``apb_*``, ``scan_in[28]``, ``scan_out[28]``
+     - ``pclk``
+     - 4,000
+
+The tile's own margin on those budgets is thin on one output: flat timing of
+tile-10 with lane-12 gives ``scan_out[3]`` 0.7 ps of setup slack at SS, and
+the top's own sign-off +11.7 ps. The two differ because the reference pin of
+the budget moves when the lanes' registers are counted
+(``runs/tile/tile10.rst``). The session that writes the tile's model links
+both levels flat and reads the same 0.7 ps.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain, and
+each may be asserted alone (``doc/interface.rst``, Resets at the ports, gives
+what the ports show). ``presetn`` also holds
+``apb_ready`` and ``apb_slverr`` low through gates, so the model has a
+combinational arc from ``presetn`` to those two outputs, bounded by the SDC's
+``set_max_delay 10000``.
+
+Scan
+----
+
+The tile has 29 chains: bits 0 to 23 of ``scan_in`` and ``scan_out`` run
+through the lanes (six a lane), bits 24 to 27 are the top's ``clk`` chains and
+bit 28 its ``pclk`` chain. ``scan_en`` high shifts every chain; the shift mode
+SDC times them. No chain mixes clocks, and the synchronizers' first stages are
+on no chain (``doc/floorplan_tile.rst``, Scan).
