@@ -56,7 +56,8 @@ estimates until the lane is routed.
 Die
 ---
 
-The die follows from the lane outline, the band and the channel.
+The die follows from the lane outline, the band and the channel. The values
+are those of tile-10, on the outline of lane-12.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +67,7 @@ The die follows from the lane outline, the band and the channel.
      - value
    * - lane outline
      - read from the lane abstract
-     - 173.232 x 134.460 um
+     - 173.286 x 134.460 um
    * - bank rows
      - one 84.0 um bank in whole rows of 0.27 um (312 rows), twice
      - 2 x 84.240 um
@@ -87,10 +88,10 @@ The die follows from the lane outline, the band and the channel.
      - 466.830 um
    * - die width
      - twice the lane width plus the channel, at least the height over 1.4
-     - 356.454 um
+     - 356.562 um
    * - aspect
      - height over width, at most 1.4
-     - 1.310
+     - 1.309
 
 The stream channel carries 337 west pins (``fill_*`` and ``edge_*``) and 268
 east pins (``upd_*``). The horizontal layers M4 and M6 give about 25 usable
@@ -124,7 +125,7 @@ is turned so that its pin window faces the band and lies next to the channel:
    * - ``u_lane1``
      - north-east
      - R180
-     - 182.898
+     - 183.276
      - south edge, west half
    * - ``u_lane2``
      - south-west
@@ -134,7 +135,7 @@ is turned so that its pin window faces the band and lies next to the channel:
    * - ``u_lane3``
      - south-east
      - MY
-     - 182.898
+     - 183.276
      - north edge, west half
 
 The lane pins alternate between M3 (tracks from 9 nm on a 36 nm pitch) and
@@ -144,8 +145,8 @@ an unturned lane. ``tile_macros.tcl`` reads the lane's pin centres from the
 abstract and tries the eight site positions nearest each die edge, taking the
 one with the most pins on the top's tracks. Both columns then have all 700
 pins on track, which the floorplan log states as ``Tile lanes: ... pins on
-track M5 350, M3 350 of 700``. The east lanes stand 0.324 um in from the east
-edge, so the channel is 9.666 um wide. The lanes are placed with
+track M5 350, M3 350 of 700``. In tile-10 the east lanes stand flush with the
+east edge, and the channel is 9.990 um wide. The lanes are placed with
 ``place_macro -exact``, because the macro placer's own snapping refuses a lane
 whose pins cannot all be on track.
 
@@ -185,17 +186,17 @@ banks with them.
      - crossbar column
    * - ``u_bank4``, ``u_bank5``
      - east, inner
-     - 281.934
+     - 282.042
      - R0
      - crossbar column
    * - ``u_bank6``, ``u_bank7``
      - east, outer
-     - 323.190
+     - 323.298
      - R0
      - east escape channel
 
-The lower banks (even numbers) sit at y = 137.160 um and the upper ones at
-245.430 um, each on the M4 track grid next to its margin rows. Banks 0 to 3
+The lower banks (even numbers) sit at y = 137.184 um and the upper ones at
+245.472 um, each on the M4 track grid next to its margin rows. Banks 0 to 3
 share the west write data and banks 4 to 7 the east write data, so each
 block's write bus stays at its own end.
 

@@ -15,8 +15,10 @@ full sign-off run (tile-10) passes every check it runs and stays open on the
 throughput goal alone, which the two-column lane cannot meet (design review
 A2, ``signoff/pending``). The hand-off is written from the best routed
 databases, tile-10 and lane-12, which ``make signoff`` from a clean checkout
-reproduced (clean-1, ``runs/make_signoff.rst``). Figures below come from
-``make handoff`` on those databases at commit 88671a3.
+reproduced (clean-1, and clean-2 on another machine, ``runs/make_signoff.rst``).
+Figures below come from ``make handoff`` on the clean-2 databases at commit
+c99268f; its clock tree paths, pin and arc counts are those that the run on
+tile-10 and lane-12 gave.
 
 Hand-off files
 --------------

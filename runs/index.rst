@@ -233,6 +233,32 @@ in their records).
      - 0 router markers, DRC pass
      - 6,408 (sign-off figure)
      - ``runs/tile/tile10.rst``
+   * - clean-1
+     - ``make signoff`` at 120ea2f (a commit lost with its machine; design
+       sources of 3254e7d) from an empty build folder: lane and top
+     - GDS of both, full sign-off of both (lane SIGNOFF PASS, 28 passed; top
+       SIGNOFF OPEN, 29 passed, open on the throughput goal), own checks all
+       passed; equal to lane-12 and tile-10
+     - +34.9 lane, +11.7 top (sign-off)
+     - 0
+     - +7.8 lane, +6.8 top (sign-off)
+     - 0
+     - 0 router markers, DRC pass
+     - 9,654 lane, 6,408 top (sign-off figures)
+     - ``runs/make_signoff.rst``
+   * - clean-2
+     - ``make signoff`` at c99268f from an empty build folder, on a new
+       machine: lane and top
+     - GDS of both, full sign-off of both (lane SIGNOFF PASS, 28 passed; top
+       SIGNOFF OPEN, 29 passed, open on the throughput goal), own checks all
+       passed; the record check equal to lane-12 and tile-10 at both levels
+     - +34.9 lane, +11.7 top (sign-off)
+     - 0
+     - +7.8 lane, +6.8 top (sign-off)
+     - 0
+     - 0 router markers, DRC pass
+     - 9,654 lane, 6,408 top (sign-off figures)
+     - ``runs/make_signoff.rst``
 
 Own checks on tile-10 with lane-12
 ----------------------------------

@@ -88,5 +88,25 @@ top 1.8044%, 1.9577% together. Scan shift, SLVT share, channels and both
 floorplan checks pass (``runs/index.rst``).
 
 The flat setup margin to ``scan_out[3]`` is 0.7 ps, where the top's own
-run, on the lane's timing view, reads +11.7 ps on the same output; the
-difference was not traced in this run.
+run, on the lane's timing view, reads +11.7 ps on the same output. Both
+reports were read path by path (sign-off's ``timing/func/SS/setup.rpt`` and
+``effective.sdc``, and ``build/flat_timing/func-slow.rpt``), and the
+difference has two parts:
+
+* The output budget. The SDC's ``at_mean_arrival clk`` picks the register
+  clock pin nearest the mean clock arrival as the output delay's reference
+  pin. At the top the lanes are timing views, so the mean is that of the
+  top's own registers and banks: the reference is
+  ``u_crossbar/g_return[2].u_return/rsp_data[150]$_DFF_P_/CLK`` at 487.1 ps.
+  Flat, the lanes' flops count too, and the reference is
+  ``u_lane2/u_weight/u_sum/s1_zero_sign$_DFF_P_/CLK`` at 466.4 ps. The
+  required time at the port is 20.7 ps earlier flat.
+* The lane's clock-to-output. The view's arc from ``u_lane0/clk`` to
+  ``scan_out[3]`` at SS brings the port's arrival to 1,060.4 ps; flat, the
+  same path arrives at 1,050.8 ps, 9.6 ps sooner.
+
+20.7 - 9.6 = 11.1 ps, the gap between +11.7 and +0.7 (rounded). The path
+itself is the lane's last scan flop of chain 3, its output buffer, and the
+top's six buffers up the south channel; flat timing's margin is real but
+comes from a budget whose reference moves with the set of registers that a
+run can see.

@@ -20,11 +20,17 @@ lane is built with two multiply columns (design review A2). Flat timing
 across both levels (tile-10 with lane-12) passes in both modes at SS and FF,
 with 0.7 ps of whole-tile setup margin to `scan_out[3]`; the 6-cycle bank
 access is met for every lane and bank pair, and the clock insertion is at
-most 481.0 ps against its 600 ps cap. Every figure below names the run that made
-it and the commit of its sources; `runs/index.rst` lists the runs and their
-records. The RTL is frozen at commit 4a5f88b, with one later change recorded
-in `doc/spec.rst`. The table was last brought up to date on the tree of
-commit 656ef94 (records added after it).
+most 481.0 ps against its 600 ps cap. `make signoff` from a clean checkout
+of commit c99268f on a new machine (clean-2, 4 h 00 min) rebuilt both levels
+and reproduced lane-12 and tile-10 figure for figure, as the command's record
+check confirms at both levels: lane SIGNOFF PASS, top SIGNOFF OPEN on the goal
+alone, every own check passed. An earlier clean build (clean-1) had done the
+same on the machine that this one replaced. Every figure below names the run
+that made it and the commit of its sources; `runs/index.rst` lists the runs
+and their records. The RTL is frozen at commit 4a5f88b, with one later change
+recorded in `doc/spec.rst`. The table was last brought up to date on the tree
+of commit 656ef94, and the clean builds and the hand-off were added after
+c99268f.
 
 ## Targets and results
 
@@ -59,6 +65,8 @@ commit 656ef94 (records added after it).
 | static IR drop, top | 2.5% | 1.80% (fed at the bumps) | tile-10, be640b8 | met |
 | static IR drop, sum of levels | 3% | 1.96% (lane 0.153%, top 1.804%) | `make ir-split` on the lane-12 and tile-10 reports | met |
 | sign-off at both levels | SIGNOFF PASS | lane SIGNOFF PASS (lane-12; lane-11 too); top SIGNOFF OPEN, 28 passed, open on the throughput goal | lane-12, 0617e78; tile-10, be640b8 | top open |
+| `make signoff` from a clean checkout | both levels rebuilt and signed off | lane SIGNOFF PASS (28 passed), top SIGNOFF OPEN (29 passed, open on the goal), own checks all passed, figures equal to lane-12 and tile-10 | clean-2, c99268f (and clean-1 before it) | top open |
+| CI on a new machine | `make test` passes from an empty build folder and `HOME` | `make test: all steps passed`, 43 min 27 s on seven cores | `.ci/run`, c99268f | met |
 
 The lane was built with four multiply columns first. It synthesized to
 60,188 cells with abc mapping, more than twice the planned 27,000, so the
@@ -77,12 +85,12 @@ PASS, lane-11 and lane-12) and its utilization (56.8%, lane-12); full
 sign-off runs of the top on a signed-off lane, every check passing but the
 goal (tile-10); the IR split across the levels; flat timing across both
 levels with the clock insertion cap and split and the 6-cycle bank access
-(tile-10 with lane-12, and tile-9 with lane-11).
+(tile-10 with lane-12, and tile-9 with lane-11); `make signoff` in one go
+from a clean checkout (clean-1); the hand-off views of both levels
+(`make handoff`, `doc/integration.rst`), written again from clean-2.
 
 Open: the throughput goal, in `signoff/pending` with its figure (two
-columns, design review A2). Not yet run: `make signoff` in one go from a
-clean checkout (its steps were run one by one, tile-10 and lane-12 in a
-second checkout).
+columns, design review A2).
 
 ## Layout of the repository
 
@@ -98,7 +106,7 @@ second checkout).
 | `scripts/` | the floorplan, channel, SLVT, IR-split and flat timing checks |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | the design descriptions read by the sign-off command |
-| `doc/` | the specification, interface, floorplans and design review |
+| `doc/` | the specification, interface, floorplans, integration notes and design review |
 | `runs/` | the table of runs, run records, pictures and report excerpts |
 
 ## Tools
@@ -121,7 +129,10 @@ global placement with its log checks and floorplan check, and the early
 sign-off of both levels. `make help` lists the other targets,
 `make own-checks` runs the project's own scripts, and `make signoff` builds
 both levels to GDS, runs the sign-off command on each and then the own
-scripts (several hours). The flows run on eight threads unless
+scripts (several hours). `make handoff` then writes the hand-off views of
+both routed levels (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by
+mode, pin list and a manifest) into `build/handoff`, as
+`doc/integration.rst` describes. The flows run on eight threads unless
 `NUM_CORES` says otherwise, the count at which the recorded runs were made
 and repeat exactly. `build/` holds every result and can be a link to a cache
 folder.
