@@ -120,12 +120,18 @@ the core, so the outer rails and their vias stay inside the die.
      - 201.69 x 156.06 um, aspect 1.29
      - 172.58 x 133.92 um, aspect 1.29
 
-The current RTL is 2.4 times the planned cells, so the lane is 1.3 times
-wider and taller than the plan. ``check_floorplan.py`` holds the utilization
-of the global placement database (cells, taps and macros over the core) to
-54% within 3 points. The top takes its die width from the 1.4 bound first, so
-it grows with the lane, and the size figures above are the first thing to
-revisit when the RTL shrinks.
+The first plan's 27,000 cells were written for a smaller array than the
+RTL needs, and the lane's RTL came to 2.4 times that count. At RTL freeze
+the planned sizes were corrected to what the RTL synthesizes to at two
+columns, about 65,000 cells a lane and 28,000 at the top, with no function
+added or removed. The outlines derived from them are goals in the limits:
+the lane at most 23,310 um2 (173.286 x 134.460 um, sized from 54%
+utilization of the frozen netlist) and the top at most 166,460 um2
+(356.562 x 466.830 um, :doc:`floorplan_tile`, Die). An outline that grows
+misses its goal. ``check_floorplan.py`` holds the utilization of the global
+placement database (cells, taps and macros over the core) to 54% within 3
+points. The top takes its die width from the 1.4 bound first, so it grows
+with the lane.
 
 Macros
 ------

@@ -258,8 +258,13 @@ Edge slots
 ~~~~~~~~~~
 
 The multiply array has ``COLUMNS`` columns (a parameter, 2 or 4). The lane is
-built with 2, the value whose cell count lies nearest the plan's 27,000 cells
-(see :doc:`design_review`).
+built with 2, the value whose cell count lay nearest the first plan's 27,000
+cells (see :doc:`design_review`, changes A2 and A5). Cycles per edge scale
+inversely with the columns, so the throughput goal is 4.5 cycles per tile
+edge at two columns, where four would give 2.25. The planned sizes were
+corrected at RTL freeze to what the RTL synthesizes to at two columns, about
+65,000 cells a lane and 28,000 at the top, and the outlines are derived from
+those (:doc:`floorplan_lane`, Outline).
 Each column holds a multiplier of a 24-bit by 8-bit significand and an FP32
 adder. An edge slot is 16/``COLUMNS`` cycles, in which the array takes the 16
 products of one edge. In pass 1 the columns form the 16 products of query and

@@ -3,7 +3,8 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export PROJECT_ROOT
 
-ORFS_FLOW ?= /opt/orfs/flow
+# OpenROAD-flow-scripts is found through $FLOW_HOME, its flow folder.
+ORFS_FLOW ?= $(FLOW_HOME)
 NUM_CORES ?= 4
 
 # The platform's list plus DFFHQx4, which has no scan twin. It goes on the
@@ -12,7 +13,8 @@ NUM_CORES ?= 4
 ASAP7_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Run ORFS targets for one level: $(call orfs,LEVEL,TARGETS,EXTRA VARIABLES)
-orfs = $(MAKE) --no-print-directory -C $(ORFS_FLOW) \
+orfs = $(if $(ORFS_FLOW),,$(error FLOW_HOME is not set: it names the flow folder of OpenROAD-flow-scripts)) \
+  $(MAKE) --no-print-directory -C $(ORFS_FLOW) \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(PROJECT_ROOT)/build/$(1) \
   NUM_CORES=$(NUM_CORES) \

@@ -77,7 +77,8 @@ file mkdir [file dirname $report] $work
 # the gate is held open by case analysis, disables its unconditional rising
 # arc, so no clock edge would pass. The copies drop that condition.
 suppress_msg 1212
-set platform /opt/orfs/flow/platforms/asap7/lib/NLDM
+if {![info exists ::env(FLOW_HOME)] || $::env(FLOW_HOME) eq ""} { stop "FLOW_HOME is not set" }
+set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 step "Liberty" {
   foreach vt {R L SL} {
     foreach part {AO INVBUF OA SIMPLE} {

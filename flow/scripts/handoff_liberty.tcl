@@ -9,7 +9,8 @@
 proc handoff_read_liberty {tag work} {
   if {$tag ni {SS TT FF}} { error "no corner $tag" }
   suppress_msg 1212
-  set platform /opt/orfs/flow/platforms/asap7/lib/NLDM
+  if {![info exists ::env(FLOW_HOME)] || $::env(FLOW_HOME) eq ""} { error "FLOW_HOME is not set" }
+  set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   file mkdir $work
   foreach vt {R L SL} {
     foreach part {AO INVBUF OA SIMPLE} {

@@ -65,7 +65,7 @@ fi
 # Derive cell models from the kit's typical Liberty
 # Yosys leaves out the clock gate, whose model comes from sim/.
 echo "scan: cell models from Liberty"
-liberty_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+liberty_dir=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lib/NLDM
 reads=""
 for vt in LVT RVT SLVT; do
     for group in AO INVBUF OA SIMPLE SEQ; do

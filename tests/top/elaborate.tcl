@@ -3,10 +3,10 @@
 
 yosys -import
 
-set platform_dir /opt/orfs/flow/platforms/asap7
-if {[info exists ::env(PLATFORM_DIR)]} {
-    set platform_dir $::env(PLATFORM_DIR)
+if {![info exists ::env(FLOW_HOME)] || $::env(FLOW_HOME) eq ""} {
+    error "FLOW_HOME is not set"
 }
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
 # Read the kit cells and macros as black boxes
 proc read_kit_views {platform_dir} {
