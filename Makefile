@@ -69,18 +69,21 @@ ci: test
 # target fails at the end unless both levels say SIGNOFF PASS. The top is built
 # on the routed lane's views, while the lane's sign-off runs beside it (four
 # threads beside the flow's eight); the top's sign-off then has the machine.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the
+# main figures; commit the file afterwards.
 SIGNOFF_LOGS = $(PROJECT_ROOT)/build/signoff_logs
 SIGNOFF_TILE_CORES ?= 12
+SIGNOFF_FLAGS ?=
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory lane-final
 	$(MAKE) --no-print-directory lane-views
-	@{ $(SIGNOFF) run signoff/eat_lane.toml -j $(SIGNOFF_CORES) >$(SIGNOFF_LOGS)/eat_lane.log 2>&1 & } ; \
+	@{ $(SIGNOFF) run signoff/eat_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) >$(SIGNOFF_LOGS)/eat_lane.log 2>&1 & } ; \
 	lane=$$!; \
 	$(MAKE) --no-print-directory tile-final TILE_LANE_VIEWS=$(PROJECT_ROOT)/build/eat_lane/views; \
 	tile=$$?; wait $$lane; cat $(SIGNOFF_LOGS)/eat_lane.log; \
 	if [ $$tile -ne 0 ]; then echo "make signoff: the top's flow failed"; exit 1; fi
-	-$(SIGNOFF) run signoff/eat_tile.toml -j $(SIGNOFF_TILE_CORES) 2>&1 | tee $(SIGNOFF_LOGS)/eat_tile.log
+	-$(SIGNOFF) run signoff/eat_tile.toml -j $(SIGNOFF_TILE_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/eat_tile.log
 	-$(MAKE) --no-print-directory own-checks 2>&1 | tee $(SIGNOFF_LOGS)/own_checks.log
 	@failed=""; \
 	for level in eat_lane eat_tile; do \

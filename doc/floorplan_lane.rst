@@ -235,16 +235,28 @@ flop of any other kind stops the flow. Instances named in ``SCAN_EXCLUDE``
 (synchronizer first stages at the top) are left off the chains. The lane has
 none.
 
-``flow/scripts/common_scan_stitch.tcl`` runs after global placement. It
-orders the scan flops in a serpentine over bands of 20 rows and cuts the order
-into ``SCAN_CHAINS`` equal chains from ``scan_in[c]`` to ``scan_out[c]``, each
-output driven by a buffer beside the last flop. Chains invert, because
+``flow/scripts/common_scan_stitch.tcl`` runs after global placement. Each
+chain ``c`` starts at the scan flop nearest ``scan_in[c]`` and ends at the one
+nearest ``scan_out[c]``, so that the ports' paths stay a few microns long. The
+rest of the flops are ordered in a serpentine over bands of 20 rows and cut
+into ``SCAN_CHAINS`` equal runs between those ends. The hops from the first
+flop into the serpentine and from the serpentine to the last flop can cross
+the die, but they are shift paths between two flops with the whole cycle.
+The port buffers stand beside the end flops. Chains invert, because
 ``SDFH`` has only ``QN``. The lane has six chains of at most 2,000 flops, and
 the stitcher stops when the flops exceed ``SCAN_CHAINS`` times
-``SCAN_CHAIN_LIMIT``. The current RTL gives five chains of 1,394 flops and
-one of 1,390. The lane has no synchronizer, and ``check_floorplan.py`` fails
-any scan flop named like a synchronizer first stage (``*stage_meta*``, or
-the patterns of ``SCAN_EXCLUDE``).
+``SCAN_CHAIN_LIMIT``. The current RTL gives five chains of 1,436 flops and
+one of 1,431.
+
+Chains used to be cut straight from the serpentine, so that chain 3 ended in
+the middle of the die and its output crossed half the lane to the pin window.
+At the top that path ran on up the south channel to the tile's
+``scan_out[3]``, and flat timing left it +0.7 ps at SS (tile-10). Now every
+end flop lies within 7 um of its pin, and ``check_floorplan.py`` fails a
+chain whose first or last flop is further than ``SCAN_END_DISTANCE`` (15 um)
+from its port. The lane has no synchronizer, and the same check fails any
+scan flop named like a synchronizer first stage (``*stage_meta*``, or the
+patterns of ``SCAN_EXCLUDE``).
 
 Clock tree
 ----------

@@ -177,6 +177,16 @@ class Checker:
                     loads.append(iterm)
         return loads, ports
 
+    # Manhattan distance from a port's pin to an instance, centre to centre
+    def pin_distance(self, port, inst):
+        bterm = self.block.findBTerm(port)
+        if bterm is None or inst is None:
+            return None
+        pin = bterm.getBBox()
+        box = inst.getBBox()
+        return self.um(abs((pin.xMin() + pin.xMax()) - (box.xMin() + box.xMax())) / 2
+                       + abs((pin.yMin() + pin.yMax()) - (box.yMin() + box.yMax())) / 2)
+
     # Scan chains
     def check_chains(self):
         chains = int(self.settings["SCAN_CHAINS"])
@@ -197,12 +207,14 @@ class Checker:
         if not stitched:
             self.report(False, "scan chains are not stitched")
             return
+        reach = float(self.settings["SCAN_END_DISTANCE"])
         seen = set()
         for chain in range(chains):
             bterm = self.block.findBTerm(f"scan_in[{chain}]")
             net = bterm.getNet() if bterm else None
             length = 0
             ends = False
+            first = last = None
             while net is not None:
                 loads, ports = self.loads_through_buffers(net)
                 following = [iterm for iterm in loads
@@ -211,11 +223,19 @@ class Checker:
                     ends = f"scan_out[{chain}]" in ports
                     break
                 inst = following[0].getInst()
+                first = first or inst
+                last = inst
                 seen.add(inst.getName())
                 length += 1
                 net = inst.findITerm("QN").getNet()
             self.report(0 < length <= limit and ends,
                         f"chain {chain}: {length} flops from scan_in[{chain}] to scan_out[{chain}], limit {limit}")
+            for port, inst in ((f"scan_in[{chain}]", first), (f"scan_out[{chain}]", last)):
+                distance = self.pin_distance(port, inst)
+                self.report(distance is not None and distance <= reach,
+                            f"chain {chain}: flop at {port} is "
+                            + ("missing" if distance is None else f"{distance:.2f} um from the pin")
+                            + f", limit {reach:g} um")
         self.report(len(seen) == len(flops), f"{len(seen)} of {len(flops)} scan flops on a chain")
 
 

@@ -69,6 +69,9 @@ export SLEW_MARGIN          = 20
 export CAP_MARGIN           = 20
 export SCAN_CHAINS          = 6
 export SCAN_CHAIN_LIMIT     = 2000
+# Each chain starts and ends at the scan flops nearest its own ports; the
+# floorplan check holds those flops within this distance of the pins (um).
+export SCAN_END_DISTANCE    = 15
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/common_scan_stitch.tcl
 export TNS_END_PERCENT      = 100
 
