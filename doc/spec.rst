@@ -254,6 +254,13 @@ each). Context c keeps its scores in half c of the score buffer
 than 128 edges uses both halves, so the other context waits until it has
 finished.
 
+The query of the loading context is written one word at a time from header
+beats 1 to 4. A write of a query word in a cycle without a header beat, or with
+the closing beat of a header that ends early, cannot be seen at the ports. The
+word's own header beat arrives later and rewrites it before any edge, and a
+destination whose header ends early is dropped while its context is still
+free.
+
 Edge slots
 ~~~~~~~~~~
 
@@ -270,6 +277,13 @@ adder. An edge slot is 16/``COLUMNS`` cycles, in which the array takes the 16
 products of one edge. In pass 1 the columns form the 16 products of query and
 key and the adder tree above. In pass 2 they form scale x value and add it to
 the accumulators.
+
+The array's stage valid bits follow its active-slot bit, which the core reset
+clears, through seven registers. They are therefore clear after the first
+seven cycles of a core reset of the minimum length (64 ``clk`` cycles) even
+without a reset of their own. What they start in those cycles is held in reset
+as well (the dot product tree and the scheduler) or is rewritten by the first
+slot of the next destination (the accumulators).
 
 The scheduler hands out edge slots from both contexts. The older context's
 pass 2 has priority once its first scale is ready. While the older context
@@ -300,6 +314,13 @@ multiply-adders (gain + slope x fraction, as two rounded operations) and
 ``COLUMNS``/2 multipliers (e x filter), so it forms eight scales in each edge
 slot and keeps pace with the array. It also adds e to the context's sum.
 
+A context's sum is written when the last weight of its destination, which is
+also a weight that the array has taken, leaves the adder. The two flags that
+mark this in the adder's pipeline can disagree only in the first three cycles
+of a core reset, for a destination that the reset aborts. Every later
+destination in that context writes its own sum before the tail reads it, and
+the tail ignores the sum of a destination with no edges.
+
 Tail
 ~~~~
 
@@ -311,6 +332,15 @@ take the older one's result.
 The tail computes the reciprocal with a sequential divider of its own, the 16
 normalizing products with a multiplier of its own and the BF16 rounding, and
 hands the update to the result port. It runs while the contexts go on.
+
+The divider takes exactly 25 cycles from the capture of the sum to the packed
+reciprocal, whatever the sum, and nothing restarts it while it runs. Each flag
+that classifies the sum (zero, infinity, NaN) is therefore read an odd number
+of cycles after its capture, and a flag that alternated in every cycle after
+the capture would give the same reciprocal. The tail's channel counter is read
+only while the tail multiplies, and every destination passes through the idle
+state and the divide before that, so the counter starts at 0 whichever of
+those states clears it.
 
 Configuration
 ~~~~~~~~~~~~~
