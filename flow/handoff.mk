@@ -1,11 +1,14 @@
 # Hand-off views of both levels
-# make handoff gathers what chip integration reads, from the routed databases
-# that the flow has built, into build/handoff/eat_lane and build/handoff/eat_tile:
+# make handoff gathers what chip integration reads, from the databases that
+# the flow has built, into build/handoff/eat_lane and build/handoff/eat_tile:
 # GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlist,
-# SPEF, SDC of each mode with its reference pins resolved, and the pin list,
-# with a manifest of checksums and the commit. Like the own checks, it reads
-# what the flow has built and never starts the flow, so a level that has not
-# been routed makes it fail. doc/integration.rst describes the files.
+# SPEF, SDC of each mode with its reference pins resolved, the floorplan DEF,
+# the timing budget of each mode and the pin list, with a manifest of
+# checksums, the commit and the run that built the databases. Like the own
+# checks, it reads what the flow has built and never starts the flow, so a
+# level that has not been routed makes it fail. doc/integration.rst
+# describes the files, and make handoff-read reads the tile's views as a chip
+# flow would.
 
 HANDOFF = $(PROJECT_ROOT)/build/handoff
 HANDOFF_LANE = $(HANDOFF)/eat_lane
@@ -13,22 +16,64 @@ HANDOFF_TILE = $(HANDOFF)/eat_tile
 HANDOFF_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 HANDOFF_LANE_VIEWS ?= $(PROJECT_ROOT)/build/eat_lane/views
 HANDOFF_LANE_FILES = $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v \
-  $(LANE_RESULTS)/6_final.spef $(HANDOFF_LANE_VIEWS)/eat_lane.lef \
+  $(LANE_RESULTS)/6_final.spef $(LANE_DB)/2_floorplan.odb $(HANDOFF_LANE_VIEWS)/eat_lane.lef \
   $(foreach corner,slow typical fast,$(HANDOFF_LANE_VIEWS)/eat_lane_$(corner).lib)
 HANDOFF_TILE_FILES = $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v \
-  $(TILE_RESULTS)/6_final.spef
+  $(TILE_RESULTS)/6_final.spef $(TILE_DB)/2_floorplan.odb
+HANDOFF_SOURCES = $(LANE_RESULTS)/6_final.odb $(LANE_DB)/2_floorplan.odb $(HANDOFF_LANE_VIEWS) \
+  $(TILE_RESULTS)/6_final.odb $(TILE_DB)/2_floorplan.odb
 
-.PHONY: handoff handoff-lane handoff-tile
+# Kit LEF for reading the floorplans back
+HANDOFF_KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+HANDOFF_CELL_LEFS = $(HANDOFF_KIT_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(HANDOFF_KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+HANDOFF_LANE_LEFS = $(HANDOFF_CELL_LEFS) \
+  $(foreach ram,fakeram_256x64 fakeram7_256x32 fakeram7_64x256,$(HANDOFF_KIT_LEF)/$(ram).lef)
+HANDOFF_TILE_LEFS = $(HANDOFF_CELL_LEFS) $(HANDOFF_KIT_LEF)/fakeram7_256x256.lef $(HANDOFF_LANE)/eat_lane.lef
+
+# The run that built the databases goes into the manifest, so it must be
+# named (make handoff HANDOFF_RUN=clean-3).
+HANDOFF_RUN ?=
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+ifeq ($(shell echo '$(HANDOFF_RUN)' | grep -E '^[A-Za-z0-9][A-Za-z0-9._-]*$$'),)
+$(error HANDOFF_RUN is '$(HANDOFF_RUN)': name the run that built the databases, for example make handoff HANDOFF_RUN=clean-3)
+endif
+endif
+
+# Floorplan DEF and budgets of one level: $(call handoff_plan,LEVEL,OUT,LEFS,EXTRA LIBERTY)
+define handoff_plan
+@HANDOFF_LEVEL=$(1) HANDOFF_DB=$(PROJECT_ROOT)/build/$(1)/db/2_floorplan.odb HANDOFF_DEF=$(2)/$(1).floorplan.def \
+  openroad -no_splash -threads $(NUM_CORES) -exit $(HANDOFF_SCRIPTS)/handoff_floorplan.tcl \
+    > $(HANDOFF)/$(1).floorplan.log 2>&1 || { tail -5 $(HANDOFF)/$(1).floorplan.log; exit 1; }
+@grep '^handoff_floorplan: ' $(HANDOFF)/$(1).floorplan.log
+@HANDOFF_LEVEL=$(1) HANDOFF_DEF=$(2)/$(1).floorplan.def HANDOFF_LEFS='$(3)' \
+  openroad -no_splash -threads $(NUM_CORES) -exit $(HANDOFF_SCRIPTS)/handoff_floorplan.tcl \
+    > $(HANDOFF)/$(1).floorplan_read.log 2>&1 || { tail -5 $(HANDOFF)/$(1).floorplan_read.log; exit 1; }
+@grep '^handoff_floorplan: ' $(HANDOFF)/$(1).floorplan_read.log
+@rm -f $(2)/$(1).floorplan.summary
+@for mode in func shift; do \
+  HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_DB=$(PROJECT_ROOT)/build/$(1)/db/2_floorplan.odb \
+  HANDOFF_SDC_IN=$(PROJECT_ROOT)/constraints/$(1).$$mode.sdc HANDOFF_SHARES=$(PROJECT_ROOT)/scripts/flat_timing.tcl \
+  HANDOFF_BUDGET=$(2)/$(1).$$mode.budget.sdc HANDOFF_LIBS='$(4)' \
+  openroad -no_splash -threads $(NUM_CORES) -exit $(HANDOFF_SCRIPTS)/handoff_budgets.tcl \
+    > $(HANDOFF)/$(1).$$mode.budget.log 2>&1 || { tail -5 $(HANDOFF)/$(1).$$mode.budget.log; exit 1; }; \
+  grep '^handoff_budgets: wrote' $(HANDOFF)/$(1).$$mode.budget.log; \
+done
+endef
+
+.PHONY: handoff handoff-lane handoff-tile handoff-read
 
 handoff: handoff-lane handoff-tile
-	@cd $(HANDOFF) && { \
+	@cd $(PROJECT_ROOT) && { \
 	  echo "# Sprat-EAT hand-off, written by flow/handoff.mk"; \
-	  echo "# commit $$(git -C $(PROJECT_ROOT) rev-parse HEAD)$$(git -C $(PROJECT_ROOT) diff --quiet HEAD || echo ' with uncommitted changes')"; \
-	  echo "# lane from $(LANE_RESULTS)/6_final.odb"; \
-	  echo "# tile from $(TILE_RESULTS)/6_final.odb"; \
-	  find eat_lane eat_tile -maxdepth 1 -type f | sort | xargs sha256sum; \
-	} > MANIFEST
-	@echo "Hand-off: $(HANDOFF), $$(grep -vc '^#' $(HANDOFF)/MANIFEST) files"
+	  echo "# run $(HANDOFF_RUN)"; \
+	  echo "# commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')"; \
+	  for source in $(patsubst $(PROJECT_ROOT)/%,%,$(HANDOFF_SOURCES)); do echo "# from $$source"; done; \
+	  find build/handoff/eat_lane build/handoff/eat_tile -maxdepth 1 -type f | sort | xargs sha256sum; \
+	} > $(HANDOFF)/MANIFEST
+	@! grep -n ' /' $(HANDOFF)/MANIFEST || { echo "Hand-off: the manifest names a path outside the checkout"; exit 1; }
+	cp $(HANDOFF)/MANIFEST $(PROJECT_ROOT)/runs/handoff/MANIFEST
+	@echo "Hand-off: $(HANDOFF), run $(HANDOFF_RUN), $$(grep -vc '^#' $(HANDOFF)/MANIFEST) files"
 
 handoff-lane:
 	@for file in $(HANDOFF_LANE_FILES); do \
@@ -48,6 +93,7 @@ handoff-lane:
 	    > $(HANDOFF)/eat_lane.$$mode.log 2>&1 || { tail -5 $(HANDOFF)/eat_lane.$$mode.log; exit 1; }; \
 	  grep '^handoff_physical: wrote' $(HANDOFF)/eat_lane.$$mode.log; \
 	done
+	$(call handoff_plan,eat_lane,$(HANDOFF_LANE),$(HANDOFF_LANE_LEFS),)
 	@rm -rf $(HANDOFF_LANE)/work.*
 
 handoff-tile: handoff-lane
@@ -81,4 +127,18 @@ handoff-tile: handoff-lane
 	    > $(HANDOFF)/eat_tile.model_$$corner.log 2>&1 || { tail -5 $(HANDOFF)/eat_tile.model_$$corner.log; exit 1; }; \
 	  grep '^handoff_tile_model: wrote' $(HANDOFF)/eat_tile.model_$$corner.log; \
 	done
+	$(call handoff_plan,eat_tile,$(HANDOFF_TILE),$(HANDOFF_TILE_LEFS),$(HANDOFF_LANE)/eat_lane_slow.lib)
 	@rm -rf $(HANDOFF_TILE)/work.* $(HANDOFF_TILE)/*.work
+
+# Chip-flow read of the tile's views, in both modes
+handoff-read:
+	@for mode in func shift; do \
+	  HANDOFF_TILE=$(HANDOFF_TILE) HANDOFF_MODE=$$mode \
+	  openroad -no_splash -threads $(NUM_CORES) -exit $(HANDOFF_SCRIPTS)/handoff_read_check.tcl \
+	    > $(HANDOFF)/eat_tile.read_$$mode.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^handoff_read_check: |^\[WARNING|^Warning|^\[ERROR|^Error|^  ' $(HANDOFF)/eat_tile.read_$$mode.log; \
+	  [ $$status -eq 0 ] && tail -1 $(HANDOFF)/eat_tile.read_$$mode.log | grep -q '^handoff_read_check: PASS$$' || \
+	    { echo "Hand-off read: FAIL in $$mode mode, see $(HANDOFF)/eat_tile.read_$$mode.log"; exit 1; }; \
+	done
+	@echo "Hand-off read: the tile's abstract, models and budgets read and link in both modes"

@@ -20,6 +20,16 @@ proc step {name body} {
   if {[catch {uplevel #0 $body} error]} { stop "$name: $error" }
 }
 
+# Path inside the checkout, for the files that are handed off
+# Paths are joined, not normalized, so that a build folder linked from
+# elsewhere keeps its name in the checkout.
+set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
+proc relative {path} {
+  set path [file join [pwd] $path]
+  if {[string first $::root/ $path] == 0} { return [string range $path [string length $::root/] end] }
+  return $path
+}
+
 foreach name {HANDOFF_LEVEL HANDOFF_DB HANDOFF_SPEF HANDOFF_MODE HANDOFF_SDC_IN HANDOFF_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { stop "$name is not set" }
 }
@@ -27,14 +37,14 @@ set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
 if {$level ni {eat_lane eat_tile}} { stop "HANDOFF_LEVEL must be eat_lane or eat_tile, not '$level'" }
 if {$mode ni {func shift}} { stop "HANDOFF_MODE must be func or shift, not '$mode'" }
-set out [file normalize $::env(HANDOFF_OUT)]
+set out [file join [pwd] $::env(HANDOFF_OUT)]
 set extra [expr {[info exists ::env(HANDOFF_LIBS)] ? $::env(HANDOFF_LIBS) : ""}]
 foreach path [concat [list $::env(HANDOFF_DB) $::env(HANDOFF_SPEF) $::env(HANDOFF_SDC_IN)] $extra] {
   if {![file isfile $path]} { stop "missing file $path" }
 }
 file mkdir $out
 set work $out/work.$level.$mode
-puts "handoff_physical: $level, $mode mode, from $::env(HANDOFF_DB)"
+puts "handoff_physical: $level, $mode mode, from [relative $::env(HANDOFF_DB)]"
 
 source [file join [file dirname [info script]] handoff_liberty.tcl]
 step "Liberty" {
@@ -61,7 +71,7 @@ set clocks [regexp -all -line {^create_clock } $text]
 set delays [regexp -all -line {^set_(input|output)_delay } $text]
 if {!$clocks || !$delays} { stop "$sdc has $clocks clocks and $delays port delays" }
 if {[regexp {at_mean_arrival|mean_clock_arrival} $text]} { stop "$sdc still calls the sign-off command's procedures" }
-puts "handoff_physical: wrote $sdc ($clocks clocks, $delays port delays)"
+puts "handoff_physical: wrote [relative $sdc] ($clocks clocks, $delays port delays)"
 
 # Abstract
 # HANDOFF_SUPPLY_LAYER names the layer on which the level is fed from above
@@ -96,15 +106,17 @@ if {[info exists ::env(HANDOFF_LEF)] && $::env(HANDOFF_LEF) eq "1"} {
   }
   step "abstract" { write_abstract_lef -bloat_occupied_layers $lef }
   if {![file isfile $lef] || [file size $lef] == 0} { stop "no abstract written to $lef" }
-  puts "handoff_physical: wrote $lef"
+  puts "handoff_physical: wrote [relative $lef]"
 }
 
-# Pin list: name, direction, layer, centre of the pin shape in um, and the
-# die edge it lies on
+# Pin list
+# Each pin is listed with the die edge nearest its centre and its place
+# along that edge, counted from 1 at the west end of the north and south
+# edges and at the south end of the east and west edges.
 if {[info exists ::env(HANDOFF_PINS)] && $::env(HANDOFF_PINS) eq "1"} {
   set die [$block getDieArea]
   set unit [$block getDbUnitsPerMicron]
-  set rows {}
+  set edges [dict create N {} E {} S {} W {}]
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -119,16 +131,27 @@ if {[info exists ::env(HANDOFF_PINS)] && $::env(HANDOFF_PINS) eq "1"} {
     set side S
     set best [dict get $gaps S]
     dict for {name gap} $gaps { if {$gap < $best} { set side $name; set best $gap } }
-    lappend rows [list [$bterm getName] [string tolower [$bterm getIoType]] \
-      [[$box getTechLayer] getName] [format %.3f [expr {double($x) / $unit}]] \
-      [format %.3f [expr {double($y) / $unit}]] $side]
+    set position [expr {$side in {N S} ? $x : $y}]
+    dict lappend edges $side [list $position [[$box getTechLayer] getName] [$bterm getName] \
+      [string tolower [$bterm getIoType]] $x $y]
+  }
+  set rows {}
+  dict for {side pins} $edges {
+    set index 0
+    foreach pin [lsort -integer -index 0 [lsort -index 2 -dictionary $pins]] {
+      lassign $pin position layer name direction x y
+      lappend rows [list $name $direction $side [incr index] $layer \
+        [format %.3f [expr {double($position) / $unit}]] \
+        [format %.3f [expr {double($x) / $unit}]] [format %.3f [expr {double($y) / $unit}]]]
+    }
+    if {$index} { puts "handoff_physical: $index pins on the [dict get {N north E east S south W west} $side] edge" }
   }
   if {![llength $rows]} { stop "$level has no signal ports" }
   set csv $out/$level.pins.csv
   set stream [open $csv w]
-  puts $stream "# $level ports, written by flow/scripts/handoff_physical.tcl from $::env(HANDOFF_DB)"
-  puts $stream "port,direction,layer,x_um,y_um,side"
-  foreach row [lsort -index 0 -dictionary $rows] { puts $stream [join $row ,] }
+  puts $stream "# $level ports by edge, written by flow/scripts/handoff_physical.tcl from [relative $::env(HANDOFF_DB)]"
+  puts $stream "port,direction,edge,index,layer,position_um,x_um,y_um"
+  foreach row $rows { puts $stream [join $row ,] }
   close $stream
-  puts "handoff_physical: wrote $csv ([llength $rows] ports)"
+  puts "handoff_physical: wrote [relative $csv] ([llength $rows] ports)"
 }
