@@ -18,7 +18,9 @@ help:
 	@echo "make lane-place  the lane through detailed placement"
 	@echo "make tile-grt    the top through global route"
 	@echo "make signoff     every level from a clean checkout through sign-off"
-	@echo "make handoff     the hand-off views of both routed levels (doc/integration.rst)"
+	@echo "make handoff     the hand-off views of both routed levels (doc/integration.rst);"
+	@echo "                 name the run that built them with HANDOFF_RUN=RUN"
+	@echo "make handoff-read  read the tile's hand-off views as a chip flow would"
 
 include $(wildcard flow/*.mk)
 

@@ -3,13 +3,6 @@
 #   openroad -no_splash -exit flow/scripts/handoff_floorplan.tcl
 # To read the DEF back: HANDOFF_LEVEL=... HANDOFF_DEF=FILE HANDOFF_LEFS='FILE ...'
 #   openroad -no_splash -exit flow/scripts/handoff_floorplan.tcl
-#
-# The DEF keeps the die, rows, tracks, macros, pins, placement blockages and
-# the power grid of the floorplan database. Standard cells, placed or not,
-# and taps are left out, so the only regular nets are those of the ports.
-# The session that writes the DEF also writes a summary of what it holds,
-# and the session that reads it back on the kit's LEF and the macros' own
-# fails unless its summary is the same, macro sizes included.
 
 proc stop {text} {
   puts "handoff_floorplan: FAIL $text"
@@ -20,7 +13,9 @@ proc step {name body} {
   if {[catch {uplevel #0 $body} error]} { stop "$name: $error" }
 }
 
-# Summary lines, in a fixed order, for both sessions
+# Summary lines in a fixed order
+# The session that writes the DEF keeps them beside it, and the session that
+# reads it back fails unless its own are the same, macro sizes included.
 proc summary {block} {
   set lines {}
   set die [$block getDieArea]
@@ -78,7 +73,7 @@ set def $::env(HANDOFF_DEF)
 set summary_file [file rootname $def].summary
 set reading [expr {[info exists ::env(HANDOFF_LEFS)] && $::env(HANDOFF_LEFS) ne ""}]
 
-# Read back
+# Read the DEF back
 if {$reading} {
   foreach path [concat $::env(HANDOFF_LEFS) [list $def $summary_file]] {
     if {![file isfile $path]} { stop "missing file $path" }
@@ -104,7 +99,7 @@ if {$reading} {
   exit 0
 }
 
-# Floorplan database
+# Read the floorplan database
 set source $::env(HANDOFF_DB)
 if {![file isfile $source]} { stop "missing file $source" }
 puts "handoff_floorplan: $level from $source"
@@ -113,6 +108,7 @@ set block [ord::get_db_block]
 if {[$block getName] ne $level} { stop "$source holds [$block getName], not $level" }
 
 # Remove standard cells and taps
+# Placed cells go as well, the taps and the top's tie cells among them.
 set removed [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

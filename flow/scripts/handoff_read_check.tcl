@@ -1,13 +1,6 @@
 # Chip-flow read of the tile's hand-off views
 # Usage: HANDOFF_TILE=DIR HANDOFF_MODE=func|shift
 #   openroad -no_splash -exit flow/scripts/handoff_read_check.tcl
-#
-# The session reads what a chip flow reads to place eat_tile: the kit's
-# technology and cell LEF, the tile's abstract, its models at the slow,
-# typical and fast corners and its budget of one mode. It links a wrapper
-# with one instance of the tile, whose ports are those of the abstract, and
-# fails on an error, a missing file, or a pin that the abstract and a model
-# do not share.
 
 proc stop {text} {
   puts "handoff_read_check: FAIL $text"
@@ -27,7 +20,7 @@ if {$mode ni {func shift}} { stop "HANDOFF_MODE must be func or shift, not '$mod
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corners {slow SS typical TT fast FF}
 
-# Files
+# Check the files
 set kit_lefs [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {R L SL} { lappend kit_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 set lef $tile/eat_tile.lef
@@ -44,7 +37,7 @@ set work $tile/work.read_check.$mode
 file mkdir $work
 puts "handoff_read_check: eat_tile from $tile, $mode mode"
 
-# Abstract on the kit's LEF
+# Read the abstract on the kit's LEF
 step "LEF" {
   foreach path $kit_lefs { read_lef $path }
   read_lef $lef
@@ -66,7 +59,7 @@ puts [format "handoff_read_check: abstract %.3f x %.3f um, %d signal pins, suppl
   [dict size $signals] [join [lsort $supplies] ", "]]
 if {[lsort $supplies] ne {VDD VSS}} { stop "the abstract's supply pins are [lsort $supplies], not VDD and VSS" }
 
-# Models, one corner each, and the driving cells of the budget
+# Read the models, one corner each, and the budget's driving cells
 step "Liberty" {
   define_corners {*}[dict keys $corners]
   dict for {corner tag} $corners {
@@ -92,7 +85,7 @@ dict for {corner tag} $corners {
   puts "handoff_read_check: $corner model, [dict size $pins] pins, [llength [$cell timing_arc_sets]] arc sets ([join [lmap {role count} $roles { list $count $role }] {, }])"
   puts "handoff_read_check: $corner model, combinational arcs [join $through {, }]"
 
-  # Pins of the abstract and the model
+  # Compare the pins of the abstract and the model
   set missing [lmap name [dict keys $signals] { if {[dict exists $pins $name]} continue; set name }]
   set extra [lmap name [dict keys $pins] { if {[dict exists $signals $name]} continue; set name }]
   if {[llength $missing] || [llength $extra]} {
@@ -103,7 +96,7 @@ dict for {corner tag} $corners {
   }
 }
 
-# One-instance wrapper with the abstract's ports
+# Link a one-instance wrapper with the abstract's ports
 set buses {}
 dict for {name direction} $signals {
   if {[regexp {^(.+)\[(\d+)\]$} $name -> base bit]} {
@@ -134,10 +127,11 @@ step "link" {
 }
 set instance [get_cells -quiet u_tile]
 if {![llength $instance] || [get_property $instance ref_name] ne "eat_tile"} { stop "u_tile is not linked to eat_tile" }
-set connected [llength [get_pins u_tile/*]]
-puts "handoff_read_check: linked eat_tile_chip, u_tile has $connected pins on [llength [get_ports *]] ports"
+set connected [llength [lmap pin [get_pins u_tile/*] { if {![dict exists $signals [get_name $pin]]} continue; set pin }]]
+puts "handoff_read_check: linked eat_tile_chip, u_tile has $connected signal pins on [llength [get_ports *]] ports"
+if {$connected != [dict size $signals]} { stop "u_tile has $connected of the abstract's [dict size $signals] signal pins" }
 
-# Budget
+# Read the budget
 # The timer's warnings are caught, so that a name in the budget that matches
 # nothing fails the read.
 step "budget" {
@@ -155,7 +149,7 @@ foreach clock [all_clocks] {
     [expr {[llength $sources] ? "at [join $sources]" : "virtual"}]]
 }
 
-# Ports and clocks without a budget
+# List ports and clocks without a budget
 # These are reported, not failed. The resets have no input delay, because
 # the budget bounds them by set_max_delay from the port alone.
 sta::redirect_string_begin
