@@ -521,5 +521,12 @@ signal layers up to M7 with supply on M8 and M9, and every chain from its
 ``scan_in`` to its ``scan_out`` within one clock and 2,000 flops. It prints a
 line for each check and exits with 1 if any fails.
 
+A placed database has no signal wires, so the check that no wire runs above
+M7 has nothing to read there. The target passes ``--placed``, and the script
+then prints a ``NOT CHECKED`` line for it instead of a pass. The wires are
+checked on the routed top by ``make check-floorplan-final``. The routing
+layer setting itself (``MAX_ROUTING_LAYER``) and the pin layers are checked
+on the placed database as well.
+
 ``make tile-early`` runs the sign-off command's early checks on the same
 database, with the lane views passed as variables.

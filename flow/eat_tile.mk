@@ -179,8 +179,10 @@ tile-paths: $(TILE_DB)/3_place.odb
 	@head -40 $(TILE_REPORTS)/tile_paths.rpt
 
 # Floorplan and scan targets on the database after global placement
+# It has no signal wires yet, so the wire layers are checked on the final
+# database alone (check-floorplan-final).
 check-floorplan-tile: $(TILE_DB)/3_3_place_gp.odb
-	openroad -python -exit -threads $(NUM_CORES) $(PROJECT_ROOT)/scripts/check_floorplan_tile.py $< $(TILE_CONFIG)
+	openroad -python -exit -threads $(NUM_CORES) $(PROJECT_ROOT)/scripts/check_floorplan_tile.py --placed $< $(TILE_CONFIG)
 
 # Cells and flops of the top alone, from the synthesized netlist
 .PHONY: tile-counts

@@ -30,7 +30,8 @@ def read_settings(path):
 
 
 class TileChecker:
-    def __init__(self, database_path, settings):
+    def __init__(self, database_path, settings, placed):
+        self.placed = placed
         self.db = odb.dbDatabase.create()
         odb.read_db(self.db, database_path)
         self.block = self.db.getChip().getBlock()
@@ -38,6 +39,7 @@ class TileChecker:
         self.die = self.block.getDieArea()
         self.settings = settings
         self.failures = 0
+        self.not_checked = 0
 
     def um(self, value):
         return value / self.dbu
@@ -212,12 +214,16 @@ class TileChecker:
         self.report(high_pins == 0, f"no signal pin above M7 ({high_pins} found)")
         # Walk each routed net's wire; the layer read at each path start,
         # point and rectangle is the layer that the wire runs on there.
+        routed = [net for net in self.block.getNets() if net.getSigType() not in SUPPLY and net.getWire() is not None]
+        if self.placed and not routed:
+            print("NOT CHECKED signal wires above M7: a placed database has no signal wires, "
+                  "so check-floorplan-final checks them on the routed top", flush=True)
+            self.not_checked += 1
+            routed = None
         high_wires = 0
         on_layer = (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
                     odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.POINT, odb.dbWireDecoder.RECT)
-        for net in self.block.getNets():
-            if net.getSigType() in SUPPLY or net.getWire() is None:
-                continue
+        for net in routed or []:
             decoder = odb.dbWireDecoder()
             decoder.begin(net.getWire())
             while True:
@@ -227,7 +233,8 @@ class TileChecker:
                 if opcode in on_layer and decoder.getLayer().getRoutingLevel() > limit:
                     high_wires += 1
                     break
-        self.report(high_wires == 0, f"no signal wire above M7 ({high_wires} found)")
+        if routed is not None:
+            self.report(high_wires == 0, f"no signal wire above M7 ({high_wires} found)")
         supply_layers = set()
         for net in self.block.getNets():
             if net.getSigType() not in SUPPLY:
@@ -337,20 +344,25 @@ class TileChecker:
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: check_floorplan_tile.py DATABASE CONFIG")
+    arguments = sys.argv[1:]
+    placed = arguments[:1] == ["--placed"]
+    if placed:
+        arguments = arguments[1:]
+    if len(arguments) != 2:
+        print("usage: check_floorplan_tile.py [--placed] DATABASE CONFIG")
         sys.exit(2)
-    database_path, config_path = sys.argv[1:]
+    database_path, config_path = arguments
     settings = read_settings(config_path)
     print(f"Checking {database_path} against {config_path}", flush=True)
-    checker = TileChecker(database_path, settings)
+    checker = TileChecker(database_path, settings, placed)
     checker.check_die()
     checker.check_lanes()
     checker.check_banks()
     checker.check_pins()
     checker.check_layers()
     checker.check_chains()
-    print(f"check_floorplan_tile: {'FAIL' if checker.failures else 'PASS'} ({checker.failures} failed)")
+    left = f", {checker.not_checked} left to the routed database" if checker.not_checked else ""
+    print(f"check_floorplan_tile: {'FAIL' if checker.failures else 'PASS'} ({checker.failures} failed{left})")
     sys.exit(1 if checker.failures else 0)
 
 
