@@ -9,7 +9,7 @@ SIGNOFF_CORES ?= 4
 NUM_CORES ?= 8
 
 .PHONY: help test ci cases tables model-test units bench function lane-function \
-	tile-function early lane-early tile-early lock signoff
+	tile-function early lane-early tile-early lock signoff ci-flow ci-tile-checks ci-lane-checks
 
 help:
 	@echo "make test        the checks that CI runs"
@@ -61,8 +61,55 @@ tile-early: $(TILE_DB)/3_3_place_gp.odb
 early: lane-early tile-early
 
 # Everything that CI runs
-test: model-test units function lane-ci check-floorplan-lane early
+# The flow and each level's function checks run side by side within seven
+# threads, each stream with its own log in build/ci. A stream that fails does
+# not stop the others, and the target fails at the end. The flow is the
+# longest stream, so the function checks run at a lower priority. The top is
+# placed on views of the lane's global placement, the database that CI
+# checks, so the lane is not placed a second time for them.
+CI_FLOW_CORES ?= 3
+CI_CHECK_CORES ?= 2
+CI_LOGS = $(PROJECT_ROOT)/build/ci
+
+test:
+	@mkdir -p $(CI_LOGS)
+	@echo "make test: ci-flow, ci-tile-checks and ci-lane-checks started, logs in build/ci"
+	@stream() { \
+	  target=$${@: -1}; \
+	  "$$@" >$(CI_LOGS)/$$target.log 2>&1; \
+	  echo $$? >$(CI_LOGS)/$$target.status; \
+	  echo "make test: $$target finished at $$(date +%T), status $$(cat $(CI_LOGS)/$$target.status)"; \
+	}; \
+	stream $(MAKE) --no-print-directory ci-flow & \
+	stream nice -n 10 $(MAKE) --no-print-directory ci-tile-checks & \
+	stream nice -n 10 $(MAKE) --no-print-directory ci-lane-checks & \
+	wait; \
+	failed=""; \
+	for target in ci-flow ci-tile-checks ci-lane-checks; do \
+	  echo "== make $$target"; cat $(CI_LOGS)/$$target.log; \
+	  test "$$(cat $(CI_LOGS)/$$target.status)" = 0 || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make test: failed:$$failed"; exit 1; fi
 	@echo "make test: all steps passed"
+
+# Lane through global placement with its checks, then the top on its views
+ci-flow:
+	$(MAKE) --no-print-directory lane-ci NUM_CORES=$(CI_FLOW_CORES)
+	@{ $(MAKE) --no-print-directory check-floorplan-lane NUM_CORES=1 && \
+	   $(MAKE) --no-print-directory lane-early SIGNOFF_CORES=1; } >$(CI_LOGS)/lane-placed.log 2>&1 & \
+	lane=$$!; \
+	$(MAKE) --no-print-directory tile-ci NUM_CORES=$(CI_FLOW_CORES) SIGNOFF_CORES=$(CI_FLOW_CORES) \
+	  TILE_LANE_PLACED=$(PROJECT_ROOT)/build/eat_lane/db/3_3_place_gp.odb; \
+	tile=$$?; wait $$lane; lane=$$?; \
+	echo "== lane floorplan check and early sign-off"; cat $(CI_LOGS)/lane-placed.log; \
+	test $$tile -eq 0 && test $$lane -eq 0
+
+ci-tile-checks: model-test
+	UNITS_JOBS=$(CI_CHECK_CORES) $(MAKE) --no-print-directory units
+	$(MAKE) --no-print-directory tile-function SIGNOFF_CORES=$(CI_CHECK_CORES)
+
+ci-lane-checks:
+	$(MAKE) --no-print-directory lane-function SIGNOFF_CORES=$(CI_CHECK_CORES)
 
 ci: test
 

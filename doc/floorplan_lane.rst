@@ -49,8 +49,8 @@ root:
      - the timing views and abstract for the top, from ``LANE_VIEW_DB``
        (``5_1_grt.odb`` unless you name another), in ``build/eat_lane/views``
 
-CI runs ``lane-ci`` and ``check-floorplan-lane``, which need nothing beyond
-global placement and take about ten minutes on four threads. Each stage
+CI runs ``lane-ci``, ``check-floorplan-lane`` and ``lane-early``, which need
+nothing beyond global placement, with the flow on three threads. Each stage
 keeps a stamp of the content of its inputs under ``build/eat_lane/stamps``,
 so a stage reruns when a script, a setting or the RTL changes and never for
 a new file date alone. Synthesis counts only the synthesis lines of

@@ -53,6 +53,15 @@ flops are timed with the same ideal clock as the top's. Set it to 0 for views
 of a lane with its tree. Timing figures of the top that rest on these views are
 estimates until the lane is routed.
 
+CI places the top on views of the lane's global placement
+(``TILE_LANE_PLACED`` set to ``3_3_place_gp.odb``), the database that its lane
+checks read, so it does not run the lane's repair and detailed placement. The
+size, pins and routing obstructions of that abstract equal those written from
+the detailed placement, and only the implant shapes of the cells differ. The
+timing views have the same pins and arcs with other values, because the lane's
+nets are not yet repaired. A top built with ``make tile-place`` alone is
+placed on the views of the detailed placement.
+
 Die
 ---
 
@@ -519,7 +528,8 @@ the lane pins on the band edge next to the channel, the banks' orientations and
 pin edges, the soft blockages, the macro halos, the pin sides and layers,
 signal layers up to M7 with supply on M8 and M9, and every chain from its
 ``scan_in`` to its ``scan_out`` within one clock and 2,000 flops. It prints a
-line for each check and exits with 1 if any fails.
+line for each check and exits with 1 if any fails. ``make test`` runs it on
+the placement that CI builds.
 
 A placed database has no signal wires, so the check that no wire runs above
 M7 has nothing to read there. The target passes ``--placed``, and the script

@@ -25,12 +25,14 @@ orfs = $(if $(ORFS_FLOW),,$(error FLOW_HOME is not set: it names the flow folder
 # Stage stamps by content
 # $(call content_stamp,STAMP,FILES,SETTINGS) rewrites STAMP only when the
 # files' contents or the settings text change, so a stage that depends on it
-# reruns on a real change and never on a new date alone.
+# reruns on a real change and never on a new date alone. Each make writes its
+# own temporary file, because CI runs several makes on one build folder.
 define content_stamp
 $(1): FORCE_STAMP
 	@mkdir -p $$(@D)
-	@(cd $(PROJECT_ROOT) && sha256sum $$(patsubst $(PROJECT_ROOT)/%,%,$(2)) && echo '$(3)') > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Stamp $$(@F): inputs changed"; fi
+	@new=$$@.new.$$$$$$$$; \
+	(cd $(PROJECT_ROOT) && sha256sum $$(patsubst $(PROJECT_ROOT)/%,%,$(2)) && echo '$(3)') > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "Stamp $$(@F): inputs changed"; fi
 endef
 
 .PHONY: FORCE_STAMP

@@ -70,7 +70,8 @@ $(eval $(call content_stamp,$(TILE_STAMPS)/final,$(TILE_SCRIPTS)/tile_final_rc.t
 
 # Lane abstract and timing views from the lane's placed database
 # Each corner is written in a session of its own, and the clock port has no
-# driving cell, which would otherwise count into every arc of the view.
+# driving cell, which would otherwise count into every arc of the view. The
+# sessions are single-threaded and run side by side.
 tile-lane-views: $(TILE_LANE_PLACED)
 	@test "$(abspath $(TILE_LANE_VIEWS))" = "$(TILE_OWN_LANE_VIEWS)" || \
 	  { echo "Tile lane views: $(TILE_LANE_VIEWS) is not the top's own folder and is never written"; exit 1; }
@@ -79,14 +80,21 @@ tile-lane-views: $(TILE_LANE_PLACED)
 	  $(PROJECT_ROOT)/constraints/eat_lane.func.sdc > $(TILE_LANE_VIEWS)/eat_lane.views.sdc
 	@grep -q 'all_inputs -no_clocks' $(TILE_LANE_VIEWS)/eat_lane.views.sdc || \
 	  { echo "Tile lane views: the lane SDC no longer sets its drivers on [all_inputs]"; exit 1; }
+	@echo "Tile lane views: three corners side by side from $(TILE_LANE_PLACED)"
+	@sessions=""; \
 	for corner in slow:WC typical:TC fast:BC; do \
 	  $(MAKE) --no-print-directory -C $(ORFS_FLOW) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/eat_lane/config.mk \
-	    WORK_HOME=$(TILE_LANE_VIEWS)/work NUM_CORES=$(NUM_CORES) CORNER=$${corner#*:} CORNERS= \
+	    WORK_HOME=$(TILE_LANE_VIEWS)/work NUM_CORES=1 CORNER=$${corner#*:} CORNERS= \
 	    TILE_LANE_PLACED=$(TILE_LANE_PLACED) TILE_LANE_VIEWS=$(TILE_LANE_VIEWS) TILE_LANE_CORNER=$${corner%:*} \
 	    TILE_LANE_VIEW_SDC=$(TILE_LANE_VIEWS)/eat_lane.views.sdc TILE_LANE_IDEAL_CLOCK=$(TILE_LANE_IDEAL_CLOCK) \
 	    RUN_SCRIPT=$(TILE_SCRIPTS)/tile_lane_views.tcl \
-	    RUN_LOG_NAME_STEM=lane_views_$${corner%:*} run || exit 1; \
-	done
+	    RUN_LOG_NAME_STEM=lane_views_$${corner%:*} run >$(TILE_LANE_VIEWS)/$${corner%:*}.out 2>&1 & \
+	  sessions="$$sessions $$!"; \
+	done; \
+	failed=0; \
+	for session in $$sessions; do wait $$session || failed=1; done; \
+	cat $(TILE_LANE_VIEWS)/slow.out $(TILE_LANE_VIEWS)/typical.out $(TILE_LANE_VIEWS)/fast.out; \
+	exit $$failed
 	test -s $(TILE_LANE_LEF) && test -s $(TILE_LANE_SLOW) && test -s $(TILE_LANE_TYPICAL) && test -s $(TILE_LANE_FAST)
 
 # Build the lane views first on a clean checkout
@@ -183,6 +191,16 @@ tile-paths: $(TILE_DB)/3_place.odb
 # database alone (check-floorplan-final).
 check-floorplan-tile: $(TILE_DB)/3_3_place_gp.odb
 	openroad -python -exit -threads $(NUM_CORES) $(PROJECT_ROOT)/scripts/check_floorplan_tile.py --placed $< $(TILE_CONFIG)
+
+# CI: early sign-off and floorplan check of the placed top, side by side
+.PHONY: tile-ci
+tile-ci: $(TILE_DB)/3_3_place_gp.odb
+	@$(MAKE) --no-print-directory check-floorplan-tile NUM_CORES=1 >$(TILE_BUILD)/check_floorplan_tile.out 2>&1 & \
+	check=$$!; \
+	$(MAKE) --no-print-directory tile-early; early=$$?; \
+	wait $$check; check=$$?; \
+	cat $(TILE_BUILD)/check_floorplan_tile.out; \
+	test $$early -eq 0 && test $$check -eq 0
 
 # Cells and flops of the top alone, from the synthesized netlist
 .PHONY: tile-counts

@@ -5,6 +5,7 @@
 set -u
 scale=${1:-1}
 seed=${2:-1}
+jobs=${UNITS_JOBS:-4}
 out=build/units
 mkdir -p $out/verilator
 
@@ -22,7 +23,7 @@ run() {
   shift 2
   echo "units: building $name"
   mkdir -p $out/verilator/$name
-  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $top \
+  if ! verilator --binary --timing -j $jobs -Wno-fatal -Wno-lint -Wno-style --top-module $top \
        -Mdir $out/verilator/$name "$@" > $out/$name.build.log 2>&1; then
     tail -20 $out/$name.build.log
     echo "units: $name FAIL, build"
