@@ -56,7 +56,8 @@ so a stage reruns when a script, a setting or the RTL changes and never for
 a new file date alone. Synthesis counts only the synthesis lines of
 ``config.mk``, and the clock tree, routing and view settings count only for
 those stages, so that adding one does not place the lane again. Runs use
-four threads (``NUM_CORES=4``).
+eight threads (``NUM_CORES=8``) unless you give another count, and repeat
+exactly only at the same count.
 
 Outline
 -------
