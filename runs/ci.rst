@@ -5,7 +5,7 @@ What CI runs
 ------------
 
 CI runs ``.ci/run``, which checks that the tools are installed, empties
-``build/`` and runs ``make test``. Since commit dd91795, ``make test`` starts
+``build/`` and runs ``make test``. Since commit 2f5035a, ``make test`` starts
 three streams side by side and waits for all of them. Each stream writes its
 own log in ``build/ci``, and the target prints the three logs and fails at
 the end if any stream failed. A stream that fails does not stop the others.
@@ -61,15 +61,26 @@ pinned to cores 8 to 14 with ``taskset -c 8-14 env HOME=$(mktemp -d) .ci/run``.
      - 43 min 27 s
      - 92 min 29 s
      - 4 min 44 s
-   * - dd91795 (three streams)
+   * - the change of 2f5035a on d8a7488 (three streams)
      - all steps passed
      - 19 min 55 s
      - 91 min 51 s
      - 4 min 3 s
+   * - 22abbf3 (three streams, with the lane's new chain ends and the
+       hand-off changes)
+     - all steps passed
+     - 18 min 32 s
+     - 80 min 8 s
+     - 3 min 28 s
 
-The CPU time is the same, so no work was added, and the saving comes from
+The figures of the second row were measured on the change as first written, on top of
+d8a7488, before it joined the lane's new scan stitching (2018b1e) and the
+hand-off changes. The 22abbf3 run holds all of them. It ran while the top of
+clean-3 was in detailed routing on the other eight cores.
+
+The CPU time is about the same, so no work was added, and the saving comes from
 running the streams side by side and from leaving out the lane's second
-placement. During the dd91795 run, another job ran on cores 12 to 14 (a
+placement. During the second row's run, another job ran on cores 12 to 14 (a
 timing model of the hand-off), so the streams had less than seven cores. The
 lane's stages ran 10 to 25% slower than in the c99268f run, because of that
 job and because the function checks share the cores.
@@ -80,7 +91,7 @@ Steps
 The flow's times are the sums of the ``Elapsed time`` lines of each stage's
 logs. The function checks' times are the last check's time in the sign-off
 command's output, which counts from the start of its run. The views, unit
-tests and the stages of the dd91795 run that the logs do not time are taken
+tests and the stages of the 2f5035a run that the logs do not time are taken
 from the files' dates.
 
 .. list-table::
@@ -88,7 +99,7 @@ from the files' dates.
 
    * - Step
      - c99268f
-     - dd91795
+     - 2f5035a
    * - lane synthesis
      - 1:29
      - 1:42
@@ -138,7 +149,7 @@ The top's floorplan check in CI
 -------------------------------
 
 ``check-floorplan-tile`` reads ``build/eat_tile/db/3_3_place_gp.odb``, the
-database that ``tile-early`` judges. In the dd91795 run it passed every check
+database that ``tile-early`` judges. In the 2f5035a run it passed every check
 and printed one line that was not a pass:
 
 ::
@@ -158,7 +169,7 @@ Failing inputs
 ~~~~~~~~~~~~~~
 
 A short odb script under ``build/badinput`` (not committed) wrote two copies
-of a placed top that ``make test`` had built with the flow of dd91795: one
+of a placed top that ``make test`` had built with the flow of 2f5035a: one
 with ``u_bank0/u_sram`` turned from MY to R0, and one with ``upd_valid`` moved
 from the east edge to the south edge.
 Each copy was put in place of ``3_3_place_gp.odb`` and the target run with
@@ -195,7 +206,7 @@ exited with 2.
 Not checked
 -----------
 
-The dd91795 run was not repeated on an idle runner, so its time with seven
+The 2f5035a run was not repeated on an idle runner, so its time with seven
 free cores is not known. The top placed on views of the lane's global
 placement was not compared cell by cell with one placed on views of the
 detailed placement. Both pass the floorplan check, the first also passes
