@@ -2,31 +2,31 @@ name,figure,value
 eat_lane,bench_cycles_per_edge,4.0701
 eat_lane,bench_stream_end_ns,80088.1
 eat_lane,bench_stream_start_ns,59247
-eat_lane,cell_area_um2,9654.07
+eat_lane,cell_area_um2,9667.27
 eat_lane,core_area_um2,22968.8
 eat_lane,die_area_um2,23300
 eat_lane,excepted_endpoints,0
 eat_lane,exceptions,2
-eat_lane,hold_slack_ns,0.00782
+eat_lane,hold_slack_ns,0.008163
 eat_lane,period_ns,1.25
-eat_lane,power_mw,29.0033
-eat_lane,setup_slack_ns,0.03489
+eat_lane,power_mw,28.9675
+eat_lane,setup_slack_ns,0.030363
 eat_lane,synth_cells,64883
 eat_lane,timed_endpoints,35914
-eat_lane,wire_length_um,323112
+eat_lane,wire_length_um,322781
 eat_tile,bench_cycles_per_edge,4.0701
 eat_tile,bench_stream_end_ns,80088.1
 eat_tile,bench_stream_start_ns,59247
-eat_tile,cell_area_um2,6407.94
+eat_tile,cell_area_um2,6456.2
 eat_tile,core_area_um2,166454
 eat_tile,die_area_um2,166454
 eat_tile,excepted_endpoints,372
 eat_tile,exceptions,22
-eat_tile,hold_slack_ns,0.006756
+eat_tile,hold_slack_ns,0.005488
 eat_tile,max_delays_ns,11.25
 eat_tile,period_ns,1.25
-eat_tile,power_mw,174.656
-eat_tile,setup_slack_ns,0.011743
+eat_tile,power_mw,174.427
+eat_tile,setup_slack_ns,0.052819
 eat_tile,synth_cells,28235
 eat_tile,timed_endpoints,35192
-eat_tile,wire_length_um,1.15193e+06
+eat_tile,wire_length_um,1.15334e+06
