@@ -231,3 +231,76 @@ cases. Each was worked through the design as built.
        power.
      - the ``ir`` check of ``signoff/eat_tile.toml`` and
        ``scripts/ir_split.py``
+
+Findings after RTL freeze
+-------------------------
+
+A reading of the design at RTL freeze (lane-12 and tile-10) found five
+weaknesses in its tests, margins and scripts. None needed a change of the RTL
+or of a limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The lane's mutant draw leaves 2 of 30 mutants over all modules and 4
+       of 20 in control logic alive, and nothing says what they are.
+     - low
+     - Each survivor was traced through the mutated netlist. None can be
+       reached from the tile's ports with the inputs that the specification
+       allows, and the specification now says why for each (The lane, Edge
+       slots, Weight unit and Tail). No test was added, because no input
+       shows them.
+     - the lane's ``mutants`` check (28 of 30 and 16 of 20, the same six
+       survivors) and ``runs/lane/mutants.rst``
+   * - F2
+     - Flat timing gives +0.7 ps of setup at SS to ``scan_out[3]``, from the
+       lane's last flop of chain 3 through six buffers up the south channel.
+       The stitcher cut the chains straight from the placement serpentine,
+       so chain 3 ended in the middle of the lane and its output crossed half
+       the die to the pin window.
+     - medium
+     - Each lane chain now starts and ends at the scan flops nearest its own
+       ``scan_in`` and ``scan_out`` pins (2.0 to 6.2 um away), and the long
+       hops are shift paths between two flops. The port budget is unchanged.
+     - ``check_floorplan.py`` (a chain end further than 15 um from its pin
+       fails, in CI and on the final database) and flat timing. In clean-3
+       the worst scan output has +62.6 ps in the top's own run, and the
+       whole-tile flat margin is +10.5 ps, now at the chain's other end:
+       ``scan_in[1]`` into lane 0 through the delay cells of the lane's
+       input hold repair (``runs/clean3.rst``). That input hold budget is
+       the next thing to change.
+   * - F3
+     - The top's floorplan check runs only on the routed top, so CI never
+       holds the top's placement to its pin sides, macro orientation,
+       channels, aspect, routing layers and chains.
+     - medium
+     - ``make test`` runs ``check_floorplan_tile.py --placed`` on the
+       global placement that CI makes for the top's early sign-off. The
+       check of signal wires above M7 needs wires, and on a placed database
+       it reports NOT CHECKED instead of passing.
+     - ``make test``, and two failing inputs in ``runs/ci.rst`` (a pin moved
+       to the wrong edge, a bank turned)
+   * - F4
+     - CI takes 43 min 27 s on seven cores, against an aim of 20 minutes.
+     - low
+     - ``make test`` runs the flow and the function checks of both levels
+       side by side, places the top on views of the lane's global
+       placement instead of placing the lane a second time, and writes the
+       three view corners side by side. Every check still runs.
+     - ``runs/ci.rst`` (18 min 32 s on seven cores at 22abbf3)
+   * - F5
+     - Three scripts named the flow's installation by an absolute path,
+       while the flow is found through ``$FLOW_HOME``.
+     - low
+     - Every script and the ORFS calls take the installation from
+       ``$FLOW_HOME`` and stop when it is unset.
+     - ``make test`` and ``make signoff`` on this machine, and the top
+       elaboration check with the variable unset (it stops with
+       ``FLOW_HOME is not set``)

@@ -10,15 +10,13 @@ guides.
 State
 -----
 
-The lane is signed off (SIGNOFF PASS, lane-12). The top is not: its latest
-full sign-off run (tile-10) passes every check it runs and stays open on the
-throughput goal alone, which the two-column lane cannot meet (design review
-A2, ``signoff/pending``). The hand-off is written from the best routed
-databases, tile-10 and lane-12, which ``make signoff`` from a clean checkout
-reproduced (clean-1, and clean-2 on another machine, ``runs/make_signoff.rst``).
-Figures below come from ``make handoff`` on the clean-2 databases at commit
-c99268f; its clock tree paths, pin and arc counts are those that the run on
-tile-10 and lane-12 gave.
+Both levels are signed off. One ``make signoff`` from a clean checkout of
+commit 2018b1e (clean-3, ``runs/clean3.rst``) gave SIGNOFF PASS for the lane
+and for the top, and every own check passed. ``runs/handoff/MANIFEST`` lists
+the hand-off that ``make handoff HANDOFF_RUN=clean-3`` wrote from that build.
+The clock tree paths, pin and arc counts and IR figures below were measured
+on the clean-2 build (tile-10 and lane-12) unless a sentence names clean-3,
+and have not yet been measured again on clean-3.
 
 Hand-off files
 --------------
@@ -232,8 +230,7 @@ the routed database and the GDS are not changed. Its static IR analysis is fed a
 every 50 um in x and y on each rail, the ``VSS`` array offset by 25 um from the
 ``VDD`` array (Tile floorplan, Bump sources). The drop limit is
 shared between the levels: 0.5% in the lane and 2.5% in the top, 3% in all.
-Tile-10 with lane-12 read 0.153% and 1.804%, 1.958% together, fed at those
-bumps. A chip grid that feeds the tile more sparsely than that adds its own
+Clean-3 read 0.153% and 1.802%, 1.956% together, fed at those bumps. A chip grid that feeds the tile more sparsely than that adds its own
 drop on top.
 
 Clocks
@@ -311,12 +308,13 @@ drive every input from a ``BUFx4_ASAP7_75t_R`` and load every output with
      - ``pclk``
      - 4,000
 
-The tile's own margin on those budgets is thin on one output: flat timing of
-tile-10 with lane-12 gives ``scan_out[3]`` 0.7 ps of setup slack at SS, and
-the top's own sign-off +11.7 ps. The two differ because the reference pin of
-the budget moves when the lanes' registers are counted
-(``runs/tile/tile10.rst``). The session that writes the tile's model links
-both levels flat and reads the same 0.7 ps.
+The tile's own margin on those budgets was thin on one output in tile-10:
+flat timing with lane-12 gave ``scan_out[3]`` 0.7 ps of setup slack at SS,
+because the lane's chain 3 ended in the middle of the lane. Every lane chain
+now ends beside its pin. In clean-3 the top's own sign-off gives its worst
+scan output +62.6 ps, and the thinnest whole-tile flat margin is +10.5 ps on
+``scan_in[1]`` into lane 0, through the delay cells of the lane's input hold
+repair (``runs/clean3.rst``).
 
 Resets
 ------

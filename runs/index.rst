@@ -5,7 +5,7 @@ Each row is one run of the flow or of the sign-off command that decided
 something. Figures are at the SS corner with scan flops, clock gates, derates
 and uncertainty in. A dash means the stage was not reached. ``runs/signoff.csv`` holds the main
 figures of the last full sign-off runs of the current flow, written by
-``signoff run --record`` (lane-12 and tile-10; earlier runs' figures are
+``signoff run --record`` (clean-3 at both levels; earlier runs' figures are
 in their records).
 
 .. list-table::
@@ -259,6 +259,18 @@ in their records).
      - 0 router markers, DRC pass
      - 9,654 lane, 6,408 top (sign-off figures)
      - ``runs/make_signoff.rst``
+   * - clean-3
+     - ``make signoff`` at 2018b1e from an empty build folder: the lane's
+       chains end beside their ports, limits of RTL freeze
+     - GDS of both, full sign-off of both (lane SIGNOFF PASS, 28 passed; top
+       SIGNOFF PASS, 29 passed), own checks all passed; flat setup +10.5 ps
+     - +30.4 lane, +52.8 top (sign-off)
+     - 0
+     - +8.2 lane, +5.5 top (sign-off)
+     - 0
+     - 0 router markers, DRC pass
+     - 9,667 lane, 6,456 top (sign-off figures)
+     - ``runs/clean3.rst``
 
 Own checks on tile-10 with lane-12
 ----------------------------------
