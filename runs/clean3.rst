@@ -120,11 +120,28 @@ timing in both modes at SS and FF (bank access met in all six stages for all
 32 lane and bank pairs) and the floorplan checks of both final databases, in
 which every lane chain end lies within 15 um of its pin.
 
+Hand-off
+--------
+
+The clone was then brought to commit 630fdf6, which changes no design
+source, and ``make handoff handoff-read HANDOFF_RUN=clean-3 NUM_CORES=8``
+wrote the hand-off of this build in 14 min 35 s::
+
+    handoff_floorplan: eat_tile.floorplan.def reads back the same as written (784 summary lines)
+    handoff_tile_model: wrote .../eat_tile_slow.lib (753 pins, 1172 timing arcs)
+    Hand-off: /work/clean3/build/handoff, run clean-3, 26 files
+    handoff_read_check: PASS
+    Hand-off read: the tile's abstract, models and budgets read and link in both modes
+
+The read check reports two ``check_setup`` warnings in each mode, the resets
+``presetn`` and ``rst_n`` without an input delay, which only
+``set_max_delay`` bounds. ``runs/handoff/MANIFEST`` lists the 26 files.
+
 Not run
 -------
 
 ``signoff run --release`` was run on the lane only, on this build and at
 commit 2018b1e, with ``--out build/probe/lane-release``: SIGNOFF PASS, 29
-passed, the record compared. The top's release run, a repeat of the build on
-another machine, and a clean ``make test`` at the commit of this record were
-not run. The hand-off of this build is in ``runs/handoff/MANIFEST``.
+passed, the record compared. The top's release run on this build is given
+below if it finished. A repeat of the build on another machine and a clean
+``make test`` at the commit of this record were not run.
