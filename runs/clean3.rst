@@ -140,8 +140,13 @@ The read check reports two ``check_setup`` warnings in each mode, the resets
 Not run
 -------
 
-``signoff run --release`` was run on the lane only, on this build and at
-commit 2018b1e, with ``--out build/probe/lane-release``: SIGNOFF PASS, 29
-passed, the record compared. The top's release run on this build is given
-below if it finished. A repeat of the build on another machine and a clean
-``make test`` at the commit of this record were not run.
+``signoff run --release`` ran on this build at both levels, each with its
+own ``--out`` (``build/probe/lane-release`` at commit 2018b1e,
+``build/probe/tile-release`` at 6e23167, whose design sources are those of
+2018b1e)::
+
+    SIGNOFF PASS eat_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS eat_tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both compared the record that clean-3 wrote. A repeat of the build on another
+machine and a clean ``make test`` at the commit of this record were not run.

@@ -16,7 +16,8 @@ threads) rebuilt the lane and the top to GDS, and the sign-off command says
 SIGNOFF PASS for the lane (28 checks passed) and for the top (29 passed),
 with the locked limits of RTL freeze compared. Every own script passed in the
 same run. Figures below come from clean-3 (`runs/clean3.rst`) unless a row
-names another run. Release 1.0 has not been cut yet. The table was brought
+names another run. The release bars (`signoff run --release`) pass at both
+levels on the same build, but release 1.0 has not been cut yet. The table was brought
 up to date on the tree of the commit that adds `runs/clean3.rst`.
 
 ## Targets and results
@@ -65,8 +66,8 @@ GDS and full sign-off, SIGNOFF PASS at both from one clean `make signoff`
 (clean-3); flat timing, the IR split, scan shift and every own check in the
 same run; the hand-off views (`make handoff`, `doc/integration.rst`).
 
-Open: release 1.0 (the release run of the top, the tag and the release
-record). No item stands open in the sign-off, and the pending list
+Open: release 1.0 (the release record, the tag and a clean build at the
+release commit). No item stands open in the sign-off, and the pending list
 (`signoff/pending`) has been removed. Three margins are smaller than in the
 runs before clean-3 (top clock slew 54.5 ps of 60, top hold +5.5 ps, lane
 signal slew 0.2843 ns of 0.32), and the whole-tile flat setup margin of
