@@ -150,15 +150,24 @@ module eat_lane_weight #(
             read_context <= target_context;
     end
 
-    // Count reads old enough for their value rows
+    // Count the edges whose weights were read long enough ago for their
+    // value rows. Reads go in edge order, and a read that repeats a dropped
+    // weight is of an edge below read_high, so only the first read of each
+    // edge moves the counts. Both stay at or below the edge count.
+    reg [8:0]             read_high;
     reg [VALUE_DELAY-1:0] age_line;
+
+    wire first_read = read && next_edge == read_high;
 
     always @(posedge clk) begin
         if (!rst_n || done) begin
+            read_high <= 9'd0;
             age_line <= {VALUE_DELAY{1'b0}};
             aged <= 9'd0;
         end else begin
-            age_line <= {age_line[VALUE_DELAY-2:0], read};
+            if (first_read)
+                read_high <= read_high + 9'd1;
+            age_line <= {age_line[VALUE_DELAY-2:0], first_read};
             if (age_line[VALUE_DELAY-1])
                 aged <= aged + 9'd1;
         end
