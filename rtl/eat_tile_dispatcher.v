@@ -100,7 +100,19 @@ module eat_tile_dispatcher (
     // so a head that comes early waits in the input register for a credit.
     wire [1:0] pending_heads = (main_valid && main_first) + (skid_valid && skid_word[65]) + (accept && edge_first);
 
-    assign ready_enable = stream_enable && (port_mid_next || credit_total > {2'b00, pending_heads});
+    // The ready set now takes the port's next beat, which is in the main
+    // register a cycle later. Outside a destination that beat may be a head,
+    // so it is taken only if it can start there at once: nothing is left
+    // behind the main register, and the main register holds no beat or
+    // its destination's last beat, which is taken now. The closing beat is
+    // then sent next cycle, and the destination is closed when the head
+    // arrives. A head that waited would let the beats behind it fill the
+    // skid entry and stop the stream inside its destination.
+    wire main_clears = main_valid ? main_take && (main_last || !dest_active && !main_first)
+                                  : !dest_active || closing;
+    wire head_clear  = !accept && !skid_valid && main_clears;
+
+    assign ready_enable = stream_enable && (port_mid_next || head_clear && credit_total > {2'b00, pending_heads});
 
     // Beat classification
     wire head      = main_valid && main_first;
