@@ -10,7 +10,8 @@ global_connect
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
 # Rails and straps of the band
-# M5 and M6 repeat the lane grid, so the band's cells see the same rails.
+# M5 and M6 use the lane's widths and offsets. M6 has the lane's 5.4 um pitch;
+# M5 has 5.4 um, twice the lane's 2.7 um.
 define_pdn_grid -name {tile} -voltage_domains {CORE}
 add_pdn_stripe -grid {tile} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {tile} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins

@@ -1,13 +1,13 @@
 # Tile south port buffers and channel repeaters
 #
-# The 148 south pins lie in the 9.7 um channel between u_lane2 and u_lane3,
-# about 135 um below the band, and the channel's soft blockage keeps global
-# placement out of it. Global placement therefore left each south port's
-# buffer at the band end of the channel, so that the port's driving cell, or
-# a register in the band, drove some 135 um of M3 alone. Tile-9 signed off
-# with two such pins over the 0.32 ns slew limit (input399/A on scan_in[13]
-# at 0.339 ns, output423/A on apb_rdata[12] at 0.338 ns), where global
-# route's estimate had read 0.173 and 0.170 ns.
+# The 148 south pins lie in the 9.990 um channel (TILE_CHANNEL_SITES, 185
+# sites) between u_lane2 and u_lane3, about 135 um below the band, and the
+# channel's soft blockage keeps global placement out of it. Global placement
+# therefore left each south port's buffer at the band end of the channel, so
+# that the port's driving cell, or a register in the band, drove some 135 um
+# of M3 alone. Tile-9 signed off with two such pins over the 0.32 ns slew
+# limit (input399/A on scan_in[13] at 0.339 ns, output423/A on apb_rdata[12]
+# at 0.338 ns), where global route's estimate had read 0.173 and 0.170 ns.
 #
 # Each south port's buffer is moved onto the port, and repeaters go in at
 # equal steps up the channel, at most TILE_PORT_REPEATER_SPAN um apart, as
