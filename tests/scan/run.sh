@@ -6,11 +6,18 @@ cd "$(dirname "$0")/../.."
 root=$(pwd)
 limit=2000
 
-# Pick the newest stitched database of a level
-newest_database() {
+# Latest stitched database of a level in flow order (routed first), whatever
+# the files' dates, as flow/checks.mk picks it for the other own checks
+latest_database() {
     local base=build/$1/results/asap7/$1/base
-    ls -t "$base/6_final.odb" "$base/5_route.odb" "$base/4_cts.odb" \
-        "build/$1/db/3_place.odb" "build/$1/db/3_3_place_gp.odb" 2>/dev/null | head -1
+    local file
+    for file in "$base/6_final.odb" "$base/5_route.odb" "$base/4_cts.odb" \
+        "build/$1/db/3_place.odb" "build/$1/db/3_3_place_gp.odb"; do
+        if [ -f "$file" ]; then
+            echo "$file"
+            return
+        fi
+    done
 }
 
 give_up() {
@@ -38,7 +45,7 @@ rm -rf "$build"
 mkdir -p "$build"
 
 # Write the netlist and trace the chains
-database=${SCAN_DATABASE:-$(newest_database $level)}
+database=${SCAN_DATABASE:-$(latest_database $level)}
 [ -n "$database" ] || give_up "no stitched database of $level"
 echo "scan: $level from $database"
 SCAN_DATABASE=$database SCAN_OUT=$build openroad -no_init -exit tests/scan/trace_chains.tcl \
@@ -50,7 +57,7 @@ blocks=()
 
 # Add the lane netlist inside the tile
 if [ $level = eat_tile ]; then
-    lane_database=${SCAN_LANE_DATABASE:-$(newest_database eat_lane)}
+    lane_database=${SCAN_LANE_DATABASE:-$(latest_database eat_lane)}
     [ -n "$lane_database" ] || give_up "no stitched database of eat_lane"
     mkdir -p "$build/eat_lane"
     echo "scan: eat_lane from $lane_database"
