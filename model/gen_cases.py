@@ -626,6 +626,23 @@ def bank_fill():
     case.write()
 
 
+# Long hold of the update stream
+
+def stall():
+    # Give every fourth destination, from the first, 9, 1, 18, 14 and 30 edges
+    # and the others 2 each. Keep the distances within eight table rows, so
+    # that the bench loads the table quickly.
+    case = Case("stall", 11, bin_shift=2)
+    case.radial_table(0.25, 0.5, 0.5, 0.8)
+    case.fill_normal(case.random.sample(range(1024), 64))
+    near = uniform(case, 1.0, 2.99)
+    long_sizes = iter((9, 1, 18, 14, 30))
+    for position, index in enumerate(case.random.sample(range(1024), 20)):
+        edge_count = next(long_sizes) if position % 4 == 0 else 2
+        case.random_destination(index, edge_count, near)
+    case.write()
+
+
 def main():
     workload()
     framing()
@@ -637,6 +654,7 @@ def main():
     cut()
     corners()
     bank_fill()
+    stall()
 
 
 if __name__ == "__main__":

@@ -10,6 +10,7 @@ module eat_tile_tb;
     localparam int UPDATE_MAX = 512;
     localparam int DESTINATION_MAX = 512;
     localparam int ERROR_LIMIT = 12;
+    localparam int FRAME_STALL_REPORTS = 4;
 
     // Global registers
     localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -146,11 +147,15 @@ module eat_tile_tb;
     int error_count = 0;
     bit finished = 1'b0;
     string phase = "power-up";
+    int frame_stalls = 0;
 
     function automatic void conclude();
         if (finished)
             return;
         finished = 1'b1;
+        if (frame_stalls > FRAME_STALL_REPORTS)
+            $display("edge_ready fell inside %0d destinations that started outside one, %0d of them reported",
+                     frame_stalls, FRAME_STALL_REPORTS);
         if (error_count == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -212,6 +217,8 @@ module eat_tile_tb;
     logic [255:0] hold_data = '0;
     int           beat_position = 0;
     bit           frame_open = 1'b0;
+    bit           frame_from_outside = 1'b0;
+    bit           frame_stall_flagged = 1'b0;
     bit           discarding = 1'b0;
     int           frame_count = 0;
     int           offered_beat = -1;
@@ -331,6 +338,20 @@ module eat_tile_tb;
         return int'(case_beats[destination_start[destination]][24:16]);
     endfunction
 
+    // Give the position of a whole destination's update in the case, or -1
+    function automatic int expect_position(int destination);
+        int start;
+        int length;
+        start = destination_start[destination];
+        length = destination_start[destination + 1] - start;
+        if (!case_beats[start][65] || length != 5 + header_count(destination) || !case_beats[start + length - 1][64])
+            return -1;
+        for (int i = 0; i < expect_total; i++)
+            if (case_expect[i][265:256] == case_beats[start][9:0])
+                return i;
+        return -1;
+    endfunction
+
     // Scoreboard
     function automatic void owe_case();
         owed_total = expect_total;
@@ -407,6 +428,8 @@ module eat_tile_tb;
         if (first) begin
             if (frame_open)
                 note_frame_error();
+            frame_from_outside = !frame_open;
+            frame_stall_flagged = 1'b0;
             frame_open = 1'b1;
             discarding = 1'b0;
             beat_position = 0;
@@ -429,6 +452,12 @@ module eat_tile_tb;
         beat_position++;
     endfunction
 
+    function automatic string beat_name(int position);
+        if (position < 5)
+            return $sformatf("header beat %0d", position);
+        return $sformatf("edge %0d", position - 4);
+    endfunction
+
     // Clock-domain monitors
     always @(posedge clk) begin
         cycle++;
@@ -442,6 +471,19 @@ module eat_tile_tb;
                 reset_flagged = 1'b1;
                 fail($sformatf("edge_ready %b, fill_ready %b, upd_valid %b after %0d clk cycles of rst_n low",
                                edge_ready, fill_ready, upd_valid, reset_cycles - 1));
+            end
+
+            // Take every beat inside a destination that started outside one
+            // A beat with edge_first ends the open destination and may wait.
+            // Only the first few destinations are reported, so that a run
+            // goes on to its later checks.
+            if (checks_on && rst_n && !stream_abort && frame_open && frame_from_outside && !frame_stall_flagged
+                    && edge_valid && !edge_first && !edge_ready) begin
+                frame_stall_flagged = 1'b1;
+                frame_stalls++;
+                if (frame_stalls <= FRAME_STALL_REPORTS)
+                    fail($sformatf("edge_ready low at %s of a destination that started outside one",
+                                   beat_name(beat_position)));
             end
 
             // Count stream beats
@@ -835,6 +877,7 @@ module eat_tile_tb;
         fill_beats_taken = 0;
         frame_errors_seen = 0;
         frame_open = 1'b0;
+        frame_from_outside = 1'b0;
         discarding = 1'b0;
         beat_position = 0;
         first_beat_cycle = -1;
@@ -949,6 +992,8 @@ module eat_tile_tb;
         ready_percent = 100;
         wait_idle(1'b1);
         check_counters();
+
+        test_long_hold();
     endtask
 
     task automatic check_busy_while_held();
@@ -961,6 +1006,72 @@ module eat_tile_tb;
         if (owed_matched != 0)
             fail($sformatf("%0d updates left while upd_ready was low", owed_matched));
         $display("held with lane_busy %b", status[7:4]);
+    endtask
+
+    // Long holds of upd_ready in pass 2
+    // The lane with the 30-edge destination stalls early in its pass 2 and
+    // repeats weight reads 8 to 16 cycles apart, 512 of them in 5,120 cycles,
+    // so a 9-bit count of those reads would wrap near a hold of 4,900 cycles.
+    // Steps of 7 cycles from 4,860 to 5,240 release the stream at every such
+    // count from about 508 through the wrap to 33. A count above 29, the
+    // destination's last edge index, cannot stop at or below a value read
+    // still to be issued, so the sweep covers every count that can hang this
+    // case.
+    localparam int HOLD_FIRST = 4860;
+    localparam int HOLD_LAST = 5240;
+    localparam int HOLD_STEP = 7;
+    localparam int HOLD_CHECK = 1000;
+
+    task automatic test_long_hold();
+        logic [31:0] status;
+        int trials;
+        bit hung;
+        phase = "long hold";
+        load_case("stall");
+
+        // Reset the core, so the sweep deals from lane 0 whatever ran before
+        $display("core reset before the long holds");
+        core_reset_pulse(RST_CYCLES * clk_period);
+        repeat (4) @(posedge pclk);
+        clear_core_reset_flag();
+        prepare_case(0, 1'b0);
+        watchdog_ns = $realtime + 1.0e6;
+
+        $display("releasing upd_ready %0d to %0d cycles after the last edge beat in steps of %0d",
+                 HOLD_FIRST, HOLD_LAST, HOLD_STEP);
+        trials = 0;
+        hung = 1'b0;
+        for (int hold = HOLD_FIRST; hold <= HOLD_LAST && !hung; hold += HOLD_STEP) begin
+            owe_case();
+            ready_percent = 0;
+            send_destinations(0, destination_total, 0);
+            fork
+                begin
+                    repeat (hold - 1) @(posedge clk);
+                    clk_skew();
+                    ready_percent = 100;
+                end
+                if (trials == 0) begin
+                    repeat (HOLD_CHECK) @(posedge clk);
+                    check_busy_while_held();
+                end
+            join
+            wait_updates(5000);
+            trials++;
+            if (owed_matched < owed_total) begin
+                hung = 1'b1;
+                read_status(status);
+                fail($sformatf("upd_ready released %0d cycles after the last edge beat: %0d of %0d updates, idle %b, lane_busy %b",
+                               hold, owed_matched, owed_total, status[STATUS_IDLE], status[7:4]));
+            end else begin
+                wait_idle(1'b1);
+                $display("held %0d cycles: %0d updates checked", hold, owed_matched);
+            end
+        end
+        if (!hung) begin
+            $display("released upd_ready at %0d moments without a lost update", trials);
+            check_counters();
+        end
     endtask
 
     // Rewrite the case's rows one beat at a time until every owed update has left
@@ -1037,6 +1148,7 @@ module eat_tile_tb;
         load_case("framing");
         prepare_case(0, 1'b0);
         ready_percent = 100;
+        test_back_to_back();
         run_case(0, "full rate");
         wait_idle(1'b1);
         check_counters();
@@ -1061,6 +1173,90 @@ module eat_tile_tb;
         ready_percent = 100;
         wait_idle(1'b1);
         check_counters();
+    endtask
+
+    // Destinations that start just after another has ended
+    localparam logic [9:0] EMPTY_INDEX = 10'd1000;
+    localparam int GAP_MAX = 5;
+
+    task automatic owe_destination(int destination);
+        int position;
+        position = expect_position(destination);
+        owe_one(case_expect[position][265:256], case_expect[position][255:0]);
+    endtask
+
+    task automatic finish_back_to_back(int errors_before, int errors_owed, int stalls_before);
+        wait_updates(5000);
+        if (frame_errors_seen - errors_before != errors_owed)
+            fail($sformatf("the bench counted %0d framing errors, not %0d", frame_errors_seen - errors_before,
+                           errors_owed));
+        if (frame_stalls != stalls_before)
+            $display("edge_ready fell inside that destination");
+        wait_idle(1'b1);
+    endtask
+
+    task automatic test_back_to_back();
+        int kept [$];
+        int opened;
+        int following;
+        int errors_before;
+        int stalls_before;
+        int stalls_first;
+        int round;
+        string label;
+        phase = "back-to-back destinations";
+        stalls_first = frame_stalls;
+
+        // Pick whole kept destinations with two edges or more
+        for (int d = 1; d < destination_total; d++)
+            if (expect_position(d) >= 0 && header_count(d) >= 2)
+                kept.push_back(d);
+        if (kept.size() < 4) begin
+            fail($sformatf("case %s holds %0d whole destinations of two edges or more, not 4", case_name, kept.size()));
+            return;
+        end
+
+        // Send a destination in the cycle after an empty one ends
+        owe_nothing();
+        owe_one(EMPTY_INDEX, '0);
+        owe_destination(kept[0]);
+        errors_before = frame_errors_seen;
+        stalls_before = frame_stalls;
+        $display("sending a destination of %0d edges right after an empty one", header_count(kept[0]));
+        send_raw_beat({39'h0, 9'd0, 6'h0, EMPTY_INDEX}, 1'b1, 1'b0);
+        for (int b = 1; b < 5; b++)
+            send_raw_beat({4{16'h3F80}}, 1'b0, b == 4);
+        send_destinations(kept[0], kept[0] + 1, 0);
+        finish_back_to_back(errors_before, 0, stalls_before);
+
+        // End an open destination with one or two beats that carry both
+        // edge_first and edge_last, and start the next one 1 to 5 cycles later
+        round = 0;
+        for (int closing = 1; closing <= 2; closing++) begin
+            for (int gap = 1; gap <= GAP_MAX; gap++) begin
+                opened = kept[(2 * round + 1) % kept.size()];
+                following = kept[(2 * round + 2) % kept.size()];
+                round++;
+                label = closing == 1 ? "a first-and-last beat that ends" : "two first-and-last beats that end";
+                $display("sending a destination in cycle %0d after %s an open one", gap, label);
+                owe_nothing();
+                owe_destination(following);
+                errors_before = frame_errors_seen;
+                stalls_before = frame_stalls;
+                send_beats(destination_start[opened], destination_start[opened] + 6, 0);
+                for (int i = 0; i < closing; i++)
+                    send_raw_beat({39'h0, 9'd0, 6'h0, EMPTY_INDEX + 10'(1 + i)}, 1'b1, 1'b1);
+                repeat (gap - 1) @(posedge clk);
+                send_destinations(following, following + 1, 0);
+                finish_back_to_back(errors_before, closing + 1, stalls_before);
+            end
+        end
+        if (frame_stalls != stalls_first)
+            fail($sformatf("edge_ready fell inside %0d of the %0d destinations that start right after another ends",
+                           frame_stalls - stalls_first, 1 + round));
+        $display("checked %0d destinations that start right after another ends", 1 + round);
+        check_counters();
+        phase = "framing";
     endtask
 
     // Distances and values at their limits
