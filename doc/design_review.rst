@@ -236,8 +236,10 @@ Findings after RTL freeze
 -------------------------
 
 A reading of the design at RTL freeze (lane-12 and tile-10) found five
-weaknesses in its tests, margins and scripts. None needed a change of the RTL
-or of a limit.
+weaknesses in its tests, margins and scripts (F1 to F5), none of which needed a
+change of the RTL or of a limit. Two faults of the RTL and two weaknesses of a
+check and of the targets table followed (F6 to F9). F6 and F7 changed the RTL,
+as the RTL freeze table of the specification records.
 
 .. list-table::
    :header-rows: 1
@@ -304,3 +306,46 @@ or of a limit.
      - ``make test`` and ``make signoff`` on this machine, and the top
        elaboration check with the variable unset (it stops with
        ``FLOW_HOME is not set``)
+   * - F6
+     - Results held on ``upd_ready`` for about 4,900 cycles while a lane is
+       in pass 2 hang that lane: its last value read is never issued, no
+       update leaves and ``busy`` stays set until a core reset. The weight
+       unit counted every weight read, repeats after a dropped weight
+       included, and the scheduler compares that 9-bit count with the edge
+       index of each value read. The count wrapped.
+     - high
+     - The count follows the first read of each edge, so a repeated read
+       never moves it and it never exceeds the edge count (commit 0413083).
+     - ``test=backpressure`` (the ``stall`` case, 55 releases of
+       ``upd_ready`` from 4,860 to 5,240 cycles after the last beat); it
+       failed before the change at a hold of 4,902 cycles with 19 of 20
+       updates
+   * - F7
+     - ``edge_ready`` falls at header beat 1 or 2 of a destination that
+       starts right after another ends, because its first beat waits in the
+       input register while the previous closing beat is sent.
+     - medium
+     - Between destinations the dispatcher takes a beat only when it can
+       start its destination at once (commit 67bd6a8). The specification's
+       Dispatcher section says when ``edge_ready`` is low.
+     - ``test=framing`` (11 destinations right after an empty one and 1 to
+       5 cycles after one or two first-and-last beats), and a port monitor
+       in every run; before the change 8 of the 11 stalled
+   * - F8
+     - The scan shift test picked the newest database by file date, so after
+       ``make test`` placed the top again it ran on that placement while the
+       other own checks read the routed top.
+     - medium
+     - ``tests/scan/run.sh`` takes the database in flow order, routed first,
+       as ``flow/checks.mk`` does.
+     - a build folder whose placed database is newer than the routed one:
+       the script takes ``6_final.odb`` (commit eb03036)
+   * - F9
+     - The README's targets table held the cell counts to the project's own
+       figures of RTL freeze (about 65,000 a lane and 28,000 at the top) and
+       called them met, while the requirements give about 27,000 a lane,
+       17,000 at the top and 125,000 for the tile as placed.
+     - medium
+     - The table gives the requirements' figures as limits, the synthesized
+       and placed counts, and marks the three rows as missed (change A2).
+     - the README's targets table

@@ -205,12 +205,14 @@ reset.
    * - 1
      - ``frame_error``
      - W1C
-     - a destination was dropped, or beats were discarded, for framing
+     - a destination was dropped, or beats were discarded, for framing; held
+       in the core, cleared by ``rst_n`` and kept by ``presetn``
    * - 2
      - ``core_reset``
      - W1C
-     - the core was reset; held in the ``pclk`` domain, set by the first core
-       reset after power-up too
+     - the core was reset; held in the ``pclk`` domain, set by a core reset
+       that the APB side sees while it is out of its own reset, so after
+       power-up only if ``presetn`` rises before ``rst_n``
    * - 3
      - ``nonfinite``
      - RO
@@ -255,7 +257,7 @@ sees the word address ``apb_addr[11:2]`` on its ``cfg_addr`` port.
      - ``CUTOFF_SCALE``
      - RW, write not while busy
      - ``0x0400``
-     - bits 15:0
+     - bits 15:0; bits 31:16 read 0 and are ignored on writes
    * - ``0x808``
      - ``LANE_STATUS``
      - see below
@@ -272,9 +274,12 @@ words 4 to 7, each word two BF16 values with the lower-numbered one in bits
 15:0. Gain k is row bits [16k+15:16k] and slope k is row bits
 [128+16k+15:128+16k]. Writes of words 0 to 6 go to the lane's staging
 register; a write of word 7 stores the staging register and the written word
-as the whole row. A read returns the stored word of the row. ``nonfinite`` is
-set when the lane produces a result with a NaN or an infinity in any channel.
-Reads of ``BIN_SHIFT`` return the five bits with bits 31:5 at 0.
+as the whole row. The staging register keeps its words through a core reset.
+A read returns the stored word of the row. ``nonfinite`` is set when the lane
+produces a result with a NaN or an infinity in any channel. A write to
+``LANE_STATUS`` clears ``nonfinite`` when bit 1 is 1 and ignores the other
+bits, without an error. Reads of ``BIN_SHIFT`` return the five bits with bits
+31:5 at 0.
 
 Address decoding
 ~~~~~~~~~~~~~~~~
@@ -343,6 +348,9 @@ Where requests meet
        idle, and then used by every destination that reaches the lane later
    * - a fill while destinations are in flight
      - performed; which reads see it is free (see above)
+   * - a W1C clear of ``STATUS.frame_error`` or ``LANE_STATUS.nonfinite`` in
+       the same cycle as a new event that sets it
+     - the bit stays set
 
 Lane ports
 ----------

@@ -238,9 +238,9 @@ Normalization and result
 The reciprocal r = 1 / sum is rounded by the rule (a zero sum gives an
 infinity of its sign, an infinite sum a zero). For a destination with at least
 one edge the sum lies between 1 and 256 or is NaN, because the edge that set
-the maximum has a weight of exactly 1. Each channel is then
-y\ :sub:`c` = acc\ :sub:`c` x r by the rule, rounded by the rule to BF16, and
-placed in the update. A NaN gives ``0x7FC0``. A destination with no edges
+the maximum has a weight of exactly 1. Each channel y\ :sub:`c` is rounded
+twice: the product acc\ :sub:`c` x r is rounded to FP32 by the rule, and that
+FP32 value is rounded to BF16 by the rule and placed in the update. A NaN gives ``0x7FC0``. A destination with no edges
 skips both passes and gives an update of 256 zero bits.
 
 The lane
@@ -387,12 +387,17 @@ Dispatcher
 
 Between destinations, the dispatcher takes a beat from the stream only when a
 lane holds an edge credit that no waiting first beat has claimed, and holds
-``edge_ready`` low while none does. Inside a destination it takes every beat.
-A first header beat that arrives while a destination is open waits in the
-input register until a credit is free. The dispatcher chooses
-the next lane in round-robin order (0, 1, 2, 3) among the lanes with a credit,
-takes that lane's credit and forwards the header and the edges to it as they
-arrive. After the destination's last beat it sends the lane one more beat, the
+``edge_ready`` low while none does. It also holds ``edge_ready`` low while the
+previous destination's closing beat (below) is still to be sent, so that a
+first beat can start its destination at once. Inside a destination that
+starts outside a destination it takes every beat. A first header beat that
+arrives while a destination is open waits in the input register while the
+ended destination's closing beat is sent, even when a credit is free, and then
+until a credit is free, so ``edge_ready`` can be low during the new
+destination's header beats. The dispatcher chooses the next lane in
+round-robin order (0, 1, 2, 3) among the lanes with a credit, takes that
+lane's credit and forwards the header and the edges to it as they arrive. The
+first destination after a core reset goes to lane 0. After the destination's last beat it sends the lane one more beat, the
 closing beat, which carries ``edge_last`` and says whether the lane keeps the
 destination (``edge_data[0]`` = 1) or drops it (0).
 
@@ -496,8 +501,9 @@ cycles after the top.
        ``STATUS`` bits held in the core and the lane registers; keeps the
        contents of every SRAM (banks and radial tables). ``edge_ready`` and
        ``fill_ready`` are low and ``upd_valid`` is low while the core is in
-       reset. An APB access open at the time ends with ``apb_slverr``, and
-       ``STATUS.core_reset`` is set.
+       reset. An APB access open when ``rst_n`` falls ends with
+       ``apb_slverr``, unless the core performed it before entering reset, in
+       which case it ends normally. ``STATUS.core_reset`` is set.
    * - ``presetn`` alone
      - 4 ``pclk`` cycles
      - resets the APB slave. An open access is abandoned without a
@@ -579,7 +585,9 @@ Error cases
    * - table access or configuration write while the lane is busy
      - ``apb_slverr``, nothing changes
    * - APB access while the core is in reset, or open when it enters reset
-     - ``apb_slverr``
+     - ``apb_slverr``, except that an access the core performed before
+       entering reset ends normally, with its write done or its read data
+       from before the reset
    * - NaN or infinity in a result
      - delivered as computed; the lane's ``LANE_STATUS.nonfinite`` is set
        and ``STATUS.nonfinite`` shows the OR of the lanes
@@ -622,3 +630,20 @@ Changes after the freeze:
        in cycle 0 of its random runs, in registers fed by those bits. They only
        ever hold zero, so synthesis removes them, while the random runs start
        the RTL's copies at random.
+   * - 0413083
+     - The weight unit's ``aged`` count, which lets the scheduler issue the
+       value read of edge e while e is below it, counts the first weight read
+       of each edge instead of every weight read (``eat_lane_weight``).
+     - A lane hung with ``busy`` set after its results were held for a few
+       thousand cycles in pass 2. Each weight read repeated after a dropped
+       weight counted again, the 9-bit count wrapped, and a value read below
+       the wrapped count was never issued. The backpressure run's release
+       sweep fails without the change.
+   * - 67bd6a8
+     - Between destinations the dispatcher takes a beat only when it can
+       start its destination as it reaches the main register
+       (``eat_tile_dispatcher``).
+     - A first beat taken in the cycle after a last beat waited in the input
+       register through the closing cycle, and ``edge_ready`` fell inside the
+       new destination. The framing run's back-to-back destinations fail
+       without the change.
