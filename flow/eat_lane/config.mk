@@ -37,7 +37,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # Floorplan
 # lane_floorplan.tcl sizes the outline from the netlist and sets DIE_AREA and
 # CORE_AREA. LANE_REPAIR_GROWTH covers taps, repair and the clock tree.
+# LANE_CORE_HELD keeps the core that the frozen netlist gave (sites, rows).
 export LANE_UTILIZATION     = 54
+export LANE_CORE_HELD       = 3189 494
 export LANE_MAX_ASPECT      = 1.3
 export LANE_REPAIR_GROWTH   = 1.02
 export LANE_PAIR_CHANNEL    = 8.0

@@ -56,6 +56,17 @@ puts [format "Lane outline: cells %.1f um2, scan growth %.1f um2 on %d flops, re
 puts [format "Lane outline: placed area %.1f um2 at %s%% gives %.1f um2, %d sites by %d rows, %.3f x %.3f um, aspect %.3f" \
   $placed_area $::env(LANE_UTILIZATION) $core_area $sites $rows $width $height [expr {$width / $height}]]
 
+# Hold the core of RTL freeze
+# The top's die and the hand-off views are built on this outline, so a later
+# netlist must fit it. The floorplan check holds the placed utilization.
+if {[info exists ::env(LANE_CORE_HELD)] && $::env(LANE_CORE_HELD) ne ""} {
+  lassign $::env(LANE_CORE_HELD) sites rows
+  set height [expr {$rows * $row_height}]
+  set width [expr {$sites * $site_width}]
+  puts [format "Lane outline: core held at %d sites by %d rows, %.3f x %.3f um, placed area at %.1f%%" \
+    $sites $rows $width $height [expr {100.0 * $placed_area / ($width * $height)}]]
+}
+
 # Ring the core with a margin of whole rows and sites
 # The margin keeps the outer rails and their vias inside the die.
 set margin $::env(LANE_CORE_MARGIN)
