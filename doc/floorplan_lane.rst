@@ -129,7 +129,11 @@ added or removed. The outlines derived from them are goals in the limits:
 the lane at most 23,310 um2 (173.286 x 134.460 um, sized from 54%
 utilization of the frozen netlist) and the top at most 166,460 um2
 (356.562 x 466.830 um, :doc:`floorplan_tile`, Die). An outline that grows
-misses its goal. ``check_floorplan.py`` holds the utilization of the global
+misses its goal, so the hook holds the lane's core at the frozen netlist's
+3,189 sites by 494 rows (``LANE_CORE_HELD``) and prints beside it the outline
+that the current netlist would give. The weight unit's edge count added after
+the freeze would give 3,193 sites, and the held core puts its placed area at
+54.1%. ``check_floorplan.py`` holds the utilization of the global
 placement database (cells, taps and macros over the core) to 54% within 3
 points. The top takes its die width from the 1.4 bound first, so it grows
 with the lane.
@@ -392,8 +396,8 @@ Settings by stage
    * - timing
      - ``CORNERS = slow fast`` with the SRAM views in both
    * - floorplan
-     - ``LANE_UTILIZATION = 54``, ``LANE_MAX_ASPECT = 1.3``,
-       ``LANE_REPAIR_GROWTH = 1.02``, ``LANE_PAIR_CHANNEL = 8.0``,
+     - ``LANE_UTILIZATION = 54``, ``LANE_CORE_HELD = 3189 494``,
+       ``LANE_MAX_ASPECT = 1.3``, ``LANE_REPAIR_GROWTH = 1.02``, ``LANE_PAIR_CHANNEL = 8.0``,
        ``LANE_PIN_WINDOW_DEPTH = 0.4``, ``LANE_CORE_MARGIN = 0.54``
    * - routing
      - ``MIN_ROUTING_LAYER = M2``, ``MAX_ROUTING_LAYER = M6``
