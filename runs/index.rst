@@ -271,6 +271,39 @@ in their records).
      - 0 router markers, DRC pass
      - 9,667 lane, 6,456 top (sign-off figures)
      - ``runs/clean3.rst``
+   * - lane-13
+     - ``eat_lane`` at 67bd6a8 (the two RTL mends), outline sized from the
+       netlist
+     - GDS and full sign-off: SIGNOFF FAIL on the die-area goal alone
+       (23,329 against 23,310 um2), 27 passed
+     - +35.3 sign-off
+     - 0
+     - +9.4 sign-off
+     - 0
+     - 0 router markers, DRC pass
+     - 9,672 (sign-off figure)
+     - ``runs/lane14_tile11.rst``
+   * - lane-14
+     - ``eat_lane`` 3b182a5, core held at 3,189 sites by 494 rows
+     - GDS and full sign-off: SIGNOFF FAIL on one slew pin
+       (``u_radial_table/hold6413/Y``, 0.5359 ns at SS), 27 passed
+     - +29.3 sign-off
+     - 0
+     - +7.7 sign-off
+     - 0
+     - 0 router markers, DRC pass
+     - 9,665 (sign-off figure)
+     - ``runs/lane14_tile11.rst``
+   * - tile-11
+     - ``eat_tile`` b89176b on lane-14's views
+     - detailed routing, not finished when the session ended
+     - +22.4 at global route (flow estimate)
+     - 0
+     - +19.7 at global route (flow estimate)
+     - 0
+     - -
+     - -
+     - ``runs/lane14_tile11.rst``
 
 Own checks on tile-10 with lane-12
 ----------------------------------

@@ -10,69 +10,79 @@ controls the tile.
 
 <img src="runs/tile/tile_routed.png" alt="routed top" width="320">
 
-Both levels are **signed off**. One `make signoff` from a clean checkout of
-commit 2018b1e with an empty build folder (clean-3, 4 h 05 min on eight
-threads) rebuilt the lane and the top to GDS, and the sign-off command says
-SIGNOFF PASS for the lane (28 checks passed) and for the top (29 passed),
-with the locked limits of RTL freeze compared. Every own script passed in the
-same run. Figures below come from clean-3 (`runs/clean3.rst`) unless a row
-names another run. The release bars (`signoff run --release`) pass at both
-levels on the same build, but release 1.0 has not been cut yet. The table was brought
-up to date on the tree of the commit that adds `runs/clean3.rst`.
+The current design is **not signed off**. Two RTL faults were mended after
+RTL freeze (a lane hang after a long pass-2 stall, and `edge_ready` falling
+inside a destination), and both levels were laid out again in lane-14 and
+tile-11 (`runs/lane14_tile11.rst`). The lane's sign-off passes every check but
+one: a hold delay cell in front of a radial table pin has a slew of 0.5359 ns
+at SS against 0.32, which needs an ECO on the routed lane. The top on
+lane-14's views (tile-11) had not finished detailed routing when this was
+written; at global route it had no overflow and +22.4 ps of setup and
++19.7 ps of hold in the flow's own estimate, on the die of 356.562 x 466.830 um.
+The last signed-off build is clean-3, at commit 2018b1e before the mends,
+where one `make signoff` gave SIGNOFF PASS at both levels and every own check
+passed (`runs/clean3.rst`). No ECO script or metal patch is in use or in the
+tree.
+
+Figures below come from lane-14 (`runs/lane14_tile11.rst`) for the lane and
+from clean-3, before the mends, for the top, unless a row names another run. Figures marked *estimate* rest on the single
+typical Liberty view of each SRAM with a 10% derate.
 
 ## Targets and results
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| testbench | every run BENCH PASS | 16 of 16 items (top), 15 of 15 (lane) | clean-3 | met |
-| coverage | 90% of lines and branches | 99.87% and 99.61% (top), 100% and 100% (lane) | clean-3 | met |
-| mutants, tile draw | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor needs an infinite reciprocal (`doc/spec.rst`, Normalization and result) | clean-3 | met |
-| mutants, lane draw | 26 of 30, 14 of 20 | 28 of 30, 16 of 20; no input reaches the six survivors (`runs/lane/mutants.rst`) | clean-3 | met |
-| throughput, 32 edges per destination | at most 4.5 cycles per edge at two columns (2.25 at four) | 4.07 at two columns (2.10 at four, 1a95d87) | `test=workload`, clean-3 | met |
-| lane outline | at most 23,310 um2 | 23,300 um2 (173.286 x 134.460 um), aspect 1.291, 56.9% utilization | clean-3 | met |
-| top outline | at most 166,460 um2 | 166,454 um2 (356.562 x 466.830 um), aspect 1.309 | clean-3 | met |
-| lane cells | about 65,000 | 64,883 synthesized | clean-3 | met |
-| top cells | about 28,000 | 28,235 synthesized | clean-3 | met |
-| lane setup and hold, both modes, SS/TT/FF | not negative | setup +30.4 ps, hold +8.2 ps | clean-3 | met |
-| top setup and hold, both modes, SS/TT/FF | not negative | setup +52.8 ps, hold +5.5 ps (tile-10: +6.8) | clean-3 | met |
-| signal slew | at most 0.32 ns | lane 0.2843 ns, top 0.2777 ns | clean-3 | met |
-| clock slew at TT | at most 60 ps | lane 23.2 ps, top 54.5 ps (tile-10: 24.8) | clean-3 | met |
-| routing, DRC, LVS | no violation | 0 router markers, DRC and LVS pass at both levels | clean-3 | met |
-| static IR drop | lane 0.5%, top 2.5%, 3% together | lane 0.153%, top 1.802%, 1.956% together | clean-3, `make ir-split` | met |
-| clock insertion, tile pin to every flop and SRAM | at most 600 ps | at most 493.7 ps flat at SS | flat timing, clean-3 | met |
-| clock insertion split | 250 ps to the lane pins, 300 ps inside | top part 209.6 ps, lane part 245.6 ps | flat timing, clean-3 | met |
-| bank access latency | 6 cycles | every stage of all 32 lane and bank pairs within one cycle at SS and FF | flat timing, clean-3 | met |
-| flat setup and hold | not negative | setup +10.5 ps (SS, `scan_in[1]` into lane 0), hold +5.5 ps (FF) | flat timing, clean-3 | met |
-| channels between lanes | at most 12 um | 9.990 um | `make check-channels`, clean-3 | met |
-| scan chains | at most 2,000 flops | lane 6 of at most 1,436, each end within 7 um of its pin; top 4 of at most 1,679 and 1 of 92 | floorplan checks, clean-3 | met |
-| scan shift through every chain | pattern arrives | lane 8 passed, tile 32 passed (29 chains) | `make scan-lane`, `make scan-tile`, clean-3 | met |
-| no unknown control output after reset | none | 13 passed | `make xcheck`, clean-3 | met |
-| SLVT share | at most 28% of cells | 2.7% | `make slvt-share`, clean-3 | met |
-| lane power on the workload | | 28.97 mW (top 174.43 mW) | clean-3 | |
-| sign-off at both levels | SIGNOFF PASS | lane and top SIGNOFF PASS | clean-3 | met |
-| CI | `make test` from an empty build folder and `HOME`, aim 20 min | 18 min 32 s on seven cores | `.ci/run`, 22abbf3 (`runs/ci.rst`) | met |
+| testbench | every run BENCH PASS | 15 of 15 items in the lane's sign-off, which runs the tile bench on the mended RTL; top 16 of 16 at clean-3 | lane-14, clean-3 | met |
+| coverage | 90% of lines and branches | 100% and 100% (lane); top 99.87% and 99.61% at clean-3 | lane-14, clean-3 | met |
+| mutants, tile draw | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor needs an infinite reciprocal (`doc/spec.rst`, Normalization and result) | clean-3 | met at clean-3, not run since |
+| mutants, lane draw | 26 of 30, 14 of 20 | 28 of 30, 16 of 20; no input reaches the six survivors (`runs/lane/mutants.rst`) | lane-14 | met |
+| throughput, 32 edges per destination | at most 4.5 cycles per edge at two columns (2.25 at four) | 4.0701 at two columns (2.10 at four, 1a95d87) | `test=workload`, lane-14 | met |
+| lane outline | at most 23,310 um2 | 23,300 um2 (173.286 x 134.460 um, core held at 3,189 sites by 494 rows), 56.9% utilization | lane-14 | met |
+| top outline | at most 166,460 um2 | 166,454 um2 (356.562 x 466.830 um), aspect 1.309 | tile-11 floorplan | met in the floorplan, not yet judged by sign-off |
+| lane cells | about 27,000 | 65,004 synthesized, 74,881 placed | lane-14 | missed: the lane's multipliers and position units need 2.4 times the plan (design review A2) |
+| top cells | about 17,000 | 28,271 synthesized (the flow's count, 12 macros in), 48,856 placed at global route | tile-11 | missed: 6,820 of them are flops, for the crossbar, return and egress registers (design review A2) |
+| tile cells as placed | about 125,000 and 24 SRAMs | 4 x 74,881 + 48,856 = 348,380 and 24 SRAMs | lane-14, tile-11 | missed: the lanes' and the top's counts above (design review A2) |
+| lane setup and hold, both modes, SS/TT/FF (estimate) | not negative | setup +29.3 ps, hold +7.7 ps | lane-14 | met |
+| top setup and hold, both modes, SS/TT/FF (estimate) | not negative | setup +52.8 ps, hold +5.5 ps; tile-11 at global route +22.4 ps and +19.7 ps (flow estimate) | clean-3, tile-11 | met at clean-3, tile-11 not signed off |
+| signal slew | at most 0.32 ns | lane 0.5359 ns at `u_radial_table/hold6413/Y` (SS); top 0.2777 ns at clean-3 | lane-14, clean-3 | missed in the lane |
+| clock slew at TT | at most 60 ps | lane 27.1 ps; top 54.5 ps at clean-3 | lane-14, clean-3 | met |
+| routing, DRC, LVS | no violation | lane: 0 router markers, DRC and LVS pass; top the same at clean-3 | lane-14, clean-3 | met |
+| static IR drop | lane 0.5%, top 2.5%, 3% together | lane 0.153%; top 1.802% at clean-3 | lane-14, clean-3, `make ir-split` | met |
+| clock insertion, tile pin to every flop and SRAM (estimate) | at most 600 ps | at most 493.7 ps flat at SS | flat timing, clean-3 | met at clean-3, not measured since |
+| clock insertion split | 250 ps to the lane pins, 300 ps inside | top part 209.6 ps, lane part 245.6 ps | flat timing, clean-3 | met at clean-3, not measured since |
+| bank access latency (estimate) | 6 cycles | every stage of all 32 lane and bank pairs within one cycle at SS and FF | flat timing, clean-3 | met at clean-3, not measured since |
+| flat setup and hold (estimate) | not negative | setup +10.5 ps (SS, `scan_in[1]` into lane 0), hold +5.5 ps (FF) | flat timing, clean-3 | met at clean-3, not measured since |
+| channels between lanes | at most 12 um | 9.990 um | `make check-channels`, clean-3 | met at clean-3, not measured since |
+| scan chains | at most 2,000 flops | lane 6 of at most 1,436, each end within 7 um of its pin; top 4 of at most 1,679 and 1 of 92 | floorplan checks, clean-3 | met at clean-3, not measured since |
+| scan shift through every chain | pattern arrives | lane 8 passed, tile 32 passed (29 chains) | `make scan-lane`, `make scan-tile`, clean-3 | met at clean-3, not measured since |
+| no unknown control output after reset | none | 13 passed | `make xcheck`, clean-3 | met at clean-3, not measured since |
+| SLVT share | at most 28% of cells | 2.7% | `make slvt-share`, clean-3 | met at clean-3, not measured since |
+| lane power on the workload | | 28.93 mW (top 174.43 mW at clean-3) | lane-14, clean-3 | |
+| sign-off at both levels | SIGNOFF PASS | lane SIGNOFF FAIL (electrical alone, 27 passed); top not reached | lane-14, tile-11 | missed |
+| CI | `make test` from an empty build folder and `HOME`, aim 20 min | 18 min 32 s on seven cores | `.ci/run`, 22abbf3 (`runs/ci.rst`) | met at 22abbf3, not measured since |
 
 The lane is built with two multiply columns, the value nearest the first
 plan's size (design review A2). The throughput goal scales with the columns
 (design review A5), so two columns give 4.5 cycles per edge, where four would
-give 2.25.
+give 2.25. The cell counts stay well above the requirements' estimates at two
+columns, so the chip's area and power plan must use the placed counts.
 
 ## Closed and open
 
 Closed: the specification, interface and design review (R1 to R12, A1 to A5,
-S1 to S3, F1 to F5); the RTL and its freeze; the testbench, coverage and
-mutants in CI, with the top's floorplan check; both levels from synthesis to
-GDS and full sign-off, SIGNOFF PASS at both from one clean `make signoff`
-(clean-3); flat timing, the IR split, scan shift and every own check in the
-same run; the hand-off views (`make handoff`, `doc/integration.rst`).
+S1 to S3, F1 to F9); the RTL, its freeze and the two mends recorded there; the
+testbench, coverage and mutants, with the new release sweep and back-to-back
+destinations; full sign-off of both levels at clean-3 (2018b1e), with every
+own check; the hand-off views of clean-3 (`make handoff`,
+`doc/integration.rst`).
 
-Open: release 1.0 (the release record, the tag and a clean build at the
-release commit). No item stands open in the sign-off, and the pending list
-(`signoff/pending`) has been removed. Three margins are smaller than in the
-runs before clean-3 (top clock slew 54.5 ps of 60, top hold +5.5 ps, lane
-signal slew 0.2843 ns of 0.32), and the whole-tile flat setup margin of
-+10.5 ps rests on the lane's scan input hold budget. `runs/clean3.rst` gives
-the causes.
+Open: sign-off of the mended design. The lane needs an ECO for its one slew
+miss, then new views, the lane's and the top's sign-off, the own checks and
+the hand-off, all from one `make signoff`. The top's flow on lane-14
+(tile-11) did not reach sign-off in this session. Release 1.0 waits for that
+build. The whole-tile flat setup margin of +10.5 ps (clean-3) rests on
+the lane's scan input hold budget, and the top's clock slew at TT was
+54.5 ps of 60 at clean-3.
 
 ## Layout of the repository
 
