@@ -25,8 +25,9 @@ passed (`runs/clean3.rst`). No ECO script or metal patch is in use or in the
 tree.
 
 Figures below come from lane-14 (`runs/lane14_tile11.rst`) for the lane and
-from clean-3, before the mends, for the top, unless a row names another run. Figures marked *estimate* rest on the single
-typical Liberty view of each SRAM with a 10% derate.
+from clean-3, before the mends, for the top, unless a row names another run.
+Figures marked *estimate* rest on the single typical Liberty view of each SRAM
+with a 10% derate. The table was brought up to date at commit 7ab1cd1.
 
 ## Targets and results
 
@@ -40,7 +41,7 @@ typical Liberty view of each SRAM with a 10% derate.
 | lane outline | at most 23,310 um2 | 23,300 um2 (173.286 x 134.460 um, core held at 3,189 sites by 494 rows), 56.9% utilization | lane-14 | met |
 | top outline | at most 166,460 um2 | 166,454 um2 (356.562 x 466.830 um), aspect 1.309 | tile-11 floorplan | met in the floorplan, not yet judged by sign-off |
 | lane cells | about 27,000 | 65,004 synthesized, 74,881 placed | lane-14 | missed: the lane's multipliers and position units need 2.4 times the plan (design review A2) |
-| top cells | about 17,000 | 28,271 synthesized (the flow's count, 12 macros in), 48,856 placed at global route | tile-11 | missed: 6,820 of them are flops, for the crossbar, return and egress registers (design review A2) |
+| top cells | about 17,000 | 28,271 synthesized (the flow's count, 12 macros in), 48,856 placed at global route | tile-11 | missed: about 6,800 of the synthesized cells are flops, mostly crossbar, return and egress registers (design review A2) |
 | tile cells as placed | about 125,000 and 24 SRAMs | 4 x 74,881 + 48,856 = 348,380 and 24 SRAMs | lane-14, tile-11 | missed: the lanes' and the top's counts above (design review A2) |
 | lane setup and hold, both modes, SS/TT/FF (estimate) | not negative | setup +29.3 ps, hold +7.7 ps | lane-14 | met |
 | top setup and hold, both modes, SS/TT/FF (estimate) | not negative | setup +52.8 ps, hold +5.5 ps; tile-11 at global route +22.4 ps and +19.7 ps (flow estimate) | clean-3, tile-11 | met at clean-3, tile-11 not signed off |
