@@ -296,13 +296,13 @@ in their records).
      - ``runs/lane14_tile11.rst``
    * - tile-11
      - ``eat_tile`` b89176b on lane-14's views
-     - detailed routing, not finished when the session ended
-     - +22.4 at global route (flow estimate)
+     - GDS; sign-off cut off by the end of the session
+     - +36.8 (flow's final report)
      - 0
-     - +19.7 at global route (flow estimate)
+     - +6.1 (flow's final report)
      - 0
-     - -
-     - -
+     - 0 router violations
+     - 6,777 (flow's final report)
      - ``runs/lane14_tile11.rst``
 
 Own checks on tile-10 with lane-12

@@ -28,7 +28,8 @@ eight threads.
    * - tile-11
      - ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` at b89176b on
        lane-14's views
-     - the top's flow, still in detailed routing when the session ended
+     - routed and written to GDS with 0 router violations; its sign-off
+       was cut off by the end of the session
 
 Lane-13: the outline grew
 -------------------------
@@ -128,11 +129,12 @@ there read::
     tns max 0.0
 
 The stopped run on lane-13's views read +22.6 and +19.8 ps at the same
-stage, so the top's timing with the dispatcher's new ready logic is positive
-before detailed routing. The run was still in its second pass of detailed routing when the session ended,
-so the top has no sign-off result on the mended RTL. Its counts in the
-global-route database are 48,856 standard cells, 9,211 tap cells and 12
-macros.
+stage. Detailed routing ended with 0 violations, and the flow's final report
+(``6_report.json``, on its own extraction) gives +36.8 ps of setup, +6.1 ps of
+hold, no slew or capacitance violation and a die of 166,454 um2. The top's
+sign-off had just started when the session ended, so the top has no sign-off
+result on the mended RTL. Its counts in the global-route database are 48,856
+standard cells, 9,211 tap cells and 12 macros.
 
 Not run
 -------

@@ -16,9 +16,9 @@ inside a destination), and both levels were laid out again in lane-14 and
 tile-11 (`runs/lane14_tile11.rst`). The lane's sign-off passes every check but
 one: a hold delay cell in front of a radial table pin has a slew of 0.5359 ns
 at SS against 0.32, which needs an ECO on the routed lane. The top on
-lane-14's views (tile-11) had not finished detailed routing when this was
-written; at global route it had no overflow and +22.4 ps of setup and
-+19.7 ps of hold in the flow's own estimate, on the die of 356.562 x 466.830 um.
+lane-14's views (tile-11) is routed with no router violation, and the flow's
+final report gives +36.8 ps of setup and +6.1 ps of hold on the die of
+356.562 x 466.830 um, but its sign-off has not been run to the end.
 The last signed-off build is clean-3, at commit 2018b1e before the mends,
 where one `make signoff` gave SIGNOFF PASS at both levels and every own check
 passed (`runs/clean3.rst`). No ECO script or metal patch is in use or in the
@@ -44,7 +44,7 @@ with a 10% derate. The table was brought up to date at commit 7ab1cd1.
 | top cells | about 17,000 | 28,271 synthesized (the flow's count, 12 macros in), 48,856 placed at global route | tile-11 | missed: about 6,800 of the synthesized cells are flops, mostly crossbar, return and egress registers (design review A2) |
 | tile cells as placed | about 125,000 and 24 SRAMs | 4 x 74,881 + 48,856 = 348,380 and 24 SRAMs | lane-14, tile-11 | missed: the lanes' and the top's counts above (design review A2) |
 | lane setup and hold, both modes, SS/TT/FF (estimate) | not negative | setup +29.3 ps, hold +7.7 ps | lane-14 | met |
-| top setup and hold, both modes, SS/TT/FF (estimate) | not negative | setup +52.8 ps, hold +5.5 ps; tile-11 at global route +22.4 ps and +19.7 ps (flow estimate) | clean-3, tile-11 | met at clean-3, tile-11 not signed off |
+| top setup and hold, both modes, SS/TT/FF (estimate) | not negative | setup +52.8 ps, hold +5.5 ps; tile-11 +36.8 ps and +6.1 ps in the flow's final report | clean-3, tile-11 | met at clean-3, tile-11 not signed off |
 | signal slew | at most 0.32 ns | lane 0.5359 ns at `u_radial_table/hold6413/Y` (SS); top 0.2777 ns at clean-3 | lane-14, clean-3 | missed in the lane |
 | clock slew at TT | at most 60 ps | lane 27.1 ps; top 54.5 ps at clean-3 | lane-14, clean-3 | met |
 | routing, DRC, LVS | no violation | lane: 0 router markers, DRC and LVS pass; top the same at clean-3 | lane-14, clean-3 | met |
@@ -59,7 +59,7 @@ with a 10% derate. The table was brought up to date at commit 7ab1cd1.
 | no unknown control output after reset | none | 13 passed | `make xcheck`, clean-3 | met at clean-3, not measured since |
 | SLVT share | at most 28% of cells | 2.7% | `make slvt-share`, clean-3 | met at clean-3, not measured since |
 | lane power on the workload | | 28.93 mW (top 174.43 mW at clean-3) | lane-14, clean-3 | |
-| sign-off at both levels | SIGNOFF PASS | lane SIGNOFF FAIL (electrical alone, 27 passed); top not reached | lane-14, tile-11 | missed |
+| sign-off at both levels | SIGNOFF PASS | lane SIGNOFF FAIL (electrical alone, 27 passed); the top's sign-off was cut off before its verdict | lane-14, tile-11 | missed |
 | CI | `make test` from an empty build folder and `HOME`, aim 20 min | 18 min 32 s on seven cores | `.ci/run`, 22abbf3 (`runs/ci.rst`) | met at 22abbf3, not measured since |
 
 The lane is built with two multiply columns, the value nearest the first
@@ -79,8 +79,8 @@ own check; the hand-off views of clean-3 (`make handoff`,
 
 Open: sign-off of the mended design. The lane needs an ECO for its one slew
 miss, then new views, the lane's and the top's sign-off, the own checks and
-the hand-off, all from one `make signoff`. The top's flow on lane-14
-(tile-11) did not reach sign-off in this session. Release 1.0 waits for that
+the hand-off, all from one `make signoff`. The top's sign-off on lane-14's
+views (tile-11) was not run to the end. Release 1.0 waits for that
 build. The whole-tile flat setup margin of +10.5 ps (clean-3) rests on
 the lane's scan input hold budget, and the top's clock slew at TT was
 54.5 ps of 60 at clean-3.
