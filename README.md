@@ -27,7 +27,7 @@ tree.
 Figures below come from lane-14 (`runs/lane14_tile11.rst`) for the lane and
 from clean-3, before the mends, for the top, unless a row names another run.
 Figures marked *estimate* rest on the single typical Liberty view of each SRAM
-with a 10% derate. The table was brought up to date at commit 7ab1cd1.
+with a 10% derate. The table was last brought up to date at commit edfad1b.
 
 ## Targets and results
 
