@@ -16,6 +16,7 @@ help:
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make function    lock, design, bench and mutants at both levels"
 	@echo "make lane-place  the lane through detailed placement"
+	@echo "make lane-eco    the slew ECO on the routed lane"
 	@echo "make tile-grt    the top through global route"
 	@echo "make signoff     every level from a clean checkout through sign-off"
 	@echo "make handoff     the hand-off views of both routed levels (doc/integration.rst);"
@@ -126,6 +127,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory lane-final
+	$(MAKE) --no-print-directory lane-eco
 	$(MAKE) --no-print-directory lane-views
 	@{ $(SIGNOFF) run signoff/eat_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) >$(SIGNOFF_LOGS)/eat_lane.log 2>&1 & } ; \
 	lane=$$!; \

@@ -3,10 +3,11 @@
 .PHONY: xcheck scan-lane scan-tile slvt-share ir-split check-channels flat-timing check-floorplan-final own-checks
 
 # Latest stage of a level that has passed scan stitching, in flow order
-# (routed first), whatever the files' dates. These targets read what the flow
+# (the routed ECO first), whatever the files' dates. These targets read what the flow
 # has built and never start it, so a level that has not been built makes its
 # check fail.
 checks_database = $(or $(firstword $(wildcard \
+  $(PROJECT_ROOT)/build/$(1)/results/asap7/$(1)/eco/6_final.odb \
   $(foreach stage,6_final 5_route 4_cts,$(PROJECT_ROOT)/build/$(1)/results/asap7/$(1)/base/$(stage).odb) \
   $(PROJECT_ROOT)/build/$(1)/db/3_place.odb $(PROJECT_ROOT)/build/$(1)/db/3_3_place_gp.odb)), \
   $(PROJECT_ROOT)/build/$(1)/db/3_place.odb)
@@ -47,7 +48,7 @@ flat-timing:
 check-floorplan-final:
 	@failed=0; \
 	openroad -python -exit -threads $(NUM_CORES) $(PROJECT_ROOT)/scripts/check_floorplan.py eat_lane \
-	  $(PROJECT_ROOT)/build/eat_lane/results/asap7/eat_lane/base/6_final.odb $(LANE_CONFIG) || failed=1; \
+	  $(PROJECT_ROOT)/build/eat_lane/results/asap7/eat_lane/eco/6_final.odb $(LANE_CONFIG) || failed=1; \
 	openroad -python -exit -threads $(NUM_CORES) $(PROJECT_ROOT)/scripts/check_floorplan_tile.py \
 	  $(PROJECT_ROOT)/build/eat_tile/results/asap7/eat_tile/base/6_final.odb $(TILE_CONFIG) || failed=1; \
 	exit $$failed

@@ -10,7 +10,7 @@ LANE_RTL ?= $(filter-out $(wildcard $(PROJECT_ROOT)/rtl/eat_tile*.v) %/eat_sram_
 LANE_ORFS_VARS = LANE_RTL='$(abspath $(LANE_RTL))'
 LANE_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-ci check-floorplan-lane
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-eco lane-ci check-floorplan-lane
 
 lane-synth: $(LANE_DB)/1_synth.odb
 lane-floorplan: $(LANE_DB)/2_floorplan.odb
@@ -19,6 +19,7 @@ lane-cts: $(LANE_DB)/4_cts.odb
 lane-grt: $(LANE_DB)/5_1_grt.odb
 lane-route: $(LANE_DB)/5_route.odb
 lane-final: $(LANE_DB)/6_final.odb
+lane-eco: $(LANE_DB)/6_eco.odb
 
 # Stage inputs
 # The top's own files are left out of the lane's sources, so that a change
@@ -90,6 +91,33 @@ $(LANE_DB)/6_final.odb: $(LANE_DB)/5_route.odb
 	$(call orfs,eat_lane,gds,$(LANE_ORFS_VARS))
 	cp $(LANE_RESULTS)/6_final.odb $@
 
+# Slew ECO on the routed lane
+# Every net with a pin over the bound at the slow corner gets a buffer at its
+# driver. No other cell moves, but the detailed router routes the whole lane
+# again from the new global route, so the wires differ everywhere. The result
+# is a flow variant of its own, whose final report, netlist, parasitics and
+# GDS are the ones that sign-off, the views and the hand-off read. The bound
+# is 20 ps under the 0.32 ns limit.
+LANE_ECO_RESULTS = $(LANE_BUILD)/results/asap7/eat_lane/eco
+LANE_ECO_MAX_SLEW = 300
+LANE_ECO_BUFFER = BUFx4f_ASAP7_75t_R
+LANE_ECO_VARS = $(LANE_ORFS_VARS) FLOW_VARIANT=eco
+$(eval $(call content_stamp,$(LANE_STAMPS)/eco,$(LANE_SCRIPTS)/lane_eco.tcl,$(LANE_ECO_MAX_SLEW) $(LANE_ECO_BUFFER)))
+
+$(LANE_DB)/6_eco.odb: $(LANE_DB)/6_final.odb $(LANE_STAMPS)/eco
+	@echo "Lane: slew ECO on the routed lane"
+	rm -rf $(LANE_ECO_RESULTS) $(LANE_BUILD)/logs/asap7/eat_lane/eco $(LANE_BUILD)/reports/asap7/eat_lane/eco \
+	  $(LANE_BUILD)/objects/asap7/eat_lane/eco
+	mkdir -p $(LANE_ECO_RESULTS) $(LANE_BUILD)/logs/asap7/eat_lane/eco $(LANE_BUILD)/reports/asap7/eat_lane/eco \
+	  $(LANE_BUILD)/objects/asap7/eat_lane/eco
+	$(call orfs,eat_lane,run,$(LANE_ECO_VARS) RUN_SCRIPT=$(LANE_SCRIPTS)/lane_eco.tcl RUN_LOG_NAME_STEM=lane_eco \
+	  LANE_ECO_DB=$< LANE_ECO_SDC=$(LANE_RESULTS)/6_final.sdc LANE_ECO_OUT=$(LANE_ECO_RESULTS)/5_route.odb \
+	  LANE_ECO_MAX_SLEW=$(LANE_ECO_MAX_SLEW) LANE_ECO_BUFFER=$(LANE_ECO_BUFFER))
+	cp $(LANE_RESULTS)/6_final.sdc $(LANE_ECO_RESULTS)/5_route.sdc
+	$(call orfs,eat_lane,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,$(LANE_ECO_VARS))
+	$(call orfs,eat_lane,do-gds,$(LANE_ECO_VARS))
+	cp $(LANE_ECO_RESULTS)/6_final.odb $@
+
 # CI: the flow through global placement, held to its own logs
 lane-ci: $(LANE_DB)/3_3_place_gp.odb
 	@echo "Lane CI: reading the flow's logs"
@@ -130,8 +158,8 @@ lane-image: $(LANE_DB)/$(LANE_IMAGE_STAGE).odb
 
 # Timing views for the top, one session a corner
 # With both corners loaded, the fast view takes the slow clock to output.
-LANE_VIEW_DB ?= $(LANE_DB)/6_final.odb
-LANE_VIEW_SPEF ?= $(if $(filter %/6_final.odb,$(LANE_VIEW_DB)),$(LANE_RESULTS)/6_final.spef)
+LANE_VIEW_DB ?= $(LANE_DB)/6_eco.odb
+LANE_VIEW_SPEF ?= $(if $(filter %/6_eco.odb,$(LANE_VIEW_DB)),$(LANE_ECO_RESULTS)/6_final.spef)
 LANE_VIEWS = $(LANE_BUILD)/views
 .PHONY: lane-views
 lane-views: $(LANE_VIEW_DB)

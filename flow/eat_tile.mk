@@ -23,7 +23,7 @@ TILE_LANE_LEF   ?= $(TILE_LANE_VIEWS)/eat_lane.lef
 TILE_LANE_SLOW  ?= $(TILE_LANE_VIEWS)/eat_lane_slow.lib
 TILE_LANE_TYPICAL ?= $(TILE_LANE_VIEWS)/eat_lane_typical.lib
 TILE_LANE_FAST  ?= $(TILE_LANE_VIEWS)/eat_lane_fast.lib
-TILE_LANE_GDS   ?= $(PROJECT_ROOT)/build/eat_lane/results/asap7/eat_lane/base/6_final.gds
+TILE_LANE_GDS   ?= $(PROJECT_ROOT)/build/eat_lane/results/asap7/eat_lane/eco/6_final.gds
 
 TILE_ORFS_VARS = TILE_RTL='$(abspath $(TILE_RTL))' \
   TILE_LANE_LEF=$(TILE_LANE_LEF) TILE_LANE_SLOW=$(TILE_LANE_SLOW) TILE_LANE_FAST=$(TILE_LANE_FAST) \

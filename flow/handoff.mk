@@ -15,12 +15,12 @@ HANDOFF_LANE = $(HANDOFF)/eat_lane
 HANDOFF_TILE = $(HANDOFF)/eat_tile
 HANDOFF_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 HANDOFF_LANE_VIEWS ?= $(PROJECT_ROOT)/build/eat_lane/views
-HANDOFF_LANE_FILES = $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v \
-  $(LANE_RESULTS)/6_final.spef $(LANE_DB)/2_floorplan.odb $(HANDOFF_LANE_VIEWS)/eat_lane.lef \
+HANDOFF_LANE_FILES = $(LANE_ECO_RESULTS)/6_final.odb $(LANE_ECO_RESULTS)/6_final.gds $(LANE_ECO_RESULTS)/6_final.v \
+  $(LANE_ECO_RESULTS)/6_final.spef $(LANE_DB)/2_floorplan.odb $(HANDOFF_LANE_VIEWS)/eat_lane.lef \
   $(foreach corner,slow typical fast,$(HANDOFF_LANE_VIEWS)/eat_lane_$(corner).lib)
 HANDOFF_TILE_FILES = $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v \
   $(TILE_RESULTS)/6_final.spef $(TILE_DB)/2_floorplan.odb
-HANDOFF_SOURCES = $(LANE_RESULTS)/6_final.odb $(LANE_DB)/2_floorplan.odb $(HANDOFF_LANE_VIEWS) \
+HANDOFF_SOURCES = $(LANE_ECO_RESULTS)/6_final.odb $(LANE_DB)/2_floorplan.odb $(HANDOFF_LANE_VIEWS) \
   $(TILE_RESULTS)/6_final.odb $(TILE_DB)/2_floorplan.odb
 
 # Kit LEF for reading the floorplans back
@@ -80,13 +80,13 @@ handoff-lane:
 	  test -s $$file || { echo "Hand-off: missing $$file (route the lane and write its views first)"; exit 1; }; \
 	done
 	@rm -rf $(HANDOFF_LANE) && mkdir -p $(HANDOFF_LANE)
-	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF_LANE)/eat_lane.gds
-	cp $(LANE_RESULTS)/6_final.v $(HANDOFF_LANE)/eat_lane.v
-	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF_LANE)/eat_lane.spef
+	cp $(LANE_ECO_RESULTS)/6_final.gds $(HANDOFF_LANE)/eat_lane.gds
+	cp $(LANE_ECO_RESULTS)/6_final.v $(HANDOFF_LANE)/eat_lane.v
+	cp $(LANE_ECO_RESULTS)/6_final.spef $(HANDOFF_LANE)/eat_lane.spef
 	cp $(HANDOFF_LANE_VIEWS)/eat_lane.lef $(HANDOFF_LANE_VIEWS)/eat_lane_slow.lib \
 	  $(HANDOFF_LANE_VIEWS)/eat_lane_typical.lib $(HANDOFF_LANE_VIEWS)/eat_lane_fast.lib $(HANDOFF_LANE)/
 	@for mode in func shift; do \
-	  HANDOFF_LEVEL=eat_lane HANDOFF_DB=$(LANE_RESULTS)/6_final.odb HANDOFF_SPEF=$(LANE_RESULTS)/6_final.spef \
+	  HANDOFF_LEVEL=eat_lane HANDOFF_DB=$(LANE_ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$(LANE_ECO_RESULTS)/6_final.spef \
 	  HANDOFF_MODE=$$mode HANDOFF_SDC_IN=$(PROJECT_ROOT)/constraints/eat_lane.$$mode.sdc \
 	  HANDOFF_OUT=$(HANDOFF_LANE) HANDOFF_PINS=$$([ $$mode = func ] && echo 1 || echo 0) \
 	  openroad -no_splash -threads $(NUM_CORES) -exit $(HANDOFF_SCRIPTS)/handoff_physical.tcl \
@@ -120,8 +120,8 @@ handoff-tile: handoff-lane
 	@grep -q '^set_driving_cell .*\[all_inputs -no_clocks\]$$' $(HANDOFF)/eat_tile.model.sdc || \
 	  { echo "Hand-off: the tile's SDC no longer drives its inputs by one set_driving_cell on all_inputs"; exit 1; }
 	@for corner in slow typical fast; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_TILE_V=$(TILE_RESULTS)/6_final.v HANDOFF_LANE_V=$(LANE_RESULTS)/6_final.v \
-	  HANDOFF_TILE_SPEF=$(TILE_RESULTS)/6_final.spef HANDOFF_LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
+	  HANDOFF_CORNER=$$corner HANDOFF_TILE_V=$(TILE_RESULTS)/6_final.v HANDOFF_LANE_V=$(LANE_ECO_RESULTS)/6_final.v \
+	  HANDOFF_TILE_SPEF=$(TILE_RESULTS)/6_final.spef HANDOFF_LANE_SPEF=$(LANE_ECO_RESULTS)/6_final.spef \
 	  HANDOFF_SDC=$(HANDOFF)/eat_tile.model.sdc HANDOFF_LIB=$(HANDOFF_TILE)/eat_tile_$$corner.lib \
 	  sta -no_splash -threads $(NUM_CORES) -exit $(HANDOFF_SCRIPTS)/handoff_tile_model.tcl \
 	    > $(HANDOFF)/eat_tile.model_$$corner.log 2>&1 || { tail -5 $(HANDOFF)/eat_tile.model_$$corner.log; exit 1; }; \

@@ -26,7 +26,7 @@ lane_fast_lib = "build/eat_lane/views/eat_lane_fast.lib"
 [[macro]]
 name = "eat_lane"
 lef = "$lane_lef"
-gds = "build/eat_lane/results/asap7/eat_lane/base/6_final.gds"
+gds = "build/eat_lane/results/asap7/eat_lane/eco/6_final.gds"
 lib = { slow = "$lane_slow_lib", typical = "$lane_typical_lib", fast = "$lane_fast_lib" }
 
 # Banks and lane macros

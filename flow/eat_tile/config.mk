@@ -118,7 +118,7 @@ export SLEW_MARGIN           = 45
 # Final report and GDS
 # The lane's own GDS is merged in. The fakerams ship no GDS, so their cells
 # stay empty in the top's and the lane's layout.
-TILE_LANE_GDS ?= $(PROJECT_ROOT)/build/eat_lane/results/asap7/eat_lane/base/6_final.gds
+TILE_LANE_GDS ?= $(PROJECT_ROOT)/build/eat_lane/results/asap7/eat_lane/eco/6_final.gds
 export ADDITIONAL_GDS        = $(TILE_LANE_GDS)
 export GDS_ALLOW_EMPTY       = fake.*
 export PRE_FINAL_REPORT_TCL  = $(PROJECT_ROOT)/flow/scripts/tile_final_rc.tcl

@@ -6,12 +6,12 @@ cd "$(dirname "$0")/../.."
 root=$(pwd)
 limit=2000
 
-# Latest stitched database of a level in flow order (routed first), whatever
+# Latest stitched database of a level in flow order (the routed ECO first), whatever
 # the files' dates, as flow/checks.mk picks it for the other own checks
 latest_database() {
     local base=build/$1/results/asap7/$1/base
     local file
-    for file in "$base/6_final.odb" "$base/5_route.odb" "$base/4_cts.odb" \
+    for file in "build/$1/results/asap7/$1/eco/6_final.odb" "$base/6_final.odb" "$base/5_route.odb" "$base/4_cts.odb" \
         "build/$1/db/3_place.odb" "build/$1/db/3_3_place_gp.odb"; do
         if [ -f "$file" ]; then
             echo "$file"
