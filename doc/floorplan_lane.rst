@@ -40,6 +40,12 @@ root:
      - global route with repair, ``5_1_grt.odb``
    * - ``make lane-route``
      - detailed route and fill, ``5_route.odb``
+   * - ``make lane-final``
+     - the flow's final report and GDS, ``6_final.odb``
+   * - ``make lane-eco``
+     - the slew ECO on the routed lane (Slew ECO below), ``6_eco.odb``, with
+       its final report, netlist, parasitics and GDS in
+       ``build/eat_lane/results/asap7/eat_lane/eco``
    * - ``make lane-paths``
      - the worst setup paths by start and end register; set
        ``LANE_PATHS_STAGE`` (``3_place``, ``4_cts``, ``5_1_grt``)
@@ -47,7 +53,7 @@ root:
      - a layout picture under ``runs/lane``; set ``LANE_IMAGE_STAGE``
    * - ``make lane-views``
      - the timing views and abstract for the top, from ``LANE_VIEW_DB``
-       (``5_1_grt.odb`` unless you name another), in ``build/eat_lane/views``
+       (``6_eco.odb`` unless you name another), in ``build/eat_lane/views``
 
 CI runs ``lane-ci``, ``check-floorplan-lane`` and ``lane-early``, which need
 nothing beyond global placement, with the flow on three threads. Each stage
@@ -308,6 +314,34 @@ tree step put in 8,745 of them (510 um2) where it had put 9,800 ``BUFx2``
 (714 um2), with the same worst slack. The repair at global route keeps the
 platform's list.
 
+Slew ECO
+--------
+
+The hold repair at global route can leave a delay cell on a wire that
+detailed routing makes longer, and nothing repairs slew after routing. In
+lane-14 one ``HB1xp67`` in front of a radial table SRAM input drove 18.0 fF of
+routed wire, 0.5359 ns at SS against the 0.32 ns limit. ``make lane-eco`` runs
+``flow/scripts/lane_eco.tcl`` on ``6_final.odb``, and ``make signoff`` runs it
+after ``lane-final``. The script extracts the routed lane and lists the
+driver of every net that has a pin over 300 ps at SS, 20 ps under the limit
+so that rerouted neighbours keep some room. Each listed net gets a
+``BUFx4f_ASAP7_75t_R`` at its driver that takes all its loads. A clock net
+over the bound stops the script.
+
+The fillers within 5 um of each new buffer are removed, every other cell is
+locked while the buffers are legalized, and the gaps are filled again. The
+lane is then routed again from an incremental global route. The detailed
+router reroutes every net, not only the changed ones, which takes about as
+long as the routing stage. The script extracts the result again and prints
+the slews over the bound and the paths through each buffer.
+
+The result is the flow variant ``eco``, whose final report, netlist,
+parasitics and GDS the lane's sign-off, the timing views, the top's GDS merge,
+the own checks and the hand-off read. The ``[frozen]`` table of
+``signoff/eat_lane.toml`` compares it with ``6_final.odb`` of the base
+variant: the ports, logic, clock tree, placement, pins and outline must be
+the same, except for added buffers and the fillers around them.
+
 Timing views
 ------------
 
@@ -315,12 +349,14 @@ Timing views
 ``eat_lane_fast.lib`` and ``eat_lane.lef`` into ``build/eat_lane/views``, one
 OpenROAD session for each corner. With several corners loaded, every view
 takes the slow clock to output, which hides hold at the top. The views are
-written from the functional SDC with ``::lane_clock_undriven`` set and
-placement parasitics (a database keeps no global route), which
+written from the functional SDC with ``::lane_clock_undriven`` set, which
 leaves the driving cell off the ``clk`` port, because ``write_timing_model``
 counts that cell into every arc and the top's own last tree buffer already
 drives the pin. The source latency is set to zero, so the views carry the
-lane's own insertion only.
+lane's own insertion only. Views of ``6_eco.odb`` read its extracted
+parasitics (``6_final.spef`` of the ``eco`` variant). Views of an unrouted
+database take the placement estimate, because a database keeps no global
+route.
 
 Timing budget
 -------------
