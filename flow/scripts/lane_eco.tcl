@@ -114,13 +114,32 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 filler_placement -prefix LANE_ECO_FILLER_ $::env(FILL_CELLS)
 check_placement -verbose
 
-# Route the changed nets again
+# Route the changed nets globally
 foreach net_name [lsort -unique $touched] {
   set net [$block findNet $net_name]
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/lane_eco_drc.rpt -verbose 1
+
+# Route every signal net again in detail
+# The detailed router takes a guide for every net, and with the old wires
+# kept it routes over them: on lane-14 that left 1.8 million violations
+# after the first pass and then crashed. Without them it routes the lane as
+# the routing stage did.
+set wires_removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr wires_removed
+}
+puts "Lane ECO: wires of $wires_removed nets removed"
+set route_args [list -output_drc $::env(REPORTS_DIR)/lane_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/lane_eco_antennas.log
 global_connect
 if {![design_is_routed]} {
   utl::error FLW 972 "Lane ECO: the design has unrouted nets"
