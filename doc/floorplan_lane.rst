@@ -317,10 +317,9 @@ platform's list.
 Slew ECO
 --------
 
-The hold repair at global route can leave a delay cell on a wire that
-detailed routing makes longer, and nothing repairs slew after routing. In
-lane-14 one ``HB1xp67`` in front of a radial table SRAM input drove 18.0 fF of
-routed wire, 0.5359 ns at SS against the 0.32 ns limit. ``make lane-eco`` runs
+The hold repair at global route can leave a weak delay cell on a wire that
+detailed routing makes longer, and the flow repairs no slew after routing.
+``make lane-eco`` runs
 ``flow/scripts/lane_eco.tcl`` on ``6_final.odb``, and ``make signoff`` runs it
 after ``lane-final``. The script extracts the routed lane and lists the
 driver of every net that has a pin over 300 ps at SS, 20 ps under the limit
@@ -330,10 +329,11 @@ over the bound stops the script.
 
 The fillers within 5 um of each new buffer are removed, every other cell is
 locked while the buffers are legalized, and the gaps are filled again. The
-lane is then routed again from an incremental global route. The detailed
-router reroutes every net, not only the changed ones, which takes about as
-long as the routing stage. The script extracts the result again and prints
-the slews over the bound and the paths through each buffer.
+changed nets get new guides from an incremental global route. The wires of
+every signal net are then removed, and the detailed router routes the whole
+lane again, which takes about as long as the routing stage. Old wires left
+in place would be routed over. The script extracts the result
+again and prints the slews over the bound and the paths through each buffer.
 
 The result is the flow variant ``eco``, whose final report, netlist,
 parasitics and GDS the lane's sign-off, the timing views, the top's GDS merge,
