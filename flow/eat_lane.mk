@@ -97,10 +97,12 @@ $(LANE_DB)/6_final.odb: $(LANE_DB)/5_route.odb
 # again from the new global route, so the wires differ everywhere. The result
 # is a flow variant of its own, whose final report, netlist, parasitics and
 # GDS are the ones that sign-off, the views and the hand-off read. The bound
-# is 20 ps under the 0.32 ns limit.
+# is 20 ps under the 0.32 ns limit. The stage runs alone, so it takes twelve
+# threads whatever NUM_CORES says, and repeats exactly at that count.
 LANE_ECO_RESULTS = $(LANE_BUILD)/results/asap7/eat_lane/eco
 LANE_ECO_MAX_SLEW = 300
 LANE_ECO_BUFFER = BUFx4f_ASAP7_75t_R
+LANE_ECO_CORES = 12
 LANE_ECO_VARS = $(LANE_ORFS_VARS) FLOW_VARIANT=eco
 $(eval $(call content_stamp,$(LANE_STAMPS)/eco,$(LANE_SCRIPTS)/lane_eco.tcl,$(LANE_ECO_MAX_SLEW) $(LANE_ECO_BUFFER)))
 
@@ -110,7 +112,7 @@ $(LANE_DB)/6_eco.odb: $(LANE_DB)/6_final.odb $(LANE_STAMPS)/eco
 	  $(LANE_BUILD)/objects/asap7/eat_lane/eco
 	mkdir -p $(LANE_ECO_RESULTS) $(LANE_BUILD)/logs/asap7/eat_lane/eco $(LANE_BUILD)/reports/asap7/eat_lane/eco \
 	  $(LANE_BUILD)/objects/asap7/eat_lane/eco
-	$(call orfs,eat_lane,run,$(LANE_ECO_VARS) RUN_SCRIPT=$(LANE_SCRIPTS)/lane_eco.tcl RUN_LOG_NAME_STEM=lane_eco \
+	$(call orfs,eat_lane,run,$(LANE_ECO_VARS) NUM_CORES=$(LANE_ECO_CORES) RUN_SCRIPT=$(LANE_SCRIPTS)/lane_eco.tcl RUN_LOG_NAME_STEM=lane_eco \
 	  LANE_ECO_DB=$< LANE_ECO_SDC=$(LANE_RESULTS)/6_final.sdc LANE_ECO_OUT=$(LANE_ECO_RESULTS)/5_route.odb \
 	  LANE_ECO_MAX_SLEW=$(LANE_ECO_MAX_SLEW) LANE_ECO_BUFFER=$(LANE_ECO_BUFFER))
 	cp $(LANE_RESULTS)/6_final.sdc $(LANE_ECO_RESULTS)/5_route.sdc

@@ -8,13 +8,10 @@ odb = "build/eat_lane/results/asap7/eat_lane/eco/6_final.odb"
 gds = "build/eat_lane/results/asap7/eat_lane/eco/6_final.gds"
 
 # Routed lane before the slew ECO
-# The ECO adds buffers and routes the design again. Fillers beside each new
-# buffer are taken out and placed again, and no other cell moves.
+# The ECO adds buffers and routes the design again, and no other cell moves.
 [frozen]
 start = "build/eat_lane/results/asap7/eat_lane/base/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "fillers next to the ECO's buffers are removed and the gaps filled again"
 
 [[mode]]
 name = "func"

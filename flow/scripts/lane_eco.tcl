@@ -145,6 +145,12 @@ if {![design_is_routed]} {
   utl::error FLW 972 "Lane ECO: the design has unrouted nets"
 }
 
+# Write the routed lane before extraction
+# extract_parasitics drops the router's patches from the wires, which leaves
+# minimum area and enclosure errors on M2 to M5 in what is written after it.
+write_db $::env(LANE_ECO_OUT)
+puts "Lane ECO: wrote $::env(LANE_ECO_OUT)"
+
 # Report the new slews and the paths through the buffers
 extract_routed $::env(OBJECTS_DIR)/lane_eco_after.spef
 set left_over [slew_targets $bound]
@@ -153,5 +159,3 @@ foreach buffer_name $buffers {
   report_checks -path_delay max -through [get_pins $buffer_name/A] -fields {slew cap} -digits 1
   report_checks -path_delay min -through [get_pins $buffer_name/A] -fields {slew cap} -digits 1
 }
-write_db $::env(LANE_ECO_OUT)
-puts "Lane ECO: wrote $::env(LANE_ECO_OUT)"
