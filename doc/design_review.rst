@@ -239,7 +239,8 @@ A reading of the design at RTL freeze (lane-12 and tile-10) found five
 weaknesses in its tests, margins and scripts (F1 to F5), none of which needed a
 change of the RTL or of a limit. Two faults of the RTL and two weaknesses of a
 check and of the targets table followed (F6 to F9). F6 and F7 changed the RTL,
-as the RTL freeze table of the specification records.
+as the RTL freeze table of the specification records. The layout of those
+changes left one slew miss in the lane (F10).
 
 .. list-table::
    :header-rows: 1
@@ -349,3 +350,17 @@ as the RTL freeze table of the specification records.
      - The table gives the requirements' figures as limits, the synthesized
        and placed counts, and marks the three rows as missed (change A2).
      - the README's targets table
+   * - F10
+     - The routed lane of the mended RTL has one pin over the slew limit. The
+       hold repair at global route put an ``HB1xp67`` delay cell in front of
+       the radial table's ``wd_in[39]``, and detailed routing gave its net
+       18.0 fF: 0.5359 ns at SS against 0.32. The flow repairs no slew after
+       routing.
+     - medium
+     - ``make lane-eco`` (``flow/scripts/lane_eco.tcl``), which ``make
+       signoff`` runs after ``lane-final``, buffers every net with a pin over
+       300 ps at SS at its driver and routes the lane again. Sign-off, the
+       views and the hand-off read its result, and a ``[frozen]`` table holds
+       it to the routed lane before the ECO.
+     - the lane's ``electrical`` and ``frozen`` checks
+       (``runs/lane_eco.rst``)

@@ -40,7 +40,8 @@ not been routed, and it stops at once when ``HANDOFF_RUN`` is not set.
      - from
      - notes
    * - ``eat_tile.gds``, ``eat_lane.gds``
-     - the flow's final GDS (``6_final.gds``)
+     - the flow's final GDS (``6_final.gds``), the lane's from its slew ECO
+       (the ``eco`` variant)
      - the tile's GDS holds the four lanes' layout. The SRAM macros are the
        kit's ``fakeram`` abstracts, which ship no layout: their cells are
        empty in the GDS.
@@ -61,7 +62,7 @@ not been routed, and it stops at once when ``HANDOFF_RUN`` is not set.
      - the lane's views that the top was built on, one corner a session
      - as above, from the lane's routed database
    * - ``eat_tile.v``, ``eat_lane.v``
-     - the flow's final netlists
+     - the flow's final netlists, the lane's from its slew ECO
      - ``eat_tile.v`` instantiates ``eat_lane`` four times; read both for a
        flat netlist
    * - ``eat_tile.spef``, ``eat_lane.spef``

@@ -304,6 +304,39 @@ in their records).
      - 0 router violations
      - 6,777 (flow's final report)
      - ``runs/lane14_tile11.rst``
+   * - lane-15
+     - ``eat_lane`` eb9f18a, slew ECO on lane-14
+     - ECO's detailed route over the old wires: 1,797,996 violations after
+       the first pass, then a crash
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``runs/lane_eco.rst``
+   * - lane-16
+     - ``eat_lane`` 6db4f6a, slew ECO on lane-14, full reroute
+     - GDS and full sign-off: SIGNOFF FAIL on ``frozen``, ``routing``,
+       ``drc``, ``lvs`` (the router's patches lost), 25 passed
+     - +30.3 sign-off
+     - 0
+     - +8.0 sign-off
+     - 0
+     - 0 router violations; 14,756 minimum-area markers in sign-off
+     - 9,665 (sign-off figure)
+     - ``runs/lane_eco.rst``
+   * - tile-12
+     - ``eat_tile`` 6db4f6a on lane-16's views
+     - stopped in detailed routing, because lane-16 had to be routed again
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``runs/lane_eco.rst``
+ROWS_LANE17_TILE13
 
 Own checks on tile-10 with lane-12
 ----------------------------------

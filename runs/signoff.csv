@@ -2,18 +2,18 @@ name,figure,value
 eat_lane,bench_cycles_per_edge,4.0701
 eat_lane,bench_stream_end_ns,80088.1
 eat_lane,bench_stream_start_ns,59247
-eat_lane,cell_area_um2,9667.27
+eat_lane,cell_area_um2,9664.69
 eat_lane,core_area_um2,22968.8
 eat_lane,die_area_um2,23300
 eat_lane,excepted_endpoints,0
 eat_lane,exceptions,2
-eat_lane,hold_slack_ns,0.008163
+eat_lane,hold_slack_ns,0.008043
 eat_lane,period_ns,1.25
-eat_lane,power_mw,28.9675
-eat_lane,setup_slack_ns,0.030363
-eat_lane,synth_cells,64883
-eat_lane,timed_endpoints,35914
-eat_lane,wire_length_um,322781
+eat_lane,power_mw,28.9346
+eat_lane,setup_slack_ns,0.030323
+eat_lane,synth_cells,65004
+eat_lane,timed_endpoints,35950
+eat_lane,wire_length_um,322246
 eat_tile,bench_cycles_per_edge,4.0701
 eat_tile,bench_stream_end_ns,80088.1
 eat_tile,bench_stream_start_ns,59247

@@ -1,0 +1,150 @@
+Lane-15 to lane-17: the slew ECO on the routed lane
+===================================================
+
+Runs
+----
+
+Lane-14 failed its sign-off on one pin: the hold delay cell
+``u_radial_table/hold6413`` (``HB1xp67``) drove 18.0 fF of routed wire to
+``u_radial_table/u_sram/wd_in[39]``, 0.5359 ns at SS against 0.32
+(``runs/lane14_tile11.rst``). ``make lane-eco`` (``flow/scripts/lane_eco.tcl``)
+now runs on the routed lane after ``lane-final``, in ``make signoff``. All
+three runs started from lane-14's routed database in the build folder of
+lane-14 and tile-11, so the lane was not laid out again before the ECO. Each
+was one ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - result
+   * - lane-15
+     - eb9f18a
+     - the ECO's detailed route ran over the old wires and crashed
+   * - lane-16
+     - 6db4f6a
+     - routed with 0 router violations; lane SIGNOFF FAIL on ``frozen``,
+       ``routing``, ``drc`` and ``lvs``; the top on its views (tile-12) was
+       stopped in detailed routing
+   * - lane-17
+     - 3e6484b
+     - routed with 0 router violations; lane SIGNOFF PASS, 29 passed; the
+       top on its views is tile-13
+
+What the ECO found
+------------------
+
+The script extracts the routed lane and lists the drivers of nets with a pin
+over 300 ps at SS. On lane-14's database it listed one::
+
+    Lane ECO: u_radial_table/hold6413/Y at 535.9 ps, driven by u_radial_table/hold6413/Y
+    Lane ECO: u_radial_table/u_sram/wd_in[39] at 406.8 ps, driven by u_radial_table/hold6413/Y
+    Lane ECO: 1 drivers over 300 ps
+    Lane ECO: u_radial_table/lane_eco_buffer_015587 (BUFx4f_ASAP7_75t_R) at 56.754 42.39 drives 1 loads of u_radial_table/net6412
+
+A trial with a bound of 288 ps also listed ``u_weight/u_weight_unit/_4616_/Y``
+(291.8 ps at a load pin), which passes the limit, so the bound stayed at
+300 ps. The hold path through the cell had 82.3 ps of slack at FF before the
+ECO, enough for a buffer that shortens the delay cell's load.
+
+Lane-15: the router ran over the old wires
+------------------------------------------
+
+With only the two changed nets' wires removed, ``detailed_route`` took a
+guide for every net from the incremental global route and routed over the
+wires that were kept::
+
+    Completing 30% with 705134 violations.
+    Completing 100% with 1797996 violations.
+    Error: checkConnectivity break, net scan_in[1]
+    Segmentation fault
+
+The script now removes the wires of every net that is not special before the
+detailed route (6db4f6a). The router then started as the routing stage had
+(12,301 violations after the first pass, against 12,275 in lane-14) and
+ended with 0 violations after 41 min 45 s on eight threads.
+
+Lane-16: the router's patches were lost
+---------------------------------------
+
+The script wrote its database after the second extraction, and
+``extract_parasitics`` drops the router's patches. The lane's sign-off::
+
+    FAIL  frozen       7 of 8 items passed, 170 s
+            fail listed: 1 frozen.except names that match no change: FILLER_*
+    FAIL  routing      5 of 20 items passed, 1262 s
+            fail rules/Min_Area/M2: 14756 in .../routing/violations.txt
+            note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+    FAIL  drc          2 of 7 items passed, 1780 s
+            fail rule/V1.M2.EN.2: 15239 of 'enclosure of V1 by M2 on one side : 5nm'
+    PASS  electrical   13 of 13 items passed, 452 s
+    PASS  slack        36 of 36 items passed, 453 s
+    SIGNOFF FAIL eat_lane (not signed off): 25 passed; failed: frozen, routing, drc, lvs
+
+The slew miss was gone, and timing held (setup +30.3 ps, hold +8.0 ps). The
+``[frozen]`` check found 1 cell added, none removed, resized or moved, and
+56,566 nets rerouted. Its only miss was the exception for fillers, which
+matched nothing, because fillers are not counted. The script now writes the
+database right after routing (3e6484b), the exception is gone, and the stage
+takes twelve threads. The top's run on lane-16's views (tile-12) had reached
+detailed routing and was stopped.
+
+Lane-17: signed off
+-------------------
+
+With the database written before extraction, the lane's sign-off passed
+every check. The ECO's detailed route took 25 min 22 s on twelve threads
+(41 min 45 s on eight in lane-16) and again ended with 0 violations::
+
+    PASS  frozen       7 of 7 items passed, 172 s
+    PASS  lvs          7 of 7 items passed, 234 s
+    PASS  electrical   13 of 13 items passed, 392 s
+    PASS  slack        36 of 36 items passed, 396 s
+    PASS  routing      6 of 6 items passed, 1080 s
+    PASS  drc          3 of 3 items passed, 1553 s
+    SIGNOFF PASS eat_lane: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The buffer's net carries 9.3 fF, and the cell in front of it now drives
+1.1 fF. The script's own report after the route gives the path into
+``wd_in[39]`` 42.5 ps of slew and 857.7 ps of setup slack at SS, and
+13.1 ps of hold slack at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, SS unless named)
+     - lane-14
+     - lane-17
+   * - worst signal slew
+     - 0.5359 ns (``u_radial_table/hold6413/Y``)
+     - 0.265 ns (``u_array/_4746_/A1``)
+   * - setup slack
+     - +29.3 ps
+     - +30.3 ps
+   * - hold slack (FF, shift mode)
+     - +7.7 ps
+     - +8.0 ps
+   * - clock slew at TT
+     - 27.1 ps
+     - 27.5 ps
+   * - static IR drop
+     - 0.153%
+     - 0.153%
+   * - power on the workload (TT)
+     - 28.93 mW
+     - 28.935 mW
+   * - placed cells, cell area
+     - 74,881, 9,665 um2
+     - 74,882, 9,664.7 um2
+   * - ``[frozen]`` against lane-14
+     - -
+     - 1 cell added, 0 removed, resized or moved, 28,796 nets rerouted
+
+The lane's views (``make lane-views``) came out with the same content as
+lane-16's, so the top's stamps kept tile-12's synthesis, placement, clock
+tree and global route, and ``make signoff`` went on with the top's detailed
+route (tile-13). The top's final stage ran again, because the lane's GDS
+changed.
+
+RESULT_TILE
