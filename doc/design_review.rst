@@ -240,7 +240,8 @@ weaknesses in its tests, margins and scripts (F1 to F5), none of which needed a
 change of the RTL or of a limit. Two faults of the RTL and two weaknesses of a
 check and of the targets table followed (F6 to F9). F6 and F7 changed the RTL,
 as the RTL freeze table of the specification records. The layout of those
-changes left one slew miss in the lane (F10).
+changes left one slew miss in the lane (F10) and a flat setup miss at a
+lane's scan input (F11).
 
 .. list-table::
    :header-rows: 1
@@ -364,3 +365,17 @@ changes left one slew miss in the lane (F10).
        it to the routed lane before the ECO.
      - the lane's ``electrical`` and ``frozen`` checks
        (``runs/lane_eco.rst``)
+   * - F11
+     - Flat timing of tile-13 with lane-17 gives -39.8 ps of setup at SS from
+       ``scan_in[0]`` into lane 0's first scan flop, while the top's own
+       sign-off passes with +62.9 ps on that path. The top's net into the lane
+       pin carries 60.5 fF, takes 240.0 ps and arrives with 725.2 ps of
+       slew, which the lane's first ``HB1xp67`` hold cell turns into a much
+       longer delay than the lane's view gives. The view's input pins carry
+       no slew limit and the top's SDC sets none, so neither the top's repair
+       nor its sign-off holds the lane pins to 0.32 ns.
+     - high
+     - None yet. The top must hold the lane's input pins to a slew limit
+       (``set_max_transition`` in the top's SDC, or a ``max_transition`` on
+       the view's pins), then be laid out and signed off again.
+     - ``make flat-timing`` (func-slow fails, ``runs/lane_eco.rst``)

@@ -10,15 +10,15 @@ guides.
 State
 -----
 
-The hand-off described here was written from clean-3, the last build that was
-signed off at both levels (``make signoff`` from a clean checkout of commit
-2018b1e, ``runs/clean3.rst``). ``runs/handoff/MANIFEST`` lists it. The RTL was
-changed after that build (the specification's RTL freeze table), and the
-layout of the changed design (lane-14 and tile-11,
-``runs/lane14_tile11.rst``) is not yet signed off, so no hand-off of it
-exists. The clock tree paths, pin and arc counts and IR figures below were
-measured on the clean-2 build (tile-10 and lane-12) unless a sentence names
-clean-3.
+The hand-off described here was written from clean-3, the last build that
+passed sign-off at both levels and every own check (``make signoff`` from a
+clean checkout of commit 2018b1e, ``runs/clean3.rst``). ``runs/handoff/MANIFEST``
+lists it. The RTL was changed after that build (the specification's RTL
+freeze table). The layout of the changed design (lane-17 and tile-13,
+``runs/lane_eco.rst``) passes sign-off at both levels but misses flat setup
+into lane 0's scan input, so no hand-off of it is published. The clock tree
+paths, pin and arc counts and IR figures below were measured on the clean-2
+build (tile-10 and lane-12) unless a sentence names clean-3.
 
 Hand-off files
 --------------

@@ -5,7 +5,7 @@ Each row is one run of the flow or of the sign-off command that decided
 something. Figures are at the SS corner with scan flops, clock gates, derates
 and uncertainty in. A dash means the stage was not reached. ``runs/signoff.csv`` holds the main
 figures of the last full sign-off runs of the current flow, written by
-``signoff run --record`` (clean-3 at both levels; earlier runs' figures are
+``signoff run --record`` (lane-17 and tile-13; earlier runs' figures are
 in their records).
 
 .. list-table::
@@ -336,7 +336,29 @@ in their records).
      - -
      - -
      - ``runs/lane_eco.rst``
-ROWS_LANE17_TILE13
+   * - lane-17
+     - ``eat_lane`` 3e6484b, slew ECO on lane-14, full reroute on twelve
+       threads
+     - GDS and full sign-off: SIGNOFF PASS, 29 passed
+     - +30.3 sign-off
+     - 0
+     - +8.0 sign-off
+     - 0
+     - 0 router violations, DRC pass
+     - 9,665 (sign-off figure)
+     - ``runs/lane_eco.rst``
+   * - tile-13
+     - ``eat_tile`` 3e6484b on lane-17's views, detailed route from
+       tile-12's global route
+     - GDS and full sign-off: SIGNOFF PASS, 29 passed; own checks: flat
+       timing FAIL, -39.8 ps at SS from ``scan_in[0]`` into ``u_lane0``
+     - +21.7 sign-off (-39.8 flat)
+     - 0
+     - +3.2 sign-off
+     - 0
+     - 0 router violations, DRC pass
+     - 6,617 (sign-off figure)
+     - ``runs/lane_eco.rst``
 
 Own checks on tile-10 with lane-12
 ----------------------------------

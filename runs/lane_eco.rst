@@ -147,4 +147,105 @@ tree and global route, and ``make signoff`` went on with the top's detailed
 route (tile-13). The top's final stage ran again, because the lane's GDS
 changed.
 
-RESULT_TILE
+Tile-13: the top signed off
+---------------------------
+
+The top's detailed route on tile-12's global route took 50 min 37 s on eight
+threads and ended with 0 violations. The flow's final report gave +21.7 ps
+of setup. The top's sign-off then passed every check, ``levels`` included,
+which reads lane-17's verdict::
+
+    PASS  electrical   13 of 13 items passed, 94 s
+    PASS  slack        36 of 36 items passed, 96 s
+    PASS  ir           2 of 2 items passed, 622 s
+    PASS  lvs          7 of 7 items passed, 665 s
+    PASS  routing      6 of 6 items passed, 694 s
+    PASS  drc          3 of 3 items passed, 1580 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS eat_tile: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, SS unless named)
+     - clean-3
+     - tile-13
+   * - setup slack
+     - +52.8 ps
+     - +21.7 ps (``u_crossbar`` queue to ``u_fill`` input)
+   * - hold slack (FF)
+     - +5.5 ps
+     - +3.2 ps (``u_egress`` holding entry to ``upd_data[115]``)
+   * - worst signal slew
+     - 0.2777 ns
+     - 0.2842 ns
+   * - clock slew at TT
+     - 54.5 ps
+     - 26.5 ps
+   * - static IR drop (VDD)
+     - 1.802%
+     - 1.800%
+   * - power on the workload, four lanes in
+     - 174.43 mW
+     - 174.34 mW
+   * - synthesized cells, placed cells
+     - -
+     - 28,259, 50,298
+   * - die
+     - 356.562 x 466.830 um
+     - 356.562 x 466.830 um
+
+Own checks: flat timing misses on lane 0's scan input
+------------------------------------------------------
+
+``make own-checks`` then ran every check. Seven passed: ``xcheck`` (13
+passed), ``scan-lane`` (8 passed), ``scan-tile`` (32 passed, 29 chains),
+``slvt-share`` (2.7% of 349,826 cells), ``ir-split`` (1.9534% together),
+``check-channels`` (9.990 um) and ``check-floorplan-final``. Flat timing
+passed at FF and in shift mode, and failed in functional mode at SS::
+
+    FAIL setup whole tile: -39.8 ps, scan_in[0] to u_lane0/u_result/u_tail/data_q[222]$_DFFE_PP_/SI
+    FAIL setup across the u_lane0 boundary: -39.8 ps, scan_in[0] to u_lane0/u_result/u_tail/data_q[222]$_DFFE_PP_/SI
+    PASS bank access: 32 of 32 lane and bank pairs meet 1250 ps in all six stages, so the 6-cycle latency holds
+    PASS clock insertion: maximum 523.5 ps at u_registers/rdata_q[61]$_DFF_P_/CLK, cap 600 ps
+    flat_timing: top part at most 221.6 ps against its 250 ps share, lane part at most 248.0 ps against its 300 ps share
+
+The top's own timing of the same path, read again on its sign-off database
+and parasitics at SS with ``report_checks -through u_lane0/scan_in[0]``,
+gives +62.9 ps, and it shows the cause. The net from the top's buffer
+``wire12439`` (``BUFx16f``) to the lane pin carries 60.5 fF, and its wire
+alone takes 240.0 ps and reaches the pin with a slew of 725.2 ps::
+
+    60.5   17.9   36.8 1165.3 v wire12439/Y (BUFx16f_ASAP7_75t_R)
+          725.2  240.0 1405.2 v u_lane0/scan_in[0] (eat_lane)
+
+Flat timing carries that slew into the lane's first ``HB1xp67`` hold cell:
+365.1 ps from ``wire12439``'s output to the delay cell's output, of which
+the wire is 240.0 ps. The lane's view, written with the lane's own input
+drive, does not show the slower delay cell, and the two analyses differ by
+102.7 ps on this path. The top's flow did not buffer the net and its sign-off did not flag
+it, because the lane view's input pins carry no slew limit and the top's
+SDC sets none, so 0.32 ns holds only at standard cell pins. The other lanes'
+scan inputs have +63.7 to +131.0 ps flat.
+
+The fix is in the constraints and the top's layout, and was not made: a
+slew limit on the lane's input pins in the top (``set_max_transition`` in
+the top's SDC, or a ``max_transition`` on the view's pins), so that the top's
+repair buffers this net, then the top laid out and signed off again. Until
+then the design is not signed off, and no hand-off of it is written.
+
+What went unchecked
+-------------------
+
+During the top's sign-off, ``make tile-images`` was started for the layout
+picture. Its prerequisite, the top's database, pulled the top's flow with the
+top's own lane views, and before it was stopped it had written new
+synthesis, floorplan and global placement results of the top into the build
+folder (20:00 to 20:05). The routed databases, the GDS and the parasitics were
+not touched, and the sign-off had read the synthesized netlist before then
+(``equiv`` passed at 95 s, 19:58:56). A hand-off written at the same time read
+the rewritten floorplan database and is not published. The layout picture in
+``runs/tile/tile_routed.png`` was then drawn from ``6_final.odb`` by running
+``flow/scripts/tile_images.tcl`` directly. The tile's flat setup miss was not
+mended in this series.
