@@ -373,9 +373,9 @@ lane's scan input (F11).
        slew, which the lane's first ``HB1xp67`` hold cell turns into a much
        longer delay than the lane's view gives. The view's input pins carry
        no slew limit and the top's SDC sets none, so neither the top's repair
-       nor its sign-off holds the lane pins to 0.32 ns.
+       nor its sign-off holds the lane pins to 0.32 ns. With a design-wide
+       limit of 320 ps, tile-13 has 197 pins over it, nearly all lane inputs.
      - high
-     - None yet. The top must hold the lane's input pins to a slew limit
-       (``set_max_transition`` in the top's SDC, or a ``max_transition`` on
-       the view's pins), then be laid out and signed off again.
+     - None yet. The top's SDC must set ``set_max_transition 320`` on the
+       design, and the top must be laid out and signed off again.
      - ``make flat-timing`` (func-slow fails, ``runs/lane_eco.rst``)

@@ -229,11 +229,16 @@ it, because the lane view's input pins carry no slew limit and the top's
 SDC sets none, so 0.32 ns holds only at standard cell pins. The other lanes'
 scan inputs have +63.7 to +131.0 ps flat.
 
-The fix is in the constraints and the top's layout, and was not made: a
-slew limit on the lane's input pins in the top (``set_max_transition`` in
-the top's SDC, or a ``max_transition`` on the view's pins), so that the top's
-repair buffers this net, then the top laid out and signed off again. Until
-then the design is not signed off, and no hand-off of it is written.
+The same session on tile-13's sign-off database, with
+``set_max_transition 320 [current_design]`` added, finds 197 pins over
+320 ps, against none without it. Nearly all are lane input pins
+(``edge_data``, ``cfg_wdata``, ``cfg_addr``, ``scan_in``, up to 808.6 ps at
+``u_lane1/edge_data[28]``), and some are the top's own ``upd_data`` outputs
+(up to 352.5 ps into the 10 fF load). The fix is in the constraints and the
+top's layout, and was not made: the top's SDC must set that limit, so that
+the top's repair buffers these nets and its sign-off holds them, and the top
+must then be laid out and signed off again. Until then the design is not
+signed off, and no hand-off of it is published.
 
 What went unchecked
 -------------------
