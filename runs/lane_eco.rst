@@ -240,6 +240,21 @@ the top's repair buffers these nets and its sign-off holds them, and the top
 must then be laid out and signed off again. Until then the design is not
 signed off, and no hand-off of it is published.
 
+Trial: a slew limit in the top's SDC
+------------------------------------
+
+A trial added ``set_max_transition 320 [current_design]`` after
+``set_load`` in both of the top's SDC files, which is not committed, and ran
+``make tile-grt`` on lane-17's views in a build folder of its own (eight
+threads). Repair at placement fixed 1,235 slew violations with 1,791 buffers
+in 1,155 nets, against 1,230, 1,776 and 990 in tile-12. Global route had no
+overflow, and the flow's report at global route gives +22.35 ps of setup
+(tile-11: +22.4 ps). A session on that database with placement parasitics
+gives ``u_lane0/scan_in[0]`` a slew of 127.6 ps and the path +70.3 ps. The
+flow's own report still counts 32 pins over the limit at global route, all
+of them top outputs (``upd_data`` up to 419.9 ps, ``upd_index[6]``), so the
+output port drivers need a look before that trial is routed.
+
 What went unchecked
 -------------------
 

@@ -79,7 +79,8 @@ handoff`, `doc/integration.rst`).
 
 Open: flat setup into lane 0's scan input (design review F11). The top must
 hold the lane's input pins to a slew limit, then the top must be laid out,
-signed off and checked again, and the hand-off written from that build.
+signed off and checked again, and the hand-off written from that build. A
+trial of that limit through global route is in `runs/lane_eco.rst`.
 Release 1.0 waits for it. Hold is thin at both levels: +3.2 ps at the top's
 egress and +8.0 ps inside the lane, both at FF.
 
