@@ -33,6 +33,9 @@ set_case_analysis 1 [get_ports scan_en]
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+# The timer holds the lanes' view pins and the ports to no slew limit of
+# their own, so the whole design takes the standard cells' 320 ps.
+set_max_transition 320 [current_design]
 
 # Port budgets
 source /opt/signoff/sdc.tcl

@@ -292,6 +292,18 @@ that placement, up to eight a net) took the scan ports' paths to -167.5 ps
 before the tree step's repair and -3.5 ps after it, so beyond the channel
 the nets are left to repair.
 
+The east pins (``upd_*``) lie in the stream channel between the east bank
+rows, whose soft blockage reaches about 74 um in from the east edge to the
+inner banks. Their buffers landed in the crossbar column, so each update
+output's buffer drove some 137 um of wire and the 10 fF load alone: once
+the SDC carried the design-wide 320 ps slew limit, twelve ``upd_data``
+ports of the routed tile-13 read 320.3 to 389.9 ps at SS. The same script
+moves each east port's buffer onto its pin and puts the repeaters along the
+stream channel as far as the inner banks (``x`` = 282.0 um). On tile-14's
+placement that moved 268 buffers and added 267 repeaters. The west ports
+keep the buffers where global placement left them, since none of them was
+over the limit in tile-13.
+
 Power grid
 ----------
 

@@ -80,9 +80,9 @@ export TNS_END_PERCENT      = 100
 # Each lane's last reset stage is moved beside the lane's rst_n pin and locked
 # after global placement, before repair sees its wire.
 export PRE_RESIZE_TCL       = $(PROJECT_ROOT)/flow/scripts/tile_reset_place.tcl
-# The same hook then moves each south port's buffer onto its port and puts
-# repeaters up the channel at most TILE_PORT_REPEATER_SPAN um apart
-# (tile_port_buffers.tcl).
+# The same hook then moves each south and east port's buffer onto its port
+# and puts repeaters into the channel at most TILE_PORT_REPEATER_SPAN um
+# apart (tile_port_buffers.tcl).
 export TILE_PORT_REPEATER_SPAN = 45
 export TILE_PORT_REPEATER_CELL = BUFx4_ASAP7_75t_R
 

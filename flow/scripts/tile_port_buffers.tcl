@@ -1,4 +1,4 @@
-# Tile south port buffers and channel repeaters
+# Tile south and east port buffers and channel repeaters
 #
 # The 148 south pins lie in the 9.990 um channel (TILE_CHANNEL_SITES, 185
 # sites) between u_lane2 and u_lane3, about 135 um below the band, and the
@@ -9,15 +9,23 @@
 # limit (input399/A on scan_in[13] at 0.339 ns, output423/A on apb_rdata[12]
 # at 0.338 ns), where global route's estimate had read 0.173 and 0.170 ns.
 #
-# Each south port's buffer is moved onto the port, and repeaters go in at
-# equal steps up the channel, at most TILE_PORT_REPEATER_SPAN um apart, as
-# far as the rest of the net or the channel's end at the band, whichever is
-# nearer. Beyond the channel the nets are left to repair as before: a first
-# try with repeaters all the way to the upper lanes (up to eight on a net)
-# took the scan ports' paths to -167.5 ps before the tree step's repair and
-# -3.5 ps after it, against +22.3 ps in tile-9. Runs after global placement,
-# before repair, which then sizes them; detailed placement legalizes them in
-# the channel.
+# The 268 east pins (upd_*) lie in the stream channel between the east bank
+# rows, whose soft blockage reaches from the east edge to the inner banks,
+# about 74 um. Their buffers landed in the crossbar column, so each update
+# output's buffer drove some 137 um of wire and the 10 fF load alone. Once
+# the SDC carried the design's 320 ps slew limit, twelve upd_data ports of
+# the routed tile-13 read 320.3 to 389.9 ps at SS.
+#
+# Each south and east port's buffer is moved onto its port, and repeaters go
+# in at equal steps into the channel, at most TILE_PORT_REPEATER_SPAN um
+# apart, as far as the rest of the net or the channel's inner end, whichever
+# is nearer. Beyond the channel the nets are left to repair as before: a
+# first try with repeaters all the way to the upper lanes (up to eight on a
+# net) took the scan ports' paths to -167.5 ps before the tree step's repair
+# and -3.5 ps after it, against +22.3 ps in tile-9. Runs after global
+# placement, before repair, which then sizes them; detailed placement
+# legalizes them in the channel. The west ports stay where global placement
+# put their buffers: none of them was over the limit in tile-13.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -47,7 +55,7 @@ proc term_centre {bterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The channel ends where the lanes beside it end
+# The south channel ends where the lanes beside it end
 set channel_top [$die yMin]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "eat_lane"} continue
@@ -58,41 +66,77 @@ if {$channel_top - [$die yMin] < 50 * $dbu} {
   utl::error FLW 943 "No lane stands on the south edge, so the channel has no end"
 }
 
-# South ports with a buffer of their own
+# The east stream channel ends at the inner east banks
+set die_middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set channel_west [$die xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
+  set box [$inst getBBox]
+  if {[$box xMin] > $die_middle} { set channel_west [expr {min($channel_west, [$box xMin])}] }
+}
+if {[$die xMax] - $channel_west < 30 * $dbu} {
+  utl::error FLW 944 "No bank stands in the east half, so the east channel has no end"
+}
+
+# Ports with a buffer of their own, on the south and east edges
 set ports {}
+set found [dict create south 0 east 0]
 foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
-  if {[$box yMin] != [$die yMin]} continue
+  if {[$box yMin] == [$die yMin]} {
+    set side south
+  } elseif {[$box xMax] == [$die xMax]} {
+    set side east
+  } else {
+    continue
+  }
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
   set iterms [$net getITerms]
   if {[llength $iterms] != 1} continue
   set buffer [[lindex $iterms 0] getInst]
   if {![string match BUF* [[$buffer getMaster] getName]]} continue
-  lappend ports [list $bterm $buffer [$bterm getIoType]]
+  lappend ports [list $bterm $buffer [$bterm getIoType] $side]
+  dict incr found $side
 }
-if {[llength $ports] < 100} {
-  utl::error FLW 941 "Found [llength $ports] buffered south ports, expected the channel's 148 less the clocks"
+if {[dict get $found south] < 100} {
+  utl::error FLW 941 "Found [dict get $found south] buffered south ports, expected the channel's 148 less the clocks"
+}
+if {[dict get $found east] < 260} {
+  utl::error FLW 945 "Found [dict get $found east] buffered east ports, expected the 268 update pins"
 }
 
 # Move each buffer onto its port
-set moved 0
+set moved [dict create south 0 east 0]
 foreach entry $ports {
-  lassign $entry bterm buffer direction
+  lassign $entry bterm buffer direction side
   lassign [term_centre $bterm] port_x port_y
   set master [$buffer getMaster]
-  $buffer setLocation [expr {$port_x - [$master getWidth] / 2}] [expr {$port_y}]
+  if {$side eq "south"} {
+    $buffer setLocation [expr {$port_x - [$master getWidth] / 2}] [expr {$port_y}]
+  } else {
+    $buffer setLocation [expr {[$die xMax] - [$master getWidth]}] [expr {$port_y - [$master getHeight] / 2}]
+  }
   $buffer setPlacementStatus PLACED
-  incr moved
+  dict incr moved $side
 }
 
 # Repeaters between each buffer and the rest of its net
+# Each side has a unit step into its channel (inward) and one across it, and
+# its channel's depth from the port.
 estimate_parasitics -placement
-set inserted 0
-set longest 0
+set inserted [dict create south 0 east 0]
+set longest [dict create south 0 east 0]
 foreach entry $ports {
-  lassign $entry bterm buffer direction
+  lassign $entry bterm buffer direction side
   lassign [term_centre $bterm] port_x port_y
+  if {$side eq "south"} {
+    lassign {0 1 1 0} in_x in_y across_x across_y
+    set depth [expr {$channel_top - $port_y}]
+  } else {
+    lassign {-1 0 0 1} in_x in_y across_x across_y
+    set depth [expr {$port_x - $channel_west}]
+  }
   if {$direction eq "INPUT"} {
     set net [[$buffer findITerm Y] getNet]
     set others {}
@@ -122,18 +166,20 @@ foreach entry $ports {
       set nearest_distance $distance
     }
   }
-  set longest [expr {max($longest, $nearest_distance)}]
+  dict set longest $side [expr {max([dict get $longest $side], $nearest_distance)}]
 
-  # Repeaters up the channel, as far as the nearer of its end and the pin
+  # Repeaters into the channel, as far as the nearer of its end and the pin:
+  # first straight in from the port, then across towards the pin
   lassign $nearest far_x far_y
-  set length [expr {min($nearest_distance, $channel_top - $port_y)}]
+  set length [expr {min($nearest_distance, $depth)}]
   set count [expr {int(ceil(double($length) / $span)) - 1}]
   if {$count < 1} continue
-  set rise [expr {min($far_y, $channel_top) - $port_y}]
-  set run [expr {$far_x - $port_x}]
+  set far_in [expr {($far_x - $port_x) * $in_x + ($far_y - $port_y) * $in_y}]
+  set rise [expr {min($far_in, $depth)}]
+  set run [expr {($far_x - $port_x) * $across_x + ($far_y - $port_y) * $across_y}]
   set name [$bterm getName]
   set safe [string map {[ _ ] _} $name]
-  # Inputs: the one farthest up, which drives the rest of the net, goes in
+  # Inputs: the one farthest in, which drives the rest of the net, goes in
   # first. Outputs: the one nearest the port, which drives its buffer.
   for {set step 1} {$step <= $count} {incr step} {
     if {$direction eq "INPUT"} {
@@ -143,18 +189,24 @@ foreach entry $ports {
     }
     set distance [expr {$fraction * $length}]
     if {$distance <= abs($rise)} {
-      set x $port_x
-      set y [expr {$port_y + ($rise < 0 ? -$distance : $distance)}]
+      set along [expr {$rise < 0 ? -$distance : $distance}]
+      set aside 0
     } else {
-      set x [expr {$port_x + ($run < 0 ? -1 : 1) * ($distance - abs($rise))}]
-      set y $far_y
+      set along $rise
+      set aside [expr {($run < 0 ? -1 : 1) * ($distance - abs($rise))}]
     }
+    set x [expr {$port_x + $along * $in_x + $aside * $across_x}]
+    set y [expr {$port_y + $along * $in_y + $aside * $across_y}]
     set repeater [insert_buffer -buffer_cell $repeater_cell -load_pins $load_pins \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name "${safe}_repeater_$step" -net_name "${safe}_repeated_$step"]
     set load_pins [list [timing_pin [[$block findInst [get_full_name $repeater]] findITerm A]]]
-    incr inserted
+    dict incr inserted $side
   }
 }
 puts [format "Tile ports: %d south port buffers moved onto their ports, %d repeaters at most %.0f um apart up the channel to %.1f um, nearest pins up to %.1f um away" \
-  $moved $inserted [expr {double($span) / $dbu}] [expr {double($channel_top) / $dbu}] [expr {double($longest) / $dbu}]]
+  [dict get $moved south] [dict get $inserted south] [expr {double($span) / $dbu}] \
+  [expr {double($channel_top) / $dbu}] [expr {double([dict get $longest south]) / $dbu}]]
+puts [format "Tile ports: %d east port buffers moved onto their ports, %d repeaters at most %.0f um apart along the stream channel to %.1f um, nearest pins up to %.1f um away" \
+  [dict get $moved east] [dict get $inserted east] [expr {double($span) / $dbu}] \
+  [expr {double($channel_west) / $dbu}] [expr {double([dict get $longest east]) / $dbu}]]
