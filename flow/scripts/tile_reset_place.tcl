@@ -101,5 +101,27 @@ if {[dict size $placed] != 4} {
   utl::error FLW 998 "Placed [dict size $placed] lane reset registers, expected four"
 }
 
-# South port buffers onto their ports, with repeaters up the channel
+# Synchronizer first stages beside their second stages
+# Global placement can pull a synchronizer's first stage towards its
+# asynchronous input pin, away from its second stage and from the clock
+# tree's leaves. Each first stage is moved onto its second stage's place
+# before repair, and detailed placement puts it beside it.
+set synchronizers 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match *stage_meta* $name]} continue
+  set second_name [string map {stage_meta stage_sync} $name]
+  set second [$block findInst $second_name]
+  if {$second eq "NULL"} { utl::error FLW 1004 "No second stage $second_name beside $name" }
+  lassign [$inst getLocation] old_x old_y
+  lassign [$second getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr synchronizers
+  puts [format "Tile synchronizer: %s onto %s, moved %.1f um" $name $second_name \
+    [expr {double(abs($x - $old_x) + abs($y - $old_y)) / $dbu}]]
+}
+if {$synchronizers == 0} { utl::error FLW 1005 "No synchronizer first stage found" }
+
+# South and east port buffers onto their ports, with repeaters into the channels
 source [file join [file dirname [info script]] tile_port_buffers.tcl]
