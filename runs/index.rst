@@ -5,7 +5,7 @@ Each row is one run of the flow or of the sign-off command that decided
 something. Figures are at the SS corner with scan flops, clock gates, derates
 and uncertainty in. A dash means the stage was not reached. ``runs/signoff.csv`` holds the main
 figures of the last full sign-off runs of the current flow, written by
-``signoff run --record`` (lane-17 and tile-13; earlier runs' figures are
+``signoff run --record`` (lane-17 and tile-15; earlier runs' figures are
 in their records).
 
 .. list-table::
@@ -359,6 +359,31 @@ in their records).
      - 0 router violations, DRC pass
      - 6,617 (sign-off figure)
      - ``runs/lane_eco.rst``
+   * - tile-14
+     - ``eat_tile`` 80f4e94 on lane-17's views: a design-wide 320 ps slew
+       limit in the SDC, east port buffers on their pins
+     - GDS and full sign-off: SIGNOFF FAIL on ``clocks`` (138.05 ps at TT
+       on ``u_core_sync``'s first stage); own checks all pass, flat setup
+       +5.6 ps
+     - +26.4 sign-off (+5.6 flat)
+     - 0
+     - +9.7 sign-off
+     - 0
+     - 0 router violations, DRC pass
+     - 6,667 (sign-off figure)
+     - ``runs/tile14.rst``
+   * - tile-15
+     - ``eat_tile`` 4b65962 on lane-17's views: synchronizer first stages
+       beside their second stages
+     - GDS and full sign-off: SIGNOFF PASS, 29 passed (lane-17 again: 29
+       passed); own checks all pass
+     - +31.4 sign-off (+25.0 flat)
+     - 0
+     - +4.6 sign-off and flat
+     - 0
+     - 0 router violations, DRC pass
+     - 6,634 (sign-off figure)
+     - ``runs/tile14.rst``
 
 Own checks on tile-10 with lane-12
 ----------------------------------

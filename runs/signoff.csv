@@ -17,16 +17,16 @@ eat_lane,wire_length_um,322246
 eat_tile,bench_cycles_per_edge,4.0701
 eat_tile,bench_stream_end_ns,80088.1
 eat_tile,bench_stream_start_ns,59247
-eat_tile,cell_area_um2,6617.21
+eat_tile,cell_area_um2,6634.1
 eat_tile,core_area_um2,166454
 eat_tile,die_area_um2,166454
 eat_tile,excepted_endpoints,372
 eat_tile,exceptions,22
-eat_tile,hold_slack_ns,0.003222
+eat_tile,hold_slack_ns,0.00462
 eat_tile,max_delays_ns,11.25
 eat_tile,period_ns,1.25
-eat_tile,power_mw,174.345
-eat_tile,setup_slack_ns,0.021656
+eat_tile,power_mw,174.405
+eat_tile,setup_slack_ns,0.031405
 eat_tile,synth_cells,28259
 eat_tile,timed_endpoints,35192
-eat_tile,wire_length_um,1.15824e+06
+eat_tile,wire_length_um,1.15618e+06
