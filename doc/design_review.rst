@@ -241,7 +241,8 @@ change of the RTL or of a limit. Two faults of the RTL and two weaknesses of a
 check and of the targets table followed (F6 to F9). F6 and F7 changed the RTL,
 as the RTL freeze table of the specification records. The layout of those
 changes left one slew miss in the lane (F10) and a flat setup miss at a
-lane's scan input (F11).
+lane's scan input (F11), and the top's layout that mended F11 a clock slew
+miss at a synchronizer (F12).
 
 .. list-table::
    :header-rows: 1
@@ -376,6 +377,23 @@ lane's scan input (F11).
        nor its sign-off holds the lane pins to 0.32 ns. With a design-wide
        limit of 320 ps, tile-13 has 197 pins over it, nearly all lane inputs.
      - high
-     - None yet. The top's SDC must set ``set_max_transition 320`` on the
-       design, and the top must be laid out and signed off again.
-     - ``make flat-timing`` (func-slow fails, ``runs/lane_eco.rst``)
+     - Both top SDC files set ``set_max_transition 320`` on the design, so
+       the top's repair buffers the lane input nets and its sign-off holds
+       every pin of the design to 320 ps. The update outputs, whose buffers
+       stood some 137 um from their east pins, now have them on the pins
+       with repeaters along the stream channel (``tile_port_buffers.tcl``).
+     - ``make flat-timing`` (tile-15: +25.0 ps at SS on ``scan_in[0]`` into
+       lane 0, ``runs/tile14.rst``) and the top's ``electrical`` check
+       (tile-15: worst 0.2622 ns)
+   * - F12
+     - Tile-14's sign-off fails ``clocks``: at TT the clock pin of
+       ``u_reset/u_core_sync/stage_meta`` has 138.05 ps of slew against
+       60 ps. Global placement put that synchronizer's first stage at the
+       ``rst_n`` pin, 111 um south of its second stage, and the clock tree
+       reached it from a branch buffer over some 95 um of wire.
+     - medium
+     - ``tile_reset_place.tcl`` moves every synchronizer's first stage onto
+       its second stage after global placement, and detailed placement puts
+       it beside it.
+     - the top's ``clocks`` check (tile-15: 29.3 ps at TT,
+       ``runs/tile14.rst``)

@@ -294,15 +294,15 @@ the nets are left to repair.
 
 The east pins (``upd_*``) lie in the stream channel between the east bank
 rows, whose soft blockage reaches about 74 um in from the east edge to the
-inner banks. Their buffers landed in the crossbar column, so each update
-output's buffer drove some 137 um of wire and the 10 fF load alone: once
-the SDC carried the design-wide 320 ps slew limit, twelve ``upd_data``
-ports of the routed tile-13 read 320.3 to 389.9 ps at SS. The same script
-moves each east port's buffer onto its pin and puts the repeaters along the
-stream channel as far as the inner banks (``x`` = 282.0 um). On tile-14's
-placement that moved 268 buffers and added 267 repeaters. The west ports
-keep the buffers where global placement left them, since none of them was
-over the limit in tile-13.
+inner banks, so global placement leaves their buffers in the crossbar
+column, some 137 um from the pins. An update output's buffer would then
+drive that wire and the 10 fF load alone, over the design's 320 ps slew
+limit (design review F11). The same script moves each east port's buffer
+onto its pin and puts the repeaters along the stream channel as far as the
+inner banks (``x`` = 282.0 um): 268 buffers and 267 repeaters in tile-15.
+The west ports keep their buffers where global placement leaves them, and
+their pins stay within the limit (tile-15's worst slew is 0.2622 ns, inside
+the crossbar).
 
 Power grid
 ----------
@@ -486,6 +486,16 @@ output), moves both cells to the free sites nearest the pin and locks them
 there. Each then stands 1.4 um from its pin, and the lane's 400 ps input budget
 is met with about 250 ps to spare (``Tile reset: ...`` in the CTS log and the
 final report).
+
+Synchronizers
+-------------
+
+The same script then moves each of the top's six synchronizers' first stage
+(``stage_meta``) onto its second stage (``stage_sync``), and detailed
+placement puts it beside it. Global placement
+pulls a first stage towards its asynchronous input pin, away from its second
+stage and out of the tree's reach (design review F12). The moves are printed
+as ``Tile synchronizer: ...`` in the placement log.
 
 Routing and final stages
 ------------------------
