@@ -85,10 +85,12 @@ foreach bterm [$block getBTerms] {
 # Sort the commands
 # The ports of clk move to clk_outside, which stands for the registers on the
 # other side of the boundary, and exceptions on clk cover it too. Derates
-# belong to the level's own timing and are left out.
+# belong to the level's own timing and are left out. A slew limit on the
+# whole level is kept, since the ports' neighbours must meet it too.
 set clocks {}
 set groups [dict create]
 set exceptions {}
+set design_rules {}
 set dropped [dict create]
 foreach command $commands {
   set command [regsub -all {\s+} [string trim $command] " "]
@@ -110,6 +112,13 @@ foreach command $commands {
     set_max_delay - set_min_delay - set_false_path - set_multicycle_path {
       if {[regexp {get_(pins|cells|nets)} $command]} { stop "an exception names objects inside the level: '$command'" }
       lappend exceptions [string map {"[get_clocks {clk}]" "[get_clocks {clk clk_outside}]"} $command]
+    }
+    set_max_transition {
+      # A design-wide slew limit binds both sides of the boundary
+      if {![regexp {^set_max_transition \S+ \[current_design\]$} $command]} {
+        stop "a slew limit on part of the level: '$command'"
+      }
+      lappend design_rules $command
     }
     current_design - set_timing_derate - set_propagated_clock {
       dict incr dropped $verb
@@ -164,6 +173,11 @@ if {$level eq "eat_lane"} {
 } else {
   puts $stream "# clk reaches the lane pins $share(top) ps after the tile pin and every register $share(lane) ps later, $insertion ps of the $share(cap) ps cap. clk_outside stands for the neighbours' registers, balanced to the tile's."
   puts $stream "set_clock_latency $insertion \[get_clocks {clk clk_outside}\]"
+}
+if {[llength $design_rules]} {
+  puts $stream ""
+  puts $stream "# Design rules"
+  foreach command $design_rules { puts $stream $command }
 }
 puts $stream ""
 puts $stream "# Ports"
