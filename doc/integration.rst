@@ -10,15 +10,14 @@ guides.
 State
 -----
 
-The hand-off described here was written from clean-3, the last build that
-passed sign-off at both levels and every own check (``make signoff`` from a
-clean checkout of commit 2018b1e, ``runs/clean3.rst``). ``runs/handoff/MANIFEST``
-lists it. The RTL was changed after that build (the specification's RTL
-freeze table). The layout of the changed design (lane-17 and tile-13,
-``runs/lane_eco.rst``) passes sign-off at both levels but misses flat setup
-into lane 0's scan input, so no hand-off of it is published. The clock tree
-paths, pin and arc counts and IR figures below were measured on the clean-2
-build (tile-10 and lane-12) unless a sentence names clean-3.
+The hand-off described here is written from lane-17 and tile-15, the build
+that passed sign-off at both levels and every own check in one ``make
+signoff`` at commit 4b65962 (``runs/tile14.rst``). ``runs/handoff/MANIFEST``
+lists it. Its RTL includes the two mends after RTL freeze (the
+specification's RTL freeze table), its top SDC holds every pin of the design
+to 320 ps of slew, and its lane carries the slew ECO. The clock tree paths,
+pin and arc counts and IR figures below were measured on tile-15 unless a
+sentence names another build.
 
 Hand-off files
 --------------
@@ -141,9 +140,10 @@ The budget of a partition is what its boundary sees, as an SDC that a chip
 flow can read before the partition is built. ``handoff_budgets.tcl`` reads
 the level's SDC of one mode on its floorplan database, where no clock tree
 exists yet and every port delay counts from the ideal clock edge, and keeps
-its clocks, uncertainties, port delays, driving cells, loads, case analysis
-and exceptions. The derates are left out, because they belong to the
-level's own timing. No figure is typed into the script. Every figure comes
+its clocks, uncertainties, port delays, driving cells, loads, case analysis,
+exceptions and a slew limit on the whole level (the tile's 320 ps, which
+the chip's nets into and out of the tile must meet too). The derates are
+left out, because they belong to the level's own timing. No figure is typed into the script. Every figure comes
 from the constraints, except the shares of the clock insertion and the cap,
 which are taken from the flat timing script that reports the built tree
 against them (Tile floorplan, Clock tree). The first line of each budget
@@ -233,7 +233,7 @@ the routed database and the GDS are not changed. Its static IR analysis is fed a
 every 50 um in x and y on each rail, the ``VSS`` array offset by 25 um from the
 ``VDD`` array (Tile floorplan, Bump sources). The drop limit is
 shared between the levels: 0.5% in the lane and 2.5% in the top, 3% in all.
-Clean-3 read 0.153% and 1.802%, 1.956% together, fed at those bumps. A chip grid that feeds the tile more sparsely than that adds its own
+Lane-17 and tile-15 read 0.153% and 1.800%, 1.953% together, fed at those bumps. A chip grid that feeds the tile more sparsely than that adds its own
 drop on top.
 
 Clocks
@@ -257,20 +257,20 @@ driving cell:
      - ``pclk`` earliest (ps)
      - ``pclk`` latest (ps)
    * - slow
-     - 277.7
-     - 462.5
-     - 83.7
-     - 92.1
+     - 300.4
+     - 492.6
+     - 81.3
+     - 88.8
    * - typical
-     - 225.5
-     - 359.4
-     - 67.9
-     - 74.9
+     - 244.2
+     - 382.4
+     - 66.0
+     - 72.0
    * - fast
-     - 199.5
-     - 302.3
-     - 58.0
-     - 64.2
+     - 216.0
+     - 321.5
+     - 56.5
+     - 61.6
 
 (Rising edges; the falling ones are 5 to 11% longer.) With the SDC's driving
 cell, flat timing of tile-10 with lane-12 at SS puts the earliest ``clk`` pin
@@ -285,8 +285,8 @@ Each port's budget is measured from the clock arrival at the register nearest
 the mean arrival of its clock (the SDC's ``-reference_pin``), so the chip sees
 budgets that follow the built tree. In the functional mode the budgets are
 those below; in the shift mode every ``scan_*`` port has 2,000 ps. The SDCs
-drive every input from a ``BUFx4_ASAP7_75t_R`` and load every output with
-10 fF.
+drive every input from a ``BUFx4_ASAP7_75t_R``, load every output with
+10 fF, and hold every pin of the tile, ports included, to 320 ps of slew.
 
 .. list-table::
    :header-rows: 1
@@ -314,10 +314,10 @@ drive every input from a ``BUFx4_ASAP7_75t_R`` and load every output with
 The tile's own margin on those budgets was thin on one output in tile-10:
 flat timing with lane-12 gave ``scan_out[3]`` 0.7 ps of setup slack at SS,
 because the lane's chain 3 ended in the middle of the lane. Every lane chain
-now ends beside its pin. In clean-3 the top's own sign-off gives its worst
-scan output +62.6 ps, and the thinnest whole-tile flat margin is +10.5 ps on
-``scan_in[1]`` into lane 0, through the delay cells of the lane's input hold
-repair (``runs/clean3.rst``).
+now ends beside its pin. In tile-15 the top's own sign-off gives its worst
+output +70.8 ps (``scan_out[27]``), and the thinnest whole-tile flat setup
+margin is +25.0 ps on ``scan_in[0]`` into lane 0, which the lane's view reads
+more optimistically than flat timing does (``runs/tile14.rst``).
 
 Resets
 ------

@@ -173,7 +173,33 @@ detailed route of tile-15.
 Hand-off
 --------
 
-HANDOFF_RESULTS
+The first ``make handoff handoff-read HANDOFF_RUN=tile-15 NUM_CORES=4`` at
+4b65962 stopped in the tile's budget, since the SDC's new limit had no rule
+there::
+
+    handoff_budgets: FAIL no rule for 'set_max_transition' in the budget
+
+``handoff_budgets.tcl`` (b01bef8) now writes a limit on the whole level into
+the budget under ``Design rules``, and stops on a limit on part of it. A copy
+of the functional SDC with the limit on ``upd_ready`` alone, read with the
+same script, database and lane view, fails as it should::
+
+    handoff_budgets: FAIL a slew limit on part of the level: 'set_max_transition 320.0000 [get_ports {upd_ready}]'
+
+The same command at b01bef8 then wrote the hand-off of lane-17 and tile-15
+(26 files, ``runs/handoff/MANIFEST``), and ``handoff-read``
+read the tile's abstract, three models and both modes' budgets back and
+linked them::
+
+    handoff_tile_model: wrote .../eat_tile_slow.lib (753 pins, 1172 timing arcs)
+    handoff_read_check: check_setup gives 2 warnings
+    handoff_read_check: PASS
+    Hand-off read: the tile's abstract, models and budgets read and link in both modes
+
+The two warnings are ``presetn`` and ``rst_n``, which the SDC bounds by
+``set_max_delay`` alone. The tile model's clock
+tree paths at SS are 300.4 to 492.6 ps on ``clk`` and 81.3 to 88.8 ps on
+``pclk`` (``doc/integration.rst``, Clocks).
 
 What went unchecked
 -------------------
