@@ -168,7 +168,8 @@ CI
 
 ``.ci/run`` from a fresh clone of 4b65962, with an empty ``HOME``, passed in
 1,044 s (17 min 24 s) on seven cores at ``nice -n 5``, beside the top's
-detailed route of tile-15.
+detailed route of tile-15. The same from a fresh clone of ed9cd36, on an
+otherwise idle machine, passed in 996 s (16 min 36 s).
 
 Hand-off
 --------

@@ -58,7 +58,7 @@ SRAM with a 10% derate.
 | SLVT share | at most 28% of cells | 2.6% | `make slvt-share`, tile-15 | met |
 | power on the workload | | lane 28.935 mW, tile 174.41 mW with four lanes | lane-17, tile-15 | |
 | sign-off at both levels and every own check | SIGNOFF PASS, own checks pass | lane SIGNOFF PASS (29 passed), tile SIGNOFF PASS (29 passed); own checks 8 of 8 | lane-17, tile-15 | met |
-| CI | `make test` from an empty build folder and `HOME`, aim 20 min | 17 min 24 s on seven cores, beside the top's detailed route | `.ci/run`, 4b65962 | met |
+| CI | `make test` from an empty build folder and `HOME`, aim 20 min | 16 min 36 s on seven cores (17 min 24 s at 4b65962, beside the top's detailed route) | `.ci/run`, ed9cd36 | met |
 
 The lane is built with two multiply columns, the value nearest the first
 plan's size (design review A2). The throughput goal scales with the columns
