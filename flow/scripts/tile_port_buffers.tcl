@@ -1,31 +1,23 @@
 # Tile south and east port buffers and channel repeaters
 #
-# The 148 south pins lie in the 9.990 um channel (TILE_CHANNEL_SITES, 185
-# sites) between u_lane2 and u_lane3, about 135 um below the band, and the
-# channel's soft blockage keeps global placement out of it. Global placement
-# therefore left each south port's buffer at the band end of the channel, so
-# that the port's driving cell, or a register in the band, drove some 135 um
-# of M3 alone. Tile-9 signed off with two such pins over the 0.32 ns slew
-# limit (input399/A on scan_in[13] at 0.339 ns, output423/A on apb_rdata[12]
-# at 0.338 ns), where global route's estimate had read 0.173 and 0.170 ns.
+# The south pins lie in the channel (TILE_CHANNEL_SITES) between u_lane2 and
+# u_lane3, below the band, and the east pins (upd_*) lie in the stream
+# channel between the east bank rows, from the east edge to the inner banks.
+# Each channel's soft blockage keeps global placement out of it, so global
+# placement puts each of these ports' buffers at the channel's inner end.
+# The port or a register in the band would then drive the whole channel's
+# length of wire alone, and global route's estimate reads the slew of such a
+# wire as about half of the extracted figure, so repair does not see it.
 #
-# The 268 east pins (upd_*) lie in the stream channel between the east bank
-# rows, whose soft blockage reaches from the east edge to the inner banks,
-# about 74 um. Their buffers landed in the crossbar column, so each update
-# output's buffer drove some 137 um of wire and the 10 fF load alone. Once
-# the SDC carried the design's 320 ps slew limit, twelve upd_data ports of
-# the routed tile-13 read 320.3 to 389.9 ps at SS.
-#
-# Each south and east port's buffer is moved onto its port, and repeaters go
-# in at equal steps into the channel, at most TILE_PORT_REPEATER_SPAN um
-# apart, as far as the rest of the net or the channel's inner end, whichever
-# is nearer. Beyond the channel the nets are left to repair as before: a
-# first try with repeaters all the way to the upper lanes (up to eight on a
-# net) took the scan ports' paths to -167.5 ps before the tree step's repair
-# and -3.5 ps after it, against +22.3 ps in tile-9. Runs after global
-# placement, before repair, which then sizes them; detailed placement
-# legalizes them in the channel. The west ports stay where global placement
-# put their buffers: none of them was over the limit in tile-13.
+# Each south and east port's buffer is therefore moved onto its port, and
+# repeaters (TILE_PORT_REPEATER_CELL) go in at equal steps into the channel,
+# at most TILE_PORT_REPEATER_SPAN um apart, as far as the rest of the net or
+# the channel's inner end, whichever is nearer. Beyond the channel the nets
+# are left to repair: repeaters carried on to the upper lanes would lengthen
+# the scan ports' paths more than repair can recover. The script runs after
+# global placement and before repair, which then sizes the buffers and
+# repeaters; detailed placement legalizes them in the channel. The west
+# ports stay where global placement put their buffers.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
