@@ -5,8 +5,8 @@ Each row is one run of the flow or of the sign-off command that decided
 something. Figures are at the SS corner with scan flops, clock gates, derates
 and uncertainty in. A dash means the stage was not reached. ``runs/signoff.csv`` holds the main
 figures of the last full sign-off runs of the current flow, written by
-``signoff run --record`` (lane-17 and tile-15; earlier runs' figures are
-in their records).
+``signoff run --record`` (clean-4, whose figures equal lane-17's and
+tile-15's; earlier runs' figures are in their records).
 
 .. list-table::
    :header-rows: 1
@@ -384,6 +384,19 @@ in their records).
      - 0 router violations, DRC pass
      - 6,634 (sign-off figure)
      - ``runs/tile14.rst``
+   * - clean-4
+     - ``make signoff`` at 8af0287 from an empty build folder: both levels
+       from synthesis, the lane's slew ECO included
+     - GDS of both, full sign-off of both (lane SIGNOFF PASS, 29 passed; top
+       SIGNOFF PASS, 29 passed), own checks all passed; the same layouts as
+       lane-17 and tile-15
+     - +30.3 lane, +31.4 top (sign-off; +25.0 flat)
+     - 0
+     - +8.0 lane, +4.6 top (sign-off)
+     - 0
+     - 0 router violations, DRC pass
+     - 9,665 lane, 6,634 top (sign-off figures)
+     - ``runs/clean4.rst``
 
 Own checks on tile-10 with lane-12
 ----------------------------------
