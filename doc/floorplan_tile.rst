@@ -299,9 +299,9 @@ column, some 137 um from the pins. An update output's buffer would then
 drive that wire and the 10 fF load alone, over the design's 320 ps slew
 limit (design review F11). The same script moves each east port's buffer
 onto its pin and puts the repeaters along the stream channel as far as the
-inner banks (``x`` = 282.0 um): 268 buffers and 267 repeaters in tile-15.
+inner banks (``x`` = 282.0 um): 268 buffers and 267 repeaters in clean-4.
 The west ports keep their buffers where global placement leaves them, and
-their pins stay within the limit (tile-15's worst slew is 0.2622 ns, inside
+their pins stay within the limit (clean-4's worst slew is 0.2622 ns, inside
 the crossbar).
 
 Power grid

@@ -10,20 +10,20 @@ guides.
 State
 -----
 
-The hand-off described here is written from lane-17 and tile-15, the build
-that passed sign-off at both levels and every own check in one ``make
-signoff`` at commit 4b65962 (``runs/tile14.rst``). ``runs/handoff/MANIFEST``
-lists it. Its RTL includes the two mends after RTL freeze (the
-specification's RTL freeze table), its top SDC holds every pin of the design
-to 320 ps of slew, and its lane carries the slew ECO. The clock tree paths,
-pin and arc counts and IR figures below were measured on tile-15 unless a
-sentence names another build.
+The hand-off described here is written from clean-4, the build that one
+``make signoff`` made from a clean checkout of commit 8af0287, and which
+passed sign-off at both levels and every own check (``runs/clean4.rst``).
+``runs/handoff/MANIFEST`` lists it. Its RTL includes the two mends after RTL
+freeze (the specification's RTL freeze table), its top SDC holds every pin
+of the design to 320 ps of slew, and its lane carries the slew ECO. The
+clock tree paths, pin and arc counts, IR figures and margins below were
+measured on clean-4.
 
 Hand-off files
 --------------
 
 You write the hand-off with ``make handoff HANDOFF_RUN=RUN``, where ``RUN``
-names the run that built the databases (``clean-3``, for example). It writes
+names the run that built the databases (``clean-4``, for example). It writes
 ``build/handoff/eat_lane`` and ``build/handoff/eat_tile`` from the routed and
 floorplan databases that the flow has built (``make signoff`` builds them).
 ``build/handoff/MANIFEST`` gives the run, the commit, the source databases
@@ -233,7 +233,7 @@ the routed database and the GDS are not changed. Its static IR analysis is fed a
 every 50 um in x and y on each rail, the ``VSS`` array offset by 25 um from the
 ``VDD`` array (Tile floorplan, Bump sources). The drop limit is
 shared between the levels: 0.5% in the lane and 2.5% in the top, 3% in all.
-Lane-17 and tile-15 read 0.153% and 1.800%, 1.953% together, fed at those bumps. A chip grid that feeds the tile more sparsely than that adds its own
+Clean-4 reads 0.153% in the lane and 1.800% in the top, 1.953% together, fed at those bumps. A chip grid that feeds the tile more sparsely than that adds its own
 drop on top.
 
 Clocks
@@ -273,10 +273,10 @@ driving cell:
      - 61.6
 
 (Rising edges; the falling ones are 5 to 11% longer.) With the SDC's driving
-cell, flat timing of tile-10 with lane-12 at SS puts the earliest ``clk`` pin
-at a bank (309.5 ps, ``u_bank0/u_sram/clk``) and the latest at a top register
-(481.0 ps), within the cap of 600 ps from the tile pin to every flop and
-SRAM clock pin (``runs/tile/tile10.rst``).
+cell, flat timing at SS puts the earliest ``clk`` pin at a bank (332.8 ps,
+``u_bank4/u_sram/clk``) and the latest at a top register (511.7 ps,
+``u_crossbar/g_queue[1].u_queue/req_credit``), within the cap of 600 ps from
+the tile pin to every flop and SRAM clock pin.
 
 Port budgets
 ------------
@@ -311,13 +311,11 @@ drive every input from a ``BUFx4_ASAP7_75t_R``, load every output with
      - ``pclk``
      - 4,000
 
-The tile's own margin on those budgets was thin on one output in tile-10:
-flat timing with lane-12 gave ``scan_out[3]`` 0.7 ps of setup slack at SS,
-because the lane's chain 3 ended in the middle of the lane. Every lane chain
-now ends beside its pin. In tile-15 the top's own sign-off gives its worst
-output +70.8 ps (``scan_out[27]``), and the thinnest whole-tile flat setup
-margin is +25.0 ps on ``scan_in[0]`` into lane 0, which the lane's view reads
-more optimistically than flat timing does (``runs/tile14.rst``).
+On those budgets the top's own sign-off gives its worst output +70.8 ps of
+setup slack at SS (``scan_out[27]``). The thinnest whole-tile flat setup
+margin is +25.0 ps at SS, on ``scan_in[0]`` into lane 0, a path that the
+lane's view reads more optimistically than flat timing does (design review
+F11); the thinnest hold margin is +4.6 ps at FF, inside the egress.
 
 Resets
 ------
