@@ -161,7 +161,10 @@ CI
 --
 
 ``.ci/run`` from a fresh clone of 8af0287, with an empty ``HOME``, on cores
-8 to 14 beside the lane's flow, passed in 17 min 43 s.
+8 to 14 beside the lane's flow, passed in 17 min 43 s. The same from a
+fresh clone of 789e672, which adds this record and the README and
+integration notes' figures, passed in 16 min 50 s on an otherwise idle
+machine.
 
 Not run
 -------

@@ -57,7 +57,7 @@ each SRAM with a 10% derate.
 | SLVT share | at most 28% of cells | 2.6% | `make slvt-share`, clean-4 | met |
 | power on the workload | | lane 28.935 mW, tile 174.41 mW with four lanes | clean-4 | |
 | sign-off at both levels and every own check | SIGNOFF PASS, own checks pass | lane SIGNOFF PASS (29 passed), tile SIGNOFF PASS (29 passed); own checks 8 of 8 | clean-4 | met |
-| CI | `make test` from an empty build folder and `HOME`, aim 20 min | 17 min 43 s on seven cores, beside clean-4's lane flow (16 min 36 s at ed9cd36 on an idle machine) | `.ci/run`, 8af0287 | met |
+| CI | `make test` from an empty build folder and `HOME`, aim 20 min | 16 min 50 s on seven cores of an otherwise idle machine (17 min 43 s at 8af0287, beside clean-4's lane flow) | `.ci/run`, 789e672 | met |
 
 The lane is built with two multiply columns, the value nearest the first
 plan's size (design review A2). The throughput goal scales with the columns
