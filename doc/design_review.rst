@@ -161,7 +161,8 @@ was checked the same way, by working the case that made it necessary.
        columns. The planned sizes are those of the RTL at two columns, about
        65,000 cells a lane and 28,000 at the top (``doc/spec.rst``,
        Physical targets). No function was added or removed to reach them.
-     - ``test=workload`` (``FIGURE cycles_per_edge``, 4.07 at two columns)
+     - ``test=workload`` (``FIGURE cycles_per_edge``, 4.07 at two columns),
+       which fails above 4.5
    * - A3
      - About 8,100 lane flops at two columns (10,056 at four) do not fit
        three chains of 2,000, and the top's own 6,800 flops need four.

@@ -946,8 +946,14 @@ module eat_tile_tb;
     endtask
 
     // Sustained workload
+    // The throughput goal is 2.25 cycles per tile edge at four multiply
+    // columns and scales inversely with the columns; the lane is built with
+    // two (specification, Edge slots).
+    localparam real CYCLES_PER_EDGE_GOAL = 4.5;
+
     task automatic test_workload();
         real stream_start_ns;
+        real cycles_per_edge;
         watchdog_ns = 1.0e6;
         phase = "workload";
         load_case("workload");
@@ -956,7 +962,11 @@ module eat_tile_tb;
         first_beat_cycle = -1;
         stream_start_ns = $realtime;
         run_case(0, "full rate");
-        $display("FIGURE cycles_per_edge %0.4f", real'(last_update_cycle - first_beat_cycle) / real'(edge_total));
+        cycles_per_edge = real'(last_update_cycle - first_beat_cycle) / real'(edge_total);
+        $display("FIGURE cycles_per_edge %0.4f", cycles_per_edge);
+        if (cycles_per_edge > CYCLES_PER_EDGE_GOAL)
+            fail($sformatf("%0.4f cycles per edge at full rate, above the goal of %0.2f",
+                           cycles_per_edge, CYCLES_PER_EDGE_GOAL));
         $display("FIGURE stream_start_ns %0.1f", stream_start_ns);
         $display("FIGURE stream_end_ns %0.1f", $realtime);
         wait_idle(1'b1);

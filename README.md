@@ -34,7 +34,7 @@ each SRAM with a 10% derate.
 | coverage | 90% of lines and branches | lane 100% and 100%, top 99.87% and 99.62% | clean-4 | met |
 | mutants, tile draw | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor needs an infinite reciprocal (`doc/spec.rst`, Normalization and result) | clean-4 | met |
 | mutants, lane draw | 26 of 30, 14 of 20 | 28 of 30, 16 of 20; no input reaches the six survivors (`runs/lane/mutants.rst`) | clean-4 | met |
-| throughput, 32 edges per destination | at most 4.5 cycles per edge at two columns (2.25 at four) | 4.0701 at two columns (2.10 at four, 1a95d87) | `test=workload`, clean-4 | met |
+| throughput, 32 edges per destination | at most 4.5 cycles per edge at two columns (2.25 at four) | 4.0701 at two columns (2.10 at four, 1a95d87) | `test=workload`, which fails above 4.5, clean-4 | met |
 | lane outline | at most 23,310 um2 | 23,300 um2 (173.286 x 134.460 um, core held at 3,189 sites by 494 rows), 56.9% utilization | clean-4 | met |
 | top outline | at most 166,460 um2 | 166,454 um2 (356.562 x 466.830 um), aspect 1.309 | clean-4 | met |
 | lane cells | about 27,000 | 65,004 synthesized, 74,882 placed | clean-4 | missed: the lane's multipliers and position units need 2.4 times the plan (design review A2) |
