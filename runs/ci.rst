@@ -78,6 +78,15 @@ d8a7488, before it joined the lane's new scan stitching (2018b1e) and the
 hand-off changes. The 22abbf3 run holds all of them. It ran while the top of
 clean-3 was in detailed routing on the other eight cores.
 
+Commits ce82ffc and 9110b8a (which adds the workload run's throughput check
+to the testbench) were run one after the other, each from a fresh clone with
+an empty ``build/`` and ``HOME``, unpinned, on an otherwise idle machine of 15
+cores of an Intel Xeon at 2.0 GHz. Both passed, in 30 min 21 s and 30 min 50 s
+of real time; user and system time were not measured. The flow stream was the
+longest in both. The mutants checks took 1,234 s and 1,236 s at the tile and
+1,477 s and 1,505 s at the lane, so the slower machine, not the new check,
+makes these runs longer than the rows above.
+
 The CPU time is about the same, so no work was added, and the saving comes from
 running the streams side by side and from leaving out the lane's second
 placement. During the second row's run, another job ran on cores 12 to 14 (a

@@ -10,17 +10,20 @@ controls the tile.
 
 <img src="runs/tile/tile_routed.png" alt="routed top" width="320">
 
-The current design is **signed off**. One `make signoff` from a clean
-checkout of commit 8af0287, into an empty build folder on eight threads,
-built both levels from synthesis to GDS with the lane's slew ECO, gave
-SIGNOFF PASS at both levels, and every own check passed (run clean-4,
-`runs/clean4.rst`). The hand-off in `runs/handoff` is written from that
-build. The RTL carries two mends made after RTL freeze (a lane hang after a
-long pass-2 stall, and `edge_ready` falling inside a destination), which the
-specification's RTL freeze table records. The routed lane gets a scripted
-slew ECO (`make lane-eco`, `flow/scripts/lane_eco.tcl`), the top's SDC
-holds every pin of the design to 320 ps of slew (design review F11), and
-each synchronizer's first stage stands beside its second (F12).
+The current design is **signed off**. One `make signoff` from a clean checkout
+of commit 8af0287, into an empty build folder on eight threads, built both
+levels from synthesis to GDS with the lane's slew ECO, gave SIGNOFF PASS at
+both levels, and every own check passed (run clean-4, `runs/clean4.rst`). The
+hand-off in `runs/handoff` is written from that build. Since then only the
+testbench and documents have changed: commit 9110b8a makes the workload run
+fail above the throughput goal. Its bench, coverage and mutants checks passed
+at both levels in CI. The sign-off's gate-level simulation has not been run
+with that testbench. The RTL carries two mends made after RTL freeze (a lane
+hang after a long pass-2 stall, and `edge_ready` falling inside a
+destination), which the specification's RTL freeze table records. The routed
+lane gets a scripted slew ECO (`make lane-eco`, `flow/scripts/lane_eco.tcl`),
+the top's SDC holds every pin of the design to 320 ps of slew (design review
+F11), and each synchronizer's first stage stands beside its second (F12).
 
 Figures below come from clean-4 (commit 8af0287) unless a row names another
 run. Figures marked *estimate* rest on the single typical Liberty view of
@@ -57,7 +60,7 @@ each SRAM with a 10% derate.
 | SLVT share | at most 28% of cells | 2.6% | `make slvt-share`, clean-4 | met |
 | power on the workload | | lane 28.935 mW, tile 174.41 mW with four lanes | clean-4 | |
 | sign-off at both levels and every own check | SIGNOFF PASS, own checks pass | lane SIGNOFF PASS (29 passed), tile SIGNOFF PASS (29 passed); own checks 8 of 8 | clean-4 | met |
-| CI | `make test` from an empty build folder and `HOME`, aim 20 min | 16 min 50 s on seven cores of an otherwise idle machine (17 min 43 s at 8af0287, beside clean-4's lane flow) | `.ci/run`, 789e672 | met |
+| CI | `make test` from an empty build folder and `HOME`, aim 20 min | 16 min 50 s on seven cores of an otherwise idle machine (17 min 43 s at 8af0287, beside clean-4's lane flow); on a slower machine (2.0 GHz Xeon), 30 min 50 s at 9110b8a and 30 min 21 s at ce82ffc (`runs/ci.rst`) | `.ci/run`, 789e672 and 9110b8a | met at 789e672; above the aim on the slower machine, before and after 9110b8a |
 
 The lane is built with two multiply columns, the value nearest the first
 plan's size (design review A2). The throughput goal scales with the columns
@@ -82,7 +85,9 @@ flat timing, not the top's sign-off, bounds those ports. The cell counts
 stay above the requirements' estimates (design review A2). The lane's
 netlist holds one net whose name synthesis builds from the source file's
 path, so builds in two checkout folders differ in that name
-(`runs/clean4.rst`, Repeatability).
+(`runs/clean4.rst`, Repeatability). The gate-level simulation of the
+sign-off has not been run with the testbench of 9110b8a. CI took 30 min 50 s
+on a slower machine, above its 20 min aim (`runs/ci.rst`).
 
 ## Layout of the repository
 
